@@ -363,8 +363,9 @@ longest time that an accepted descriptor can wait before its lookup (less than
 256 cycles), so a scan never changes an entry that a waiting descriptor would
 still find live. No decision therefore depends on when a scan passes.
 
-Every row of every bank is visited at least once in every 1,024 ticks of its
-time base. When a bank falls behind that schedule its scan is issued ahead of
+Every row of every bank is visited at least once in every quarter of the wrap
+of its time base: 1,024 flow ticks for a flow bank and 16,384 dedup ticks for a
+dedup bank. When a bank falls behind that schedule its scan is issued ahead of
 queued lookups. This bounds the time settings: ``FLOW_TIMEOUT`` is at most 2,047
 and ``DEDUP_WINDOW`` at most 32,767, so that an entry is always marked before its
 age can wrap. The registers are 11 and 15 bits wide for this reason.

@@ -1,0 +1,24 @@
+set core_period 1000
+set ring_period 10000
+source constraints/clocks.tcl
+
+# signoff holds scan_en low in this mode. The flow leaves it free, so that the
+# shift paths into the scan flops' SI pins get hold repair with the functional ones.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/derates.tcl
+source constraints/boundary.tcl
+
+# port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+source constraints/desc.tcl
+source constraints/dec.tcl
+source constraints/passthrough.tcl
+source constraints/ring.tcl
+source constraints/async.tcl
+source constraints/scan.tcl

@@ -1,0 +1,484 @@
+import argparse
+import json
+import os
+import re
+import sys
+
+import odb
+
+UTILIZATION_BAND = (49.0, 55.0)
+CHANNEL_DENSITY_MAX = 60.0
+TOP_SIGNAL_LAYER = "M7"
+PIN_HEIGHT_TOLERANCE_UM = 0.1
+COLUMN_TOLERANCE_UM = 1.0
+
+FLOW_BANK = "fakeram7_256x256"
+DEDUP_BANK = "fakeram_256x64"
+
+PORT_SIDES = {
+    "pt_in": "west",
+    "pt_out": "east",
+    "desc_valid": "north",
+    "desc_ready": "north",
+    "desc_data": "north",
+    "dec_valid": "south",
+    "dec_ready": "south",
+    "dec_data": "south",
+    "ring_in_valid": "south",
+    "ring_in_data": "south",
+    "ring_out_valid": "south",
+    "ring_out_data": "south",
+    "slice_id": "south",
+    "clk": "south",
+    "rst_n": "south",
+    "ring_clk": "south",
+    "ring_rst_n": "south",
+    "scan_en": "south",
+    "scan_in": "south",
+    "scan_out": "south",
+}
+
+# the kit's SRAMs carry every signal pin on the left edge of the unmirrored view
+PIN_EDGE = {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}
+
+PHYSICAL_ONLY = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
+
+results = []
+
+
+def report(item, failures, note=""):
+    results.append((item, list(failures)))
+    if failures:
+        shown = "; ".join(failures[:8])
+        more = f" (and {len(failures) - 8} more)" if len(failures) > 8 else ""
+        print(f"FAIL  {item}: {shown}{more}")
+    else:
+        print(f"PASS  {item}" + (f"  ({note})" if note else ""))
+
+
+def load(path, lefs):
+    if not os.path.isfile(path):
+        raise RuntimeError(f"no such database: {path}")
+    db = odb.dbDatabase.create()
+    if path.endswith(".odb"):
+        odb.read_db(db, path)
+    else:
+        if not lefs:
+            raise RuntimeError(f"{path} is a DEF, and no LEF files were found for it")
+        for lef in lefs:
+            if not os.path.isfile(lef):
+                raise RuntimeError(f"no such LEF: {lef}")
+            odb.read_lef(db, lef)
+        odb.read_def(db.getTech(), path)
+    chip = db.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise RuntimeError(f"{path} holds no design")
+    return db, chip.getBlock()
+
+
+def read_settings(path):
+    if not os.path.isfile(path):
+        raise RuntimeError(f"no flow settings at {path}")
+    settings = {}
+    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z0-9_]+)\s*([:?+]?=)\s*(.*?)\s*$")
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0]
+            match = pattern.match(line)
+            if not match:
+                continue
+            name, operator, value = match.groups()
+            if operator == "?=" and name in settings:
+                continue
+            if operator == "+=" and name in settings:
+                value = settings[name] + " " + value
+            settings[name] = value
+    return settings
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box(rect):
+    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+
+def overlap(first, second):
+    width = min(first[2], second[2]) - max(first[0], second[0])
+    height = min(first[3], second[3]) - max(first[1], second[1])
+    return width * height if width > 0 and height > 0 else 0
+
+
+def union_area(rects):
+    edges = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    area = 0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        covered, top = 0, None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        area += covered * (right - left)
+    return area
+
+
+def is_standard_cell(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and master.getType() not in PHYSICAL_ONLY and not master.getType().startswith("ENDCAP")
+
+
+def placed(inst):
+    return inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER")
+
+
+def halo_of(inst, default_halo):
+    halo = inst.getTransformedHalo()
+    return default_halo if halo is None else box(halo)
+
+
+def check_utilization(floorplan_block):
+    core = box(floorplan_block.getCoreArea())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0
+    for inst in floorplan_block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_standard_cell(inst):
+            used += master.getWidth() * master.getHeight()
+    percent = 100.0 * used / core_area if core_area else 0.0
+    low, high = UTILIZATION_BAND
+    failures = [] if low <= percent <= high else [f"{percent:.1f}% of the core, outside {low:.0f} to {high:.0f}%"]
+    report("utilization", failures, f"{percent:.1f}% of the core at the floorplan stage")
+
+
+def check_macros(block, default_halo):
+    core = box(block.getCoreArea())
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and placed(inst)]
+    outside, halo_missing, crowded = [], [], []
+    for macro in macros:
+        bounds = box(macro.getBBox())
+        if not placed(macro):
+            outside.append(f"{macro.getName()} is not placed")
+            continue
+        if bounds[0] < core[0] or bounds[1] < core[1] or bounds[2] > core[2] or bounds[3] > core[3]:
+            outside.append(f"{macro.getName()} reaches outside the core")
+        halo = halo_of(macro, default_halo)
+        if halo is None:
+            halo_missing.append(macro.getName())
+            continue
+        keep_out = (bounds[0] - halo[0], bounds[1] - halo[1], bounds[2] + halo[2], bounds[3] + halo[3])
+        intruders = [cell.getName() for cell in cells if overlap(box(cell.getBBox()), keep_out)]
+        if intruders:
+            crowded.append(f"{macro.getName()} has {len(intruders)} cells in its halo, e.g. {intruders[0]}")
+    report("macros_in_core", outside, f"{len(macros)} macros")
+    if halo_missing:
+        report("macro_halos", [f"no halo on {name} and none in the settings (MACRO_PLACE_HALO, MACRO_ROWS_HALO_X and _Y)" for name in halo_missing])
+    else:
+        report("macro_halos", crowded)
+    return macros
+
+
+def side_of(block, rect):
+    die = box(block.getDieArea())
+    x = (rect[0] + rect[2]) / 2
+    y = (rect[1] + rect[3]) / 2
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get), y
+
+
+def check_pins(block):
+    misplaced, heights = [], {"pt_in": {}, "pt_out": {}}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        match = re.match(r"^(\w+?)(?:\[(\d+)\])?$", name)
+        base, index = match.group(1), match.group(2)
+        if base not in PORT_SIDES:
+            misplaced.append(f"{name} has no side rule")
+            continue
+        rect = box(bterm.getBBox())
+        if rect[2] <= rect[0] and rect[3] <= rect[1]:
+            misplaced.append(f"{name} has no placed pin")
+            continue
+        side, y = side_of(block, rect)
+        if side != PORT_SIDES[base]:
+            misplaced.append(f"{name} is on the {side} edge, not the {PORT_SIDES[base]}")
+        if base in heights and index is not None:
+            heights[base][int(index)] = y
+    report("pin_sides", misplaced)
+
+    disorder = []
+    for base in ("pt_in", "pt_out"):
+        order = [heights[base][index] for index in sorted(heights[base])]
+        if not order:
+            disorder.append(f"no {base} pins")
+        elif any(upper <= lower for lower, upper in zip(order, order[1:])):
+            disorder.append(f"{base} does not ascend from the south in bit order")
+    if set(heights["pt_in"]) != set(heights["pt_out"]):
+        disorder.append("pt_in and pt_out have different bits")
+    tolerance = PIN_HEIGHT_TOLERANCE_UM * block.getDbUnitsPerMicron()
+    for index in sorted(set(heights["pt_in"]) & set(heights["pt_out"])):
+        if abs(heights["pt_in"][index] - heights["pt_out"][index]) > tolerance:
+            offset = um(block, heights["pt_out"][index] - heights["pt_in"][index])
+            disorder.append(f"pt_out[{index}] is {offset:+.3f} um from pt_in[{index}]")
+    report("pass_through_order", disorder)
+
+
+def columns_of(block, banks):
+    tolerance = COLUMN_TOLERANCE_UM * block.getDbUnitsPerMicron()
+    columns = []
+    for bank in sorted(banks, key=lambda inst: box(inst.getBBox())[0]):
+        left = box(bank.getBBox())[0]
+        if columns and left - columns[-1][0] <= tolerance:
+            columns[-1][1].append(bank)
+        else:
+            columns.append((left, [bank]))
+    return [members for left, members in columns]
+
+
+def master_pin_edge(master):
+    signal = [box(mterm.getBBox()) for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")]
+    if signal and all(rect[0] == 0 for rect in signal):
+        return "west"
+    return None
+
+
+def check_field(block, label, banks, column_count, default_halo, macros):
+    if not banks:
+        report(f"{label}_columns", [f"no {label} banks in the layout"])
+        return
+    master = banks[0].getMaster()
+    if master_pin_edge(master) != "west":
+        report(f"{label}_columns", [f"{master.getName()} does not have its pins on its left edge, so its orientation says nothing"])
+        return
+    columns = columns_of(block, banks)
+    if len(columns) != column_count:
+        report(f"{label}_columns", [f"{len(banks)} banks stand in {len(columns)} columns, not {column_count}"])
+        return
+
+    turned = []
+    for position, column in enumerate(columns):
+        wanted = "MY" if position % 2 == 0 else "R0"
+        for bank in column:
+            if bank.getOrient() != wanted:
+                turned.append(f"{bank.getName()} is {bank.getOrient()} in the {'west' if wanted == 'MY' else 'east'} column of its field, not {wanted}")
+    report(f"{label}_columns", turned, f"{len(banks)} banks in {len(columns)} columns")
+
+    facing, crowded = [], []
+    for west, east in zip(columns[0::2], columns[1::2]):
+        west_edge = max(box(bank.getBBox())[2] for bank in west)
+        east_edge = min(box(bank.getBBox())[0] for bank in east)
+        bottom = min(box(bank.getBBox())[1] for bank in west + east)
+        top = max(box(bank.getBBox())[3] for bank in west + east)
+        channel = (west_edge, bottom, east_edge, top)
+        if east_edge <= west_edge:
+            facing.append(f"the columns of {west[0].getName()} and {east[0].getName()} leave no channel")
+            continue
+        for side, column in (("east", west), ("west", east)):
+            for bank in column:
+                edge = PIN_EDGE.get(bank.getOrient())
+                if edge != side:
+                    facing.append(f"{bank.getName()} ({bank.getOrient()}) has its pins on its {edge or 'turned'} edge, away from its channel")
+        others = [macro.getName() for macro in macros if overlap(box(macro.getBBox()), channel)]
+        if others:
+            facing.append(f"the channel at {um(block, west_edge):.1f} um holds macros: {', '.join(others)}")
+
+        blocked = []
+        for macro in macros:
+            bounds = box(macro.getBBox())
+            halo = halo_of(macro, default_halo) or (0, 0, 0, 0)
+            keep_out = (bounds[0] - halo[0], bounds[1] - halo[1], bounds[2] + halo[2], bounds[3] + halo[3])
+            clipped = (max(keep_out[0], channel[0]), max(keep_out[1], channel[1]), min(keep_out[2], channel[2]), min(keep_out[3], channel[3]))
+            if clipped[0] < clipped[2] and clipped[1] < clipped[3]:
+                blocked.append(clipped)
+        for blockage in block.getBlockages():
+            if blockage.isSoft():
+                continue
+            rect = box(blockage.getBBox())
+            clipped = (max(rect[0], channel[0]), max(rect[1], channel[1]), min(rect[2], channel[2]), min(rect[3], channel[3]))
+            if clipped[0] < clipped[2] and clipped[1] < clipped[3]:
+                blocked.append(clipped)
+        free = (channel[2] - channel[0]) * (channel[3] - channel[1]) - union_area(blocked)
+        cells = sum(overlap(box(inst.getBBox()), channel) for inst in block.getInsts()
+                    if not inst.getMaster().isBlock() and placed(inst) and inst.getMaster().getType() != "CORE_SPACER")
+        density = 100.0 * cells / free if free > 0 else 100.0
+        where = f"{label} channel at x {um(block, channel[0]):.1f} to {um(block, channel[2]):.1f} um"
+        if density > CHANNEL_DENSITY_MAX:
+            crowded.append(f"{where} is {density:.1f}% full")
+        else:
+            print(f"      {where}: {density:.1f}% of {free / block.getDbUnitsPerMicron() ** 2:.0f} um2 free")
+    report(f"{label}_pins_face_channel", facing)
+    report(f"{label}_channel_density", crowded)
+
+
+def check_routing_layers(block, settings):
+    value = settings.get("MAX_ROUTING_LAYER")
+    if value is None:
+        report("routing_layers", ["the settings do not set MAX_ROUTING_LAYER"])
+        return
+    tech = block.getTech() if hasattr(block, "getTech") else block.getDataBase().getTech()
+    layer = tech.findLayer(value)
+    limit = tech.findLayer(TOP_SIGNAL_LAYER)
+    if layer is None or layer.getRoutingLevel() == 0:
+        report("routing_layers", [f"MAX_ROUTING_LAYER {value} is no routing layer of the kit"])
+    elif layer.getRoutingLevel() > limit.getRoutingLevel():
+        report("routing_layers", [f"MAX_ROUTING_LAYER is {value}, above {TOP_SIGNAL_LAYER}, which leaves signals on the supply layers"])
+    else:
+        report("routing_layers", [], f"signals up to {value}")
+
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_source(net, limit=64):
+    for _ in range(limit):
+        for bterm in net.getBTerms():
+            return bterm.getName()
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+        clock = [iterm for iterm in inputs if iterm.getMTerm().getName() in ("CLK", "A")]
+        if not clock:
+            return None
+        net = clock[0].getNet()
+    return None
+
+
+def trace_chain(net):
+    flops, clocks, seen = 0, set(), set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        ends = [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        if ends:
+            return ends[0], flops, clocks
+        onward = None
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            outputs = [out for out in inst.getITerms() if out.isOutputSignal() and out.getNet() is not None]
+            if pin == "SI" and inst.getMaster().isSequential():
+                flops += 1
+                clock_pin = inst.findITerm("CLK")
+                if clock_pin is not None and clock_pin.getNet() is not None:
+                    clocks.add(clock_source(clock_pin.getNet()))
+                onward = outputs[0].getNet() if outputs else None
+                break
+            if pin == "A" and len(outputs) == 1 and re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
+                onward = outputs[0].getNet()
+        net = onward
+    return None, flops, clocks
+
+
+def check_chains(block, wanted):
+    chains = {}
+    for bterm in block.getBTerms():
+        match = re.match(r"^scan_in\[(\d+)\]$", bterm.getName())
+        if match:
+            chains[int(match.group(1))] = trace_chain(bterm.getNet())
+    if not chains:
+        report("scan_chains", ["the layout has no scan_in ports"])
+        return
+    if not any(flops for ended, flops, clocks in chains.values()):
+        if wanted:
+            report("scan_chains", ["scan chains are not stitched yet"])
+        else:
+            print("NOTE  scan_chains: not stitched yet, and not asked for (--chains)")
+        return
+
+    problems = []
+    for index, (ended, flops, clocks) in sorted(chains.items()):
+        wanted_clock = "ring_clk" if index == 15 else "clk"
+        if ended != f"scan_out[{index}]" or not flops:
+            problems.append(f"chain {index} from scan_in[{index}] ends at {ended or 'no scan output'} after {flops} flops")
+        elif clocks != {wanted_clock}:
+            problems.append(f"chain {index} is clocked from {sorted(str(clock) for clock in clocks)}, not {wanted_clock} alone")
+    report("scan_chains", problems, f"{len(chains)} chains, {sum(flops for ended, flops, clocks in chains.values())} flops")
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="check_floorplan")
+    parser.add_argument("layout", help="placed database (.odb), or a DEF with --lef")
+    parser.add_argument("--floorplan", help="floorplan-stage database for utilization (default: 2_floorplan.odb beside the layout)")
+    parser.add_argument("--settings", help="flow settings (default: flow.config in design.json)")
+    parser.add_argument("--lef", action="append", default=[], help="more LEF files for a DEF, after the kit's and the macros'")
+    parser.add_argument("--chains", action="store_true", help="fail unless the scan chains are stitched")
+    args = parser.parse_args(sys.argv[1:])
+
+    with open("design.json") as handle:
+        design = json.load(handle)
+    settings_path = args.settings or design["flow"]["config"]
+    settings = read_settings(settings_path)
+
+    lefs = []
+    if not args.layout.endswith(".odb"):
+        kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+        lefs = [os.path.join(kit, name) for name in
+                ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
+        lefs += [os.path.join(kit, f"{macro}.lef") for macro in design["macros"]]
+    lefs += args.lef
+    args.lef = lefs
+    db, block = load(args.layout, args.lef)
+    print(f"layout {args.layout}, settings {settings_path}")
+
+    # a macro without its own halo keeps the one in the settings, or the rows cut around it
+    default_halo = None
+    if "MACRO_PLACE_HALO" in settings:
+        values = settings["MACRO_PLACE_HALO"].split()
+    else:
+        values = [settings.get("MACRO_ROWS_HALO_X"), settings.get("MACRO_ROWS_HALO_Y")]
+    if len(values) == 2 and None not in values:
+        scale = block.getDbUnitsPerMicron()
+        x, y = int(float(values[0]) * scale), int(float(values[1]) * scale)
+        default_halo = (x, y, x, y)
+
+    folder = os.path.dirname(args.layout)
+    candidates = [os.path.join(folder, "2_floorplan.odb"), os.path.join(folder, "..", "floorplan", os.path.basename(args.layout))]
+    floorplan_path = args.floorplan or next((path for path in candidates if os.path.isfile(path)), candidates[0])
+    floorplan_db, floorplan_block = None, None
+    if floorplan_path == args.layout:
+        floorplan_block = block
+    elif os.path.isfile(floorplan_path):
+        floorplan_db, floorplan_block = load(floorplan_path, args.lef)
+    if floorplan_block is None:
+        report("utilization", [f"no floorplan database at {floorplan_path} (give --floorplan)"])
+    else:
+        check_utilization(floorplan_block)
+
+    macros = check_macros(block, default_halo)
+    check_pins(block)
+    flow_banks = [inst for inst in macros if inst.getMaster().getName() == FLOW_BANK]
+    dedup_banks = [inst for inst in macros if inst.getMaster().getName() == DEDUP_BANK]
+    check_field(block, "flow_bank", flow_banks, 4, default_halo, macros)
+    check_field(block, "dedup_bank", dedup_banks, 2, default_halo, macros)
+    check_routing_layers(block, settings)
+    check_chains(block, args.chains)
+
+    failed = [item for item, failures in results if failures]
+    if failed:
+        print(f"floorplan check failed: {', '.join(failed)}")
+        return 1
+    print("floorplan check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        status = main()
+    except Exception as error:
+        print(f"FAIL  the floorplan check could not run: {error}")
+        status = 1
+    sys.exit(status)
