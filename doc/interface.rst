@@ -604,6 +604,16 @@ Ring reset alone:
   dropped. A request that the node had taken gets no response. If the core had
   served it, its effect stays.
 * Descriptors and decisions are not affected.
+* For two ``ring_clk`` cycles after the node leaves reset its view of the core's
+  state is refilled through its synchronizer, and requests for the slice are
+  refused with opcode 3. An acknowledge of an access dropped by the reset can
+  then not be taken for a later access.
+
+The handshake relies on two ratios that the clocks of this design meet with a
+wide margin: ``clk`` is at least twice as fast as ``ring_clk``, and the
+post-reset clear lasts longer than three ``ring_clk`` cycles. A low request seen
+by the core during its reset or clear does not count as the low request that it
+must see before it serves again.
 
 The pass-through has no reset and ignores both.
 
@@ -631,7 +641,7 @@ Meeting requests
        depends on the order
    * - a scan write and a lookup read in one cycle
      - the lookup read goes ahead and the scan write is dropped; the row is
-       scanned again on the next pass
+       scanned again by the bank's next scan access
    * - a ring copy-map write and a decision release on the copy-map port
      - order free, as above
    * - a ring register write and traffic
@@ -646,4 +656,5 @@ Meeting requests
    * - an access in the first cycle after a reset ends
      - a descriptor is not accepted (``desc_ready`` is low); a ring message that
        arrives within two ``ring_clk`` edges of ``ring_rst_n`` rising is
-       dropped, and one after that is served
+       dropped; a request for the slice in the next two cycles is refused with
+       opcode 3, and one after that is served
