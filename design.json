@@ -4,8 +4,22 @@
     "rtl/frs_sync.sv",
     "rtl/frs_clock_gate.sv",
     "rtl/frs_sram.sv",
+    "rtl/frs_bank_age.sv",
+    "rtl/frs_bank_decision.sv",
+    "rtl/frs_bank_port.sv",
+    "rtl/frs_bank_queue.sv",
+    "rtl/frs_bank_register.sv",
+    "rtl/frs_bank_scan.sv",
     "rtl/frs_flow_bank.sv",
     "rtl/frs_dedup_bank.sv",
+    "rtl/frs_ingress.sv",
+    "rtl/frs_hash.sv",
+    "rtl/frs_dispatch.sv",
+    "rtl/frs_merge.sv",
+    "rtl/frs_regs.sv",
+    "rtl/frs_control.sv",
+    "rtl/frs_ring_node.sv",
+    "rtl/frs_passthrough.sv",
     "rtl/frs.sv"
   ],
   "inc": [],
@@ -17,12 +31,25 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "frs_tb",
-    "files": ["tb/frs_model.sv", "tb/frs_tb.sv"],
+    "files": ["tb/frs_model.sv", "tb/frs_stimulus.sv", "tb/frs_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=virus",
+      "+test=same_flow",
+      "+test=backpressure",
+      "+test=ageing",
+      "+test=dedup",
+      "+test=flush",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=tcp"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/frs_model.sv",

@@ -1,0 +1,1723 @@
+module frs_tb;
+  import frs_model_pkg::*;
+  import frs_stimulus_pkg::*;
+
+  localparam int NORMAL = 0;
+  localparam int UNSURE = 1;
+  localparam int IN_RESET = 2;
+
+  localparam int ENABLE_OFF = 0;
+  localparam int ENABLE_ON = 1;
+  localparam int ENABLE_MOVING = 2;
+
+  localparam int MASTER_IDLE = 0;
+  localparam int MASTER_READY = 1;
+  localparam int MASTER_SENT = 2;
+  localparam int MASTER_WAIT = 3;
+  localparam int MASTER_DONE = 4;
+
+  localparam int RING_TIMEOUT = 60;
+
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic desc_valid;
+  logic desc_ready;
+  logic [175:0] desc_data;
+  logic dec_valid;
+  logic dec_ready;
+  logic [63:0] dec_data;
+  logic ring_in_valid;
+  logic [46:0] ring_in_data;
+  logic ring_out_valid;
+  logic [46:0] ring_out_data;
+  logic [2:0] slice_id;
+  logic [576:0] pt_in;
+  logic [576:0] pt_out;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  frs dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .dec_valid(dec_valid),
+    .dec_ready(dec_ready),
+    .dec_data(dec_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .slice_id(slice_id),
+    .pt_in(pt_in),
+    .pt_out(pt_out),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  typedef struct {
+    bit [175:0] data;
+    longint not_before;
+    int tag;
+  } send_t;
+
+  typedef struct {
+    prediction_t prediction;
+    int tag;
+  } pending_t;
+
+  frs_model model;
+  string test_name;
+  longint watchdog_cycles;
+
+  // clocks
+  real clk_half;
+  real period_ns;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_half = period_ns / 2.0;
+    clk = 0;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  // ring clock drifts against clk by a few ps each cycle
+  initial begin
+    ring_clk = 0;
+    #3.217;
+    forever #5.002 ring_clk = ~ring_clk;
+  end
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s (test %s, clk cycle %0d, time %0t)", reason, test_name, cycle, $time);
+    $finish;
+  endtask
+
+  // core domain state
+  longint cycle;
+  int core_low_edges;
+  int core_high_edges;
+  int core_status;
+  int core_epoch;
+  longint core_exit_cycle;
+  bit started_seen;
+  longint first_accept_cycle;
+
+  send_t desc_queue [$];
+  pending_t expected [$];
+  longint accepted_total;
+  longint transferred_total;
+  longint seen_new;
+  longint seen_hits;
+  longint seen_duplicates;
+  longint seen_not_tracked;
+  longint seen_aged;
+  longint head_wait;
+  int idle_cycles;
+  bit flush_writing;
+  int max_latency;
+  int last_latency;
+
+  int enable_state;
+  longint enable_off_at;
+  longint quiet_from;
+  longint quiet_until;
+  int flush_phase;
+
+  int ready_permille;
+  bit ready_hold_low;
+  longint ready_drop_cycle;
+  int drop_offset;
+  int pt_permille;
+
+  bit verbose;
+  int timed_sends;
+  int timed_late;
+  longint rate_from;
+  longint rate_to;
+  longint rate_count;
+
+  bit [63:0] tag_decision [int];
+
+  bit hold_previous;
+  bit [63:0] held_data;
+
+  bit [576:0] pt_in_history [2];
+  bit [576:0] pt_out_previous;
+  int pt_edges;
+
+  function automatic bit [175:0] random_bits176();
+    bit [191:0] value;
+    for (int i = 0; i < 6; i++)
+      value[i * 32 +: 32] = $urandom;
+    return value[175:0];
+  endfunction
+
+  function automatic bit [576:0] random_word(bit valid);
+    bit [607:0] value;
+    for (int i = 0; i < 19; i++)
+      value[i * 32 +: 32] = $urandom;
+    value[576] = valid;
+    return value[576:0];
+  endfunction
+
+  task automatic check_decision(input longint now);
+    pending_t head;
+    bit [63:0] want;
+    head = expected.pop_front();
+    want = head.prediction.decision;
+    if (dec_data[63:32] != want[63:32])
+      fail($sformatf("decision %h, expected %h (accepted at %0d)", dec_data, want, head.prediction.accepted));
+    if (head.prediction.duplicate) begin
+      if (dec_data[31:0] != 0)
+        fail($sformatf("duplicate with mask %h", dec_data[31:0]));
+    end
+    else if (!model.map_allows(head.prediction.index, dec_data[31:0], head.prediction.accepted, now))
+      fail($sformatf("mask %h for copy-map row %0d, expected %h", dec_data[31:0], head.prediction.index,
+                     model.map_value(head.prediction.index)));
+    transferred_total++;
+    seen_new += want[49];
+    seen_hits += want[50];
+    seen_duplicates += want[51];
+    seen_not_tracked += want[52];
+    seen_aged = head.prediction.aged_total;
+    last_latency = int'(now - head.prediction.accepted);
+    if (last_latency > max_latency)
+      max_latency = last_latency;
+    if (head.tag >= 100)
+      tag_decision[head.tag] = dec_data;
+  endtask
+
+  task automatic core_reset_actions();
+    model.reset();
+    expected.delete();
+    started_seen = 0;
+    enable_state = ENABLE_OFF;
+    flush_phase = 0;
+    quiet_from = 0;
+    quiet_until = -1;
+    hold_previous = 0;
+    head_wait = 0;
+    seen_new = 0;
+    seen_hits = 0;
+    seen_duplicates = 0;
+    seen_not_tracked = 0;
+    seen_aged = 0;
+  endtask
+
+  // core monitor and drivers
+  always @(posedge clk) begin : core_side
+    bit accept;
+    bit transfer;
+    bit next_ready;
+    bit pt_valid;
+    pending_t item;
+
+    cycle++;
+    if (cycle > watchdog_cycles)
+      fail("watchdog");
+
+    // reset status of this edge
+    if (!rst_n) begin
+      core_high_edges = 0;
+      core_low_edges++;
+      if (core_low_edges == 1) begin
+        core_epoch++;
+        core_reset_actions();
+      end
+      // the synchronizer may also delay the assertion, so the first three edges can go either way
+      core_status = core_low_edges <= 3 ? UNSURE : IN_RESET;
+    end
+    else begin
+      core_low_edges = 0;
+      if (core_high_edges < 1000000)
+        core_high_edges++;
+      if (core_high_edges <= 2)
+        core_status = IN_RESET;
+      else begin
+        if (core_high_edges == 3)
+          core_exit_cycle = cycle;
+        core_status = NORMAL;
+      end
+    end
+    if (enable_state == ENABLE_MOVING && enable_off_at != 0 && cycle >= enable_off_at) begin
+      enable_state = ENABLE_OFF;
+      enable_off_at = 0;
+    end
+
+    // pass-through, every edge from the fourth
+    pt_edges++;
+    if (pt_edges > 4) begin
+      if (pt_out[576] !== pt_in_history[1][576])
+        fail($sformatf("pt_out valid %b, pt_in valid two cycles earlier %b", pt_out[576], pt_in_history[1][576]));
+      if (pt_in_history[1][576]) begin
+        if (pt_out[575:0] !== pt_in_history[1][575:0])
+          fail("pt_out data differs from pt_in two cycles earlier");
+      end
+      else if (pt_out[575:0] !== pt_out_previous[575:0])
+        fail("pt_out data changed without a valid word");
+    end
+    pt_out_previous = pt_out;
+    pt_in_history[1] = pt_in_history[0];
+    pt_in_history[0] = pt_in;
+
+    accept = 0;
+    transfer = 0;
+    if (verbose && cycle >= rate_from && cycle < rate_to && !(desc_valid && desc_ready))
+      $display("no acceptance at %0d: valid %b ready %b", cycle, desc_valid, desc_ready);
+    if (core_status == NORMAL) begin
+      if (desc_ready) begin
+        if (!started_seen) begin
+          started_seen = 1;
+          model.start(cycle);
+        end
+        if (enable_state == ENABLE_OFF)
+          fail("desc_ready high while CONTROL.enable is 0");
+        if (cycle < core_exit_cycle + 256)
+          fail("desc_ready high before the post-reset clear can be done");
+        if (cycle >= quiet_from && cycle <= quiet_until)
+          fail("desc_ready high during a flush");
+      end
+
+      // idle, enabled and not flushing leaves no reason for desc_ready to be low
+      if (expected.size() == 0 && enable_state == ENABLE_ON && flush_phase == 0 && !flush_writing
+          && cycle > quiet_until + 300)
+        idle_cycles++;
+      else
+        idle_cycles = 0;
+      if (idle_cycles > 16 && !desc_ready)
+        fail($sformatf("desc_ready low in an idle block (last decision or flush check %0d cycles ago)", idle_cycles));
+
+      if (dec_valid && expected.size() == 0)
+        fail("decision without an accepted descriptor");
+      if (hold_previous && (!dec_valid || dec_data !== held_data))
+        fail($sformatf("decision changed before transfer: %h then %b %h", held_data, dec_valid, dec_data));
+      transfer = dec_valid && dec_ready;
+      if (transfer)
+        check_decision(cycle);
+      hold_previous = dec_valid && !dec_ready;
+      held_data = dec_data;
+
+      if (expected.size() > 0 && !transfer)
+        head_wait++;
+      else
+        head_wait = 0;
+      if (head_wait > 4000)
+        fail("decision lost: none transferred for 4000 cycles");
+
+      accept = desc_valid && desc_ready;
+      if (accept) begin
+        if (desc_queue.size() == 0 || desc_data !== desc_queue[0].data)
+          fail("bench error: accepted word is not the queue head");
+        item.prediction = model.accept(desc_data, cycle);
+        item.tag = desc_queue[0].tag;
+        expected.push_back(item);
+        if (accepted_total == 0 || first_accept_cycle < 0)
+          first_accept_cycle = cycle;
+        accepted_total++;
+        if (cycle >= rate_from && cycle < rate_to)
+          rate_count++;
+
+        if (item.tag == 1)
+          ready_drop_cycle = cycle + drop_offset;
+        if (desc_queue[0].not_before > 0) begin
+          timed_sends++;
+          if (cycle != desc_queue[0].not_before) begin
+            timed_late++;
+            if (verbose)
+              $display("timed descriptor accepted at %0d, wanted %0d", cycle, desc_queue[0].not_before);
+          end
+        end
+        void'(desc_queue.pop_front());
+      end
+    end
+    else begin
+      hold_previous = 0;
+      head_wait = 0;
+      if (core_status == IN_RESET) begin
+        if (desc_ready)
+          fail($sformatf("desc_ready high in core reset (edge %0d after the fall, %0d after the rise)", core_low_edges,
+                         core_high_edges));
+        if (dec_valid)
+          fail($sformatf("dec_valid high in core reset (edge %0d after the fall, %0d after the rise)", core_low_edges,
+                         core_high_edges));
+      end
+    end
+
+    // next inputs
+    if (desc_queue.size() > 0 && cycle + 1 >= desc_queue[0].not_before) begin
+      desc_valid <= 1;
+      desc_data <= desc_queue[0].data;
+    end
+    else begin
+      desc_valid <= 0;
+      desc_data <= random_bits176();
+    end
+
+    next_ready = ready_permille >= 1000 ? 1'b1 : ($urandom_range(999) < ready_permille);
+    if (ready_hold_low || cycle + 1 == ready_drop_cycle)
+      next_ready = 0;
+    dec_ready <= next_ready;
+
+    pt_valid = pt_permille >= 1000 ? 1'b1 : ($urandom_range(999) < pt_permille);
+    pt_in <= random_word(pt_valid);
+  end
+
+  // ring domain state
+  longint ring_cycle;
+  int ring_low_edges;
+  int ring_high_edges;
+  int ring_status;
+  int ring_previous_status;
+  int ring_epoch;
+  bit ring_fell;
+
+  bit wire_valid;
+  bit [46:0] wire_message;
+  bit wire_master;
+  bit sampled_valid;
+  bit [46:0] sampled_message;
+  bit sampled_master;
+  bit node_busy;
+  bit [46:0] node_request;
+
+  int master_state;
+  bit [46:0] master_message;
+  longint master_sent;
+  longint master_answered;
+  longint master_wait_start;
+  int master_epoch;
+  bit [1:0] master_opcode;
+  bit [31:0] master_data;
+  int ring_passes;
+  int ring_losses;
+  int ring_probes;
+  int background_permille;
+  int probe_permille;
+  bit drop_probe;
+
+  function automatic bit is_request_for_node(bit [46:0] message);
+    return message[46:45] <= 2'd1 && message[44:42] == slice_id;
+  endfunction
+
+  function automatic bit [46:0] background_message();
+    bit [46:0] message;
+    bit [2:0] other;
+    message = {$urandom, $urandom};
+    if ($urandom_range(3) == 0) begin
+      message[46:45] = 2'd2 + 2'($urandom_range(1));
+      message[44:42] = slice_id;
+    end
+    else begin
+      other = 3'($urandom_range(6));
+      if (other >= slice_id)
+        other++;
+      message[44:42] = other;
+    end
+    return message;
+  endfunction
+
+  // the bench drives at edge k, the node samples at k+1, and its output is seen at k+2
+  always @(posedge ring_clk) begin : ring_side
+    bit out_valid;
+    bit [46:0] out_data;
+    bit skip;
+
+    ring_cycle++;
+    out_valid = ring_out_valid;
+    out_data = ring_out_data;
+
+    // reset status of this edge
+    ring_previous_status = ring_status;
+    ring_fell = 0;
+    if (!ring_rst_n) begin
+      ring_high_edges = 0;
+      ring_low_edges++;
+      if (ring_low_edges == 1) begin
+        ring_epoch++;
+        ring_fell = 1;
+      end
+      ring_status = ring_low_edges <= 3 ? UNSURE : IN_RESET;
+    end
+    else begin
+      ring_low_edges = 0;
+      if (ring_high_edges < 1000000)
+        ring_high_edges++;
+      ring_status = ring_high_edges <= 2 ? IN_RESET : NORMAL;
+    end
+
+    // output of the previous edge against the message that the node sampled there
+    skip = ring_fell || ring_previous_status == UNSURE || ring_cycle < 4;
+    if (skip || ring_previous_status != NORMAL) begin
+      if (!skip && out_valid)
+        fail("ring_out_valid high in ring reset");
+      if (sampled_valid && sampled_master && master_state == MASTER_SENT)
+        master_state = MASTER_READY;
+      node_busy = 0;
+    end
+    else if (sampled_valid && is_request_for_node(sampled_message) && !node_busy) begin
+      if (out_valid)
+        fail($sformatf("ring slot not emptied by a request taken: %h", out_data));
+      node_busy = 1;
+      node_request = sampled_message;
+      if (sampled_master && master_state == MASTER_SENT) begin
+        master_state = MASTER_WAIT;
+        master_wait_start = ring_cycle;
+        master_epoch = ring_epoch;
+      end
+      else
+        fail("bench error: a probe was taken by an idle node");
+    end
+    else if (sampled_valid) begin
+      if (!out_valid || out_data !== sampled_message)
+        fail($sformatf("ring message %h not passed on (out %b %h)", sampled_message, out_valid, out_data));
+      if (sampled_master && master_state == MASTER_SENT) begin
+        master_state = MASTER_READY;
+        ring_passes++;
+      end
+    end
+    else if (out_valid) begin
+      if (!node_busy)
+        fail($sformatf("ring message %h out of nothing", out_data));
+      if (out_data[46:45] < 2'd2 || out_data[44:42] !== slice_id || out_data[41:32] !== node_request[41:32])
+        fail($sformatf("bad ring response %h to request %h", out_data, node_request));
+      if (out_data[46:45] == 2'd3 && out_data[31:0] != 0)
+        fail($sformatf("error response with data %h", out_data));
+      if (out_data[46:45] == 2'd2 && node_request[46:45] == 2'd1 && out_data[31:0] != node_request[31:0]
+          && (node_request[41:32] < 10'h100 || out_data[31:0] != (node_request[31:0] & model.register_mask(node_request[41:32]))))
+        fail($sformatf("write response data %h for request %h", out_data, node_request));
+      node_busy = 0;
+      if (master_state == MASTER_WAIT) begin
+        master_opcode = out_data[46:45];
+        master_data = out_data[31:0];
+        master_answered = cycle;
+        master_state = MASTER_DONE;
+      end
+    end
+    if (ring_status != NORMAL)
+      node_busy = 0;
+
+    if (master_state == MASTER_WAIT && ring_cycle - master_wait_start > RING_TIMEOUT) begin
+      if (ring_epoch == master_epoch)
+        fail($sformatf("no response to ring request %h", master_message));
+      master_state = MASTER_READY;
+      ring_losses++;
+    end
+
+    // the wire is sampled at this edge
+    sampled_valid = wire_valid;
+    sampled_message = wire_message;
+    sampled_master = wire_master;
+
+    // next ring input; a probe follows a message that keeps a busy node from answering
+    wire_master = 0;
+    if (master_state == MASTER_READY && ring_rst_n && ring_high_edges >= 2) begin
+      wire_valid = 1;
+      wire_message = master_message;
+      wire_master = 1;
+      if (master_sent < 0)
+        master_sent = cycle;
+      master_state = MASTER_SENT;
+    end
+    else if (node_busy && sampled_valid && ring_status == NORMAL && $urandom_range(999) < probe_permille) begin
+      wire_valid = 1;
+      wire_message = {$urandom, $urandom};
+      wire_message[46:45] = 2'($urandom_range(1));
+      wire_message[44:42] = slice_id;
+      ring_probes++;
+    end
+    else if ((ring_rst_n && ring_high_edges == 1 && drop_probe) || $urandom_range(999) < background_permille) begin
+      wire_valid = 1;
+      wire_message = background_message();
+    end
+    else begin
+      wire_valid = 0;
+      wire_message = {$urandom, $urandom};
+    end
+    ring_in_valid <= wire_valid;
+    ring_in_data <= wire_message;
+  end
+
+  // ring access primitives
+  task automatic ring_raw(input bit [46:0] message, output bit [1:0] opcode, output bit [31:0] data,
+                          output longint sent, output longint answered);
+    while (master_state != MASTER_IDLE)
+      @(posedge ring_clk);
+    master_message = message;
+    master_sent = -1;
+    master_state = MASTER_READY;
+    while (master_state != MASTER_DONE)
+      @(posedge ring_clk);
+    opcode = master_opcode;
+    data = master_data;
+    sent = master_sent;
+    answered = master_answered;
+    master_state = MASTER_IDLE;
+  endtask
+
+  // a ring access checked against the model and the register rules
+  task automatic serve_access(input bit write, input bit [9:0] address, input bit [31:0] data,
+                             output bit [1:0] opcode, output bit [31:0] value);
+    int epoch;
+    longint sent;
+    longint answered;
+    longint low;
+    longint high;
+    bit [1:0] want_opcode;
+    bit [31:0] want;
+    bit [31:0] care;
+    bit refusal_only;
+    bit quiet;
+    bit ready_known;
+    int previous_enable;
+
+    epoch = core_epoch;
+    quiet = expected.size() == 0 && desc_queue.size() == 0;
+    case (address)
+      ADDR_DESCRIPTORS: low = model.descriptors;
+      ADDR_NEW_FLOWS: low = seen_new;
+      ADDR_HITS: low = seen_hits;
+      ADDR_DUPLICATES: low = seen_duplicates;
+      ADDR_NOT_TRACKED: low = seen_not_tracked;
+      ADDR_AGED_OUT: low = (quiet ? model.aged_lookups + model.aged_must(cycle) : seen_aged) + model.aged_flushed_low;
+      default: low = 0;
+    endcase
+    if (write && address < 10'h100)
+      model.map_write_sent(address, data, cycle);
+    previous_enable = enable_state;
+    if (write && address == ADDR_CONTROL && data[0] != model.enable) begin
+      enable_state = ENABLE_MOVING;
+      enable_off_at = 0;
+    end
+
+    flush_writing = write && address == ADDR_FLUSH;
+    ring_raw({write ? 2'd1 : 2'd0, slice_id, address, data}, opcode, value, sent, answered);
+    flush_writing = 0;
+
+    // a core reset meeting the access leaves either outcome, and the clear removes its effect
+    if (core_epoch != epoch || core_status != NORMAL)
+      return;
+    refusal_only = answered < core_exit_cycle + 256;
+    if (refusal_only || (sent < core_exit_cycle + 320 && opcode == 2'd3)) begin
+      if (opcode != 2'd3)
+        fail($sformatf("ring access to %h served before the post-reset clear was done", address));
+      if (write && address < 10'h100)
+        model.map_write_answered(address, answered, 0);
+      if (write && address == ADDR_CONTROL)
+        enable_state = previous_enable;
+      return;
+    end
+
+    if (write) begin
+      if (address < 10'h100) begin
+        if (opcode != 2'd2)
+          fail($sformatf("copy-map write %h refused", address));
+        model.map_write_answered(address, answered, 1);
+        return;
+      end
+      if (address == ADDR_FLUSH && flush_phase == 2) begin
+        want_opcode = opcode;
+        if (opcode == 2'd2) begin
+          model.flush_apply(cycle);
+          flush_phase = 0;
+        end
+      end
+      else
+        want_opcode = model.register_write(address, data, flush_phase == 1, 0);
+      if (opcode != want_opcode)
+        fail($sformatf("write %h to %h answered with opcode %0d, expected %0d", data, address, opcode, want_opcode));
+      if (opcode == 2'd2) begin
+        void'(model.register_write(address, data, 0, 1));
+        if (address == ADDR_CONTROL) begin
+          if (data[0])
+            enable_state = ENABLE_ON;
+          else begin
+            enable_state = ENABLE_MOVING;
+            enable_off_at = cycle + 16;
+          end
+        end
+        if (address == ADDR_FLUSH) begin
+          flush_phase = 2;
+          quiet_from = answered + 8;
+          quiet_until = sent + 256;
+        end
+      end
+      else if (address == ADDR_CONTROL)
+        enable_state = previous_enable;
+      return;
+    end
+
+    ready_known = enable_state == ENABLE_OFF || flush_phase == 1;
+    model.register_read(address, flush_phase != 2, flush_phase == 1, ready_known, 1'b0, want_opcode, want, care);
+    if (opcode != want_opcode)
+      fail($sformatf("read of %h answered with opcode %0d, expected %0d", address, opcode, want_opcode));
+    if (opcode != 2'd2)
+      return;
+    if (address < 10'h100 && model.map_log[address].size() > 0) begin
+      if (!model.map_allows(address, value, cycle, cycle))
+        fail($sformatf("copy-map row %h reads %h, expected %h", address, value, want));
+      return;
+    end
+    if ((value & care) != (want & care))
+      fail($sformatf("register %h reads %h, expected %h (bits %h)", address, value, want, care));
+    // AGED_OUT is not exact in time, so it is held between what lookups and overdue scans must have counted
+    // and what they may have counted
+    if (address >= ADDR_DESCRIPTORS && address <= ADDR_AGED_OUT) begin
+      case (address)
+        ADDR_DESCRIPTORS: high = model.descriptors;
+        ADDR_NEW_FLOWS: high = model.new_flows;
+        ADDR_HITS: high = model.hits;
+        ADDR_DUPLICATES: high = model.duplicates;
+        ADDR_NOT_TRACKED: high = model.not_tracked;
+        default: high = model.aged_lookups + model.aged_may(cycle) + model.aged_flushed_high;
+      endcase
+      if (longint'(value) < low || longint'(value) > high)
+        fail($sformatf("counter %h reads %0d, expected %0d to %0d", address, value, low, high));
+    end
+    if (address == ADDR_FLUSH || address == ADDR_STATUS) begin
+      if (flush_phase == 2 && !value[address == ADDR_FLUSH ? 8 : 1]) begin
+        model.flush_apply(cycle);
+        flush_phase = 0;
+        if (address == ADDR_FLUSH && value[1:0] != model.configuration)
+          fail($sformatf("FLUSH reads configuration %0d after the flush, expected %0d", value[1:0], model.configuration));
+      end
+      // a read served just before the flush ends may be answered after the next acceptance
+      else if (flush_phase == 2 && address == ADDR_FLUSH && value[1:0] != model.flush_from
+               && value[1:0] != model.flush_next)
+        fail($sformatf("FLUSH reads configuration %0d during a flush", value[1:0]));
+    end
+  endtask
+
+  // one server process, so that the checks exist once however many accesses the runs make
+  bit access_pending;
+  bit access_write;
+  bit [9:0] access_address;
+  bit [31:0] access_data;
+  bit [1:0] access_opcode;
+  bit [31:0] access_value;
+
+  initial begin
+    access_pending = 0;
+    forever begin
+      while (!access_pending)
+        @(posedge clk);
+      serve_access(access_write, access_address, access_data, access_opcode, access_value);
+      access_pending = 0;
+    end
+  end
+
+  task automatic ring_access(input bit write, input bit [9:0] address, input bit [31:0] data,
+                             output bit [1:0] opcode, output bit [31:0] value);
+    while (access_pending)
+      @(posedge clk);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_pending = 1;
+    while (access_pending)
+      @(posedge clk);
+    opcode = access_opcode;
+    value = access_value;
+  endtask
+
+  task automatic write_register(input bit [9:0] address, input bit [31:0] data);
+    bit [1:0] opcode;
+    bit [31:0] value;
+    ring_access(1, address, data, opcode, value);
+  endtask
+
+  task automatic read_register(input bit [9:0] address, output bit [31:0] value);
+    bit [1:0] opcode;
+    ring_access(0, address, 0, opcode, value);
+  endtask
+
+  task automatic expect_refusal(input bit write, input bit [9:0] address, input bit [31:0] data);
+    bit [1:0] opcode;
+    bit [31:0] value;
+    ring_access(write, address, data, opcode, value);
+    if (opcode != 2'd3)
+      fail($sformatf("%s of %h not refused", write ? "write" : "read", address));
+  endtask
+
+  // descriptors
+  frs_stimulus stim;
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(input bit [175:0] desc, input longint not_before = 0, input int tag = 0);
+    send_t item;
+    item.data = desc;
+    item.not_before = not_before;
+    item.tag = tag;
+    desc_queue.push_back(item);
+  endtask
+
+  task automatic wait_sent();
+    while (desc_queue.size() > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_drained();
+    while (desc_queue.size() > 0 || expected.size() > 0)
+      @(posedge clk);
+  endtask
+
+  // cycle at which a given flow or dedup tick begins
+  function automatic longint flow_tick_cycle(longint tick);
+    return model.start_cycle + tick * (longint'(model.flow_prescale) + 1);
+  endfunction
+
+  function automatic longint flow_now();
+    return model.flow_time(cycle);
+  endfunction
+
+  // bring-up
+  task automatic write_map_rows(input int count);
+    int row;
+    bit [31:0] mask;
+    stim.map_rows.delete();
+    for (int i = 0; i < count; i++) begin
+      do
+        row = $urandom_range(255);
+      while (row inside {stim.map_rows});
+      stim.map_rows.push_back(row);
+      mask = $urandom;
+      if (mask == 0)
+        mask = 1;
+      write_register(10'(row), mask);
+    end
+  endtask
+
+  task automatic wait_core_clear();
+    while (core_status != NORMAL || cycle < core_exit_cycle + 330)
+      @(posedge clk);
+  endtask
+
+  task automatic settings(input int flow_prescale, input int dedup_prescale, input int flow_timeout, input int dedup_window);
+    if (flow_prescale != 1023)
+      write_register(ADDR_FLOW_PRESCALE, flow_prescale);
+    if (dedup_prescale != 0)
+      write_register(ADDR_DEDUP_PRESCALE, dedup_prescale);
+    if (flow_timeout != 2047)
+      write_register(ADDR_FLOW_TIMEOUT, flow_timeout);
+    if (dedup_window != 1024)
+      write_register(ADDR_DEDUP_WINDOW, dedup_window);
+  endtask
+
+  task automatic enable_and_start();
+    write_register(ADDR_CONTROL, 1);
+    while (!started_seen)
+      @(posedge clk);
+  endtask
+
+  task automatic release_resets();
+    wait_cycles(6);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    @(negedge clk);
+    rst_n = 1;
+    wait_core_clear();
+  endtask
+
+  task automatic bring_up(input int flow_prescale, input int dedup_prescale, input int flow_timeout,
+                          input int dedup_window, input int rows);
+    release_resets();
+    settings(flow_prescale, dedup_prescale, flow_timeout, dedup_window);
+    write_map_rows(rows);
+    enable_and_start();
+  endtask
+
+  // every counter exact once traffic has stopped
+  task automatic final_checks();
+    bit [31:0] value;
+    wait_drained();
+    wait_cycles(50);
+    for (int address = ADDR_DESCRIPTORS; address <= ADDR_AGED_OUT; address++)
+      read_register(10'(address), value);
+    read_register(ADDR_CONTROL, value);
+    read_register(ADDR_STATUS, value);
+    read_register(ADDR_FLUSH, value);
+    wait_cycles(20);
+    if (expected.size() != 0 || desc_queue.size() != 0)
+      fail("descriptors left at the end");
+    if (transferred_total == 0)
+      fail("no decision checked");
+    $display("decisions checked %0d, timed descriptors %0d (%0d late), ring passes %0d, losses %0d, probes %0d",
+             transferred_total, timed_sends, timed_late, ring_passes, ring_losses, ring_probes);
+  endtask
+
+  task automatic send_traffic(input int count, input int new_permille, input int duplicate_permille);
+    for (int i = 0; i < count; i++)
+      send(stim.traffic(new_permille, duplicate_permille, 600));
+  endtask
+
+  // copy-map writes to rows in use while decisions read them
+  task automatic map_rewrites(input int count);
+    for (int i = 0; i < count; i++)
+      write_register(10'(stim.map_rows[$urandom_range(stim.map_rows.size() - 1)]), $urandom);
+  endtask
+
+  task automatic counter_reads();
+    bit [31:0] value;
+    for (int address = ADDR_DESCRIPTORS; address <= ADDR_AGED_OUT; address++)
+      read_register(10'(address), value);
+  endtask
+
+  // runs
+  task automatic test_workload();
+    longint start;
+    watchdog_cycles = 150000;
+    pt_permille = 600;
+    background_permille = 200;
+    bring_up(63, 0, 100, 1024, 24);
+    send_traffic(23000, 350, 40);
+    while (accepted_total < 1000)
+      @(posedge clk);
+    start = cycle + 1;
+    rate_from = start;
+    rate_to = start + 20000;
+    counter_reads();
+    map_rewrites(6);
+    while (cycle < rate_to)
+      @(posedge clk);
+    if (desc_queue.size() == 0)
+      fail("workload ran dry inside the rate window");
+    $display("accepted %0d descriptors in the %0d-cycle window from cycle %0d", rate_count, rate_to - rate_from, rate_from);
+    $display("FIGURE rate_permille %0d", rate_count * 1000 / (rate_to - rate_from));
+    final_checks();
+  endtask
+
+  task automatic test_latency();
+    bit [175:0] desc;
+    watchdog_cycles = 60000;
+    pt_permille = 300;
+    background_permille = 100;
+    bring_up(1023, 0, 2047, 1024, 16);
+    for (int i = 0; i < 300; i++) begin
+      desc = stim.traffic(400, 150, 600);
+      send(desc, cycle + 2);
+      wait_drained();
+      wait_cycles($urandom_range(0, 6));
+    end
+    $display("FIGURE latency_cycles %0d", max_latency);
+    final_checks();
+  endtask
+
+  task automatic test_virus();
+    watchdog_cycles = 80000;
+    pt_permille = 1000;
+    background_permille = 300;
+    bring_up(7, 0, 200, 1024, 32);
+    for (int i = 0; i < 12000; i++)
+      send(stim.make_desc(stim.random_key(600), stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
+    final_checks();
+  endtask
+
+  task automatic test_same_flow();
+    bit [103:0] key;
+    bit [31:0] signature;
+    int bank;
+    watchdog_cycles = 80000;
+    pt_permille = 500;
+    background_permille = 200;
+    bring_up(0, 0, 24, 1024, 16);
+
+    // one flow at full rate
+    key = stim.random_key(1000);
+    for (int i = 0; i < 160; i++)
+      send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
+    key = stim.random_key(0);
+    for (int i = 0; i < 120; i++)
+      send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
+    wait_drained();
+
+    // one signature at full rate from alternating taps
+    key = stim.random_key(1000);
+    signature = $urandom;
+    for (int i = 0; i < 160; i++)
+      send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), signature, 2'(i % 2)));
+    for (int i = 0; i < 100; i++)
+      send(stim.make_desc(stim.random_key(500), stim.pick_rule(), 0, signature, 2'($urandom)));
+    wait_drained();
+
+    // lookups racing the scan on the rows of one bank, each row old enough for the scan to rewrite it
+    bank = $urandom_range(7);
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 128; i++) begin
+        key = stim.key_at(bank, -1, 700);
+        send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
+        send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
+      end
+      wait_drained();
+      wait_cycles(24 + 256 + 40);
+    end
+    wait_cycles(1500);
+    final_checks();
+  endtask
+
+  task automatic test_backpressure();
+    bit [31:0] value;
+    longint accepted_before;
+    int base_latency;
+    watchdog_cycles = 80000;
+    pt_permille = 500;
+    background_permille = 200;
+    bring_up(15, 0, 500, 1024, 16);
+
+    // random dec_ready
+    ready_permille = 750;
+    send_traffic(4000, 350, 40);
+    counter_reads();
+    wait_drained();
+
+    // one-cycle drops swept across the release of a decision
+    ready_permille = 1000;
+    send(stim.traffic(500, 0, 600), cycle + 10);
+    wait_drained();
+    base_latency = last_latency;
+    for (int offset = 0; offset <= base_latency + 4; offset++)
+      for (int burst = 1; burst <= 3; burst++) begin
+        drop_offset = offset;
+        send(stim.traffic(500, 100, 600), cycle + 10, 1);
+        for (int i = 1; i < burst; i++)
+          send(stim.traffic(500, 100, 600));
+        wait_drained();
+        wait_cycles(5);
+      end
+
+    // a long stretch that fills the reorder buffer
+    ready_hold_low = 1;
+    accepted_before = accepted_total;
+    send_traffic(80, 500, 0);
+    wait_cycles(400);
+    if (accepted_total - accepted_before < 32)
+      fail($sformatf("only %0d descriptors accepted with dec_ready low", accepted_total - accepted_before));
+    if (accepted_total - accepted_before > 40)
+      fail($sformatf("%0d descriptors accepted with dec_ready low", accepted_total - accepted_before));
+    if (desc_ready)
+      fail("desc_ready high with a full reorder buffer");
+    read_register(ADDR_DESCRIPTORS, value);
+    if (value != model.descriptors)
+      fail("DESCRIPTORS differs while stalled");
+    read_register(ADDR_STATUS, value);
+    if (value[2])
+      fail("STATUS shows desc_ready with a full reorder buffer");
+    counter_reads();
+    ready_hold_low = 0;
+    wait_drained();
+
+    ready_permille = 500;
+    send_traffic(1500, 300, 40);
+    wait_drained();
+    ready_permille = 1000;
+    final_checks();
+  endtask
+
+  task automatic test_ageing();
+    bit [103:0] key;
+    bit [103:0] other;
+    bit [103:0] third;
+    bit [103:0] fill;
+    bit [103:0] phase_keys [6];
+    bit [103:0] flows [$];
+    int rows [6];
+    int bank;
+    int row;
+    int key_bank;
+    int key_row;
+    longint base;
+    watchdog_cycles = 120000;
+    pt_permille = 400;
+    background_permille = 200;
+    bring_up(0, 0, 40, 1024, 16);
+
+    // expiry at exactly FLOW_TIMEOUT + 1 ticks
+    base = flow_now() + 60;
+    for (int i = 0; i < 8; i++)
+      flows.push_back(stim.random_key(600));
+    for (int step = 0; step < 3; step++)
+      foreach (flows[i])
+        send(stim.make_desc(flows[i], stim.pick_rule(), step == 0 ? 4'h0 : 4'h2, $urandom, 0),
+             flow_tick_cycle(base + 3 * i + (step == 0 ? 0 : step == 1 ? 40 : 81 + 40)));
+    wait_drained();
+
+    // the other way ages: with a new flow, then with a hit
+    base = flow_now() + 20;
+    bank = $urandom_range(7);
+    row = $urandom_range(255);
+    key = stim.key_at(bank, row, 1000);
+    other = stim.key_at(bank, row, 1000);
+    third = stim.key_at(bank, row, 0);
+    fill = stim.key_at(bank, row, 1000);
+    send(stim.make_desc(key, stim.pick_rule(), 4'h1, $urandom, 0), flow_tick_cycle(base));
+    send(stim.make_desc(other, stim.pick_rule(), 4'h1, $urandom, 0), flow_tick_cycle(base + 10));
+    send(stim.make_desc(third, stim.pick_rule(), 4'h0, $urandom, 0), flow_tick_cycle(base + 45));
+    send(stim.make_desc(other, stim.pick_rule(), 4'h2, $urandom, 0), flow_tick_cycle(base + 51));
+    send(stim.make_desc(fill, stim.pick_rule(), 4'h4, $urandom, 0), flow_tick_cycle(base + 52));
+    send(stim.make_desc(third, stim.pick_rule(), 4'h0, $urandom, 0), flow_tick_cycle(base + 80));
+    send(stim.make_desc(key, stim.pick_rule(), 4'h0, $urandom, 0), flow_tick_cycle(base + 82));
+    send(stim.make_desc(key, stim.pick_rule(), 4'h2, $urandom, 0), flow_tick_cycle(base + 140));
+    send(stim.make_desc(fill, stim.pick_rule(), 4'h0, $urandom, 0), flow_tick_cycle(base + 141));
+    wait_drained();
+
+    // the same descriptors with the scan free, then starved by lookups on the same bank
+    bank = $urandom_range(7);
+    for (int j = 0; j < 6; j++) begin
+      rows[j] = 40 * j + $urandom_range(39);
+      phase_keys[j] = stim.key_at(bank, rows[j], 600);
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      base = flow_now() + 30;
+      for (int j = 0; j < 6; j++)
+        send(stim.make_desc(phase_keys[j], 8'(stim.map_rows[j]), 4'h1, 32'h1000 + j, 0), flow_tick_cycle(base + j), 100 + 10 * phase + j);
+      if (phase == 1)
+        while (flow_now() < base + 1600) begin
+          key = stim.key_at(bank, -1, 600);
+          stim.key_place(key, key_bank, key_row);
+          if (!(key_row inside {rows}))
+            send(stim.make_desc(key, stim.pick_rule(), 0, $urandom, 1));
+          while (desc_queue.size() >= 8)
+            @(posedge clk);
+        end
+      for (int j = 0; j < 6; j++) begin
+        send(stim.make_desc(phase_keys[j], 8'(stim.map_rows[6 + j]), 4'h2, 32'h2000 + j, 1), flow_tick_cycle(base + 1700 + 3 * j), 200 + 10 * phase + j);
+        send(stim.make_desc(stim.key_at(bank, rows[j], 0), 8'(stim.map_rows[j]), 0, 32'h3000 + j, 2), flow_tick_cycle(base + 1701 + 3 * j));
+        send(stim.make_desc(phase_keys[j], 8'(stim.map_rows[j]), 4'h4, 32'h4000 + j, 3), flow_tick_cycle(base + 1702 + 3 * j), 300 + 10 * phase + j);
+      end
+      wait_drained();
+      if (phase == 0) begin
+        write_register(ADDR_FLUSH, 0);
+        begin
+          bit [31:0] value;
+          do
+            read_register(ADDR_FLUSH, value);
+          while (value[8]);
+        end
+      end
+    end
+    for (int j = 0; j < 6; j++)
+      for (int step = 100; step <= 300; step += 100)
+        if ((tag_decision[step + j] ^ tag_decision[step + 10 + j]) & 64'hffff_f000_ffff_ffff)
+          fail($sformatf("decision %0d differs between scan loads: %h and %h", step + j, tag_decision[step + j],
+                         tag_decision[step + 10 + j]));
+
+    // a descriptor frozen behind a full reorder buffer is judged at its own time
+    key = stim.random_key(1000);
+    other = stim.random_key(0);
+    base = flow_now() + 20;
+    send(stim.make_desc(key, stim.pick_rule(), 4'h1, $urandom, 0), flow_tick_cycle(base));
+    send(stim.make_desc(other, stim.pick_rule(), 0, $urandom, 0), flow_tick_cycle(base + 1));
+    wait_drained();
+    ready_hold_low = 1;
+    for (int i = 0; i < 16; i++)
+      send(stim.make_desc(stim.random_key(600), stim.pick_rule(), 0, $urandom, 0), flow_tick_cycle(base + 20));
+    send(stim.make_desc(key, stim.pick_rule(), 4'h2, $urandom, 1), flow_tick_cycle(base + 40));
+    send(stim.make_desc(other, stim.pick_rule(), 4'h0, $urandom, 1), flow_tick_cycle(base + 42));
+    for (int i = 0; i < 12; i++)
+      send(stim.make_desc(stim.random_key(600), stim.pick_rule(), 0, $urandom, 0));
+    while (flow_now() < base + 400)
+      @(posedge clk);
+    ready_hold_low = 0;
+    wait_drained();
+
+    // a bank kept busy for more than a wrap of the flow time still ages its entries
+    bank = $urandom_range(7);
+    row = $urandom_range(255);
+    key = stim.key_at(bank, row, 1000);
+    base = flow_now() + 10;
+    send(stim.make_desc(key, stim.pick_rule(), 4'h1, $urandom, 0), flow_tick_cycle(base));
+    wait_sent();
+    while (flow_now() < base + 4096 + 5) begin
+      fill = stim.key_at(bank, -1, 600);
+      stim.key_place(fill, key_bank, key_row);
+      if (key_row != row)
+        send(stim.make_desc(fill, stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
+      while (desc_queue.size() >= 4)
+        @(posedge clk);
+    end
+    send(stim.make_desc(key, stim.pick_rule(), 4'h2, $urandom, 0), flow_tick_cycle(base + 4096 + 35));
+    wait_drained();
+    wait_cycles(2600);
+    final_checks();
+  endtask
+
+  function automatic longint dedup_tick_cycle(longint tick);
+    return model.start_cycle + tick * (longint'(model.dedup_prescale) + 1);
+  endfunction
+
+  task automatic test_dedup();
+    bit [103:0] keys [8];
+    bit [31:0] signatures [8];
+    int protected_slots [$];
+    longint base;
+    int caught;
+    int repeats;
+    bit [175:0] desc;
+    bit [175:0] stream [$];
+    int distances [4] = '{128, 512, 1024, 2048};
+    watchdog_cycles = 110000;
+    pt_permille = 300;
+    background_permille = 150;
+    bring_up(1023, 0, 2047, 8192, 16);
+
+    for (int i = 0; i < 8; i++) begin
+      keys[i] = stim.random_key(600);
+      signatures[i] = $urandom;
+      protected_slots.push_back(stim.dedup_slot(keys[i], signatures[i]));
+    end
+    base = model.dedup_time(cycle) + 30;
+
+    // window edges, same tap, a duplicate leaves the entry unchanged
+    send(stim.make_desc(keys[0], stim.pick_rule(), 0, signatures[0], 0), dedup_tick_cycle(base));
+    send(stim.make_desc(keys[1], stim.pick_rule(), 0, signatures[1], 0), dedup_tick_cycle(base + 1));
+    send(stim.make_desc(keys[2], stim.pick_rule(), 0, signatures[2], 1), dedup_tick_cycle(base + 2));
+    send(stim.make_desc(keys[3], stim.pick_rule(), 0, signatures[3], 0), dedup_tick_cycle(base + 3));
+    send(stim.make_desc(keys[3], stim.pick_rule(), 0, signatures[3], 2), dedup_tick_cycle(base + 4));
+    send(stim.make_desc(keys[3], stim.pick_rule(), 0, signatures[3], 0), dedup_tick_cycle(base + 5));
+    send(stim.make_desc(keys[3], stim.pick_rule(), 0, signatures[3], 3), dedup_tick_cycle(base + 6));
+    send(stim.make_desc(keys[4], stim.pick_rule(), 0, signatures[4], 0), dedup_tick_cycle(base + 7));
+    send(stim.make_desc(keys[5], stim.pick_rule(), 0, signatures[5], 0), dedup_tick_cycle(base + 8));
+    send(stim.make_desc(keys[6], stim.pick_rule(), 0, signatures[6], 3), dedup_tick_cycle(base + 9));
+    send(stim.make_desc(keys[6], stim.pick_rule(), 0, signatures[6] + 1, 2), dedup_tick_cycle(base + 10));
+    send(stim.make_desc(keys[2], stim.pick_rule(), 0, signatures[2], 1), dedup_tick_cycle(base + 12));
+    send(stim.make_desc(keys[2], stim.pick_rule(), 0, signatures[2], 3), dedup_tick_cycle(base + 14));
+    send(stim.make_desc(keys[6], stim.pick_rule(), 0, signatures[6], 1), dedup_tick_cycle(base + 20));
+    send(stim.make_desc(keys[7], stim.pick_rule(), 0, signatures[7], 2), dedup_tick_cycle(base + 21));
+    send(stim.make_desc(keys[7] ^ 104'h1, stim.pick_rule(), 0, signatures[7], 1), dedup_tick_cycle(base + 22));
+    send(stim.make_desc(keys[7], stim.pick_rule(), 0, signatures[7], 0), dedup_tick_cycle(base + 21 + 8000));
+    send(stim.make_desc(keys[0], stim.pick_rule(), 0, signatures[0], 1), dedup_tick_cycle(base + 8192));
+    send(stim.make_desc(keys[1], stim.pick_rule(), 0, signatures[1], 2), dedup_tick_cycle(base + 1 + 8193));
+    send(stim.make_desc(keys[3], stim.pick_rule(), 0, signatures[3], 1), dedup_tick_cycle(base + 5 + 8192));
+    wait_drained();
+
+    // catch rate against the distance of the repeat, at one new signature per cycle
+    foreach (distances[d]) begin
+      caught = 0;
+      repeats = 0;
+      stream.delete();
+      for (int i = 0; i < distances[d] + 1000; i++) begin
+        if (i % 4 == 3 && i >= distances[d] && stream[i - distances[d]][163:162] == 2'd0) begin
+          desc = stim.copy_from_tap(stream[i - distances[d]], 1);
+          send(desc, 0, 1000 + i);
+        end
+        else begin
+          do
+            desc = stim.make_desc(stim.random_key(600), stim.pick_rule(), 0, $urandom, 0);
+          while (stim.dedup_slot(desc[103:0], desc[147:116]) inside {protected_slots});
+          send(desc);
+        end
+        stream.push_back(desc);
+      end
+      wait_drained();
+      foreach (tag_decision[tag])
+        if (tag >= 1000) begin
+          repeats++;
+          caught += tag_decision[tag][51];
+        end
+      tag_decision.delete();
+      $display("dedup catch rate %0d per mille for repeats %0d descriptors after the original", caught * 1000 / repeats,
+               distances[d]);
+    end
+
+    // repeats after a full wrap of the dedup time
+    send(stim.make_desc(keys[5], stim.pick_rule(), 0, signatures[5], 2), dedup_tick_cycle(base + 8 + 65536));
+    send(stim.make_desc(keys[4], stim.pick_rule(), 0, signatures[4], 1), dedup_tick_cycle(base + 7 + 65536 + 5));
+    wait_drained();
+    final_checks();
+  endtask
+
+  task automatic poll_flush();
+    bit [31:0] value;
+    do begin
+      wait_cycles(50);
+      read_register(ADDR_FLUSH, value);
+    end while (value[8]);
+  endtask
+
+  task automatic test_flush();
+    bit [103:0] moved [$];
+    bit [31:0] value;
+    int bank;
+    int row;
+    watchdog_cycles = 80000;
+    pt_permille = 500;
+    background_permille = 200;
+    bring_up(31, 0, 300, 1024, 16);
+
+    // flows of one bank, moved by the next configuration
+    bank = $urandom_range(7);
+    for (int i = 0; i < 24; i++)
+      moved.push_back(stim.key_at(bank, -1, 600));
+    foreach (moved[i])
+      send(stim.make_desc(moved[i], stim.pick_rule(), 4'h1, $urandom, 0));
+    send_traffic(1500, 300, 40);
+    foreach (moved[i])
+      send(stim.make_desc(moved[i], stim.pick_rule(), 4'h2, $urandom, 0));
+    send_traffic(1500, 300, 40);
+    while (accepted_total < 900)
+      @(posedge clk);
+    write_register(ADDR_FLUSH, 1);
+    poll_flush();
+    stim.configuration = 1;
+    foreach (moved[i])
+      send(stim.make_desc(moved[i], stim.pick_rule(), 4'h2, $urandom, 0));
+    wait_drained();
+
+    // a flush held back by dec_ready, refusing a second flush
+    ready_hold_low = 1;
+    send_traffic(60, 300, 40);
+    wait_cycles(200);
+    write_register(ADDR_FLUSH, 2);
+    flush_phase = 1;
+    read_register(ADDR_FLUSH, value);
+    read_register(ADDR_STATUS, value);
+    expect_refusal(1, ADDR_FLUSH, 3);
+    counter_reads();
+    ready_hold_low = 0;
+    flush_phase = 2;
+    poll_flush();
+    stim.configuration = 2;
+    send_traffic(1500, 300, 40);
+    foreach (moved[i])
+      send(stim.make_desc(moved[i], stim.pick_rule(), 4'h0, $urandom, 0));
+    wait_drained();
+
+    // flushes without traffic
+    write_register(ADDR_FLUSH, 3);
+    poll_flush();
+    stim.configuration = 3;
+    send_traffic(1000, 300, 40);
+    foreach (moved[i])
+      send(stim.make_desc(moved[i], stim.pick_rule(), 4'h0, $urandom, 0));
+    wait_drained();
+    write_register(ADDR_FLUSH, 32'hffff_fff0);
+    poll_flush();
+    stim.configuration = 0;
+    send_traffic(1000, 300, 40);
+    final_checks();
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] value;
+    bit [1:0] opcode;
+    int row_held;
+    int row_early;
+    bit [175:0] waiting;
+    watchdog_cycles = 80000;
+    pt_permille = 700;
+    background_permille = 250;
+    bring_up(7, 0, 300, 1024, 16);
+    ready_permille = 800;
+    send_traffic(3000, 350, 40);
+    while (accepted_total < 1200)
+      @(posedge clk);
+
+    // a copy-map write in the handshake when the core reset comes
+    row_held = stim.map_rows[0];
+    row_early = stim.map_rows[1];
+    fork
+      begin
+        // the pin falls 2.3 ns before the node takes the request, so that the reset begins before the core
+        // can see it whether or not the synchronizer delays the assertion
+        while (master_state != MASTER_SENT)
+          @(posedge clk);
+        @(negedge ring_clk);
+        #2.7;
+        rst_n = 0;
+      end
+    join_none
+    ring_access(1, 10'(row_held), 32'hA5A5_0001, opcode, value);
+    if (opcode != 2'd3)
+      fail("copy-map write held in the handshake by a core reset not refused");
+    desc_queue.delete();
+    ring_access(0, ADDR_CONTROL, 0, opcode, value);
+    if (opcode != 2'd3)
+      fail("register read during core reset not refused");
+    wait_cycles(30);
+
+    // a descriptor offered from the first cycle after the reset, and a ring write in the first ring cycle
+    waiting = stim.make_desc(stim.random_key(600), 8'(row_early), 0, $urandom, 0);
+    send(waiting);
+    @(negedge clk);
+    rst_n = 1;
+    while (core_status != NORMAL)
+      @(posedge clk);
+    ring_access(1, 10'(row_early), 32'h5A5A_0002, opcode, value);
+    if (opcode != 2'd3)
+      fail("ring write in the post-reset clear not refused");
+    wait_core_clear();
+    read_register(10'(row_held), value);
+    read_register(10'(row_early), value);
+    counter_reads();
+    read_register(ADDR_STATUS, value);
+    read_register(ADDR_CONTROL, value);
+    read_register(ADDR_FLUSH, value);
+    read_register(ADDR_FLOW_PRESCALE, value);
+    wait_cycles(300);
+
+    // statics are writable again until the time bases restart
+    settings(3, 1, 200, 500);
+    write_map_rows(16);
+    write_register(10'(row_early), 32'h5A5A_0003);
+    if (!(row_early inside {stim.map_rows}))
+      stim.map_rows.push_back(row_early);
+    first_accept_cycle = -1;
+    enable_and_start();
+    while (first_accept_cycle < 0)
+      @(posedge clk);
+    if (first_accept_cycle != model.start_cycle)
+      fail("descriptor waiting since the reset not accepted in the first ready cycle");
+    ready_permille = 800;
+    for (int i = 0; i < 400; i++)
+      send(stim.make_desc(stim.random_key(600), i % 2 ? 8'(row_held) : 8'(row_early), 4'($urandom), $urandom, 2'($urandom)));
+    send_traffic(1500, 350, 40);
+    wait_drained();
+
+    // a reset with nothing in flight
+    wait_cycles(20);
+    #0.4;
+    rst_n = 0;
+    wait_cycles(20);
+    release_resets_core();
+    settings(1023, 0, 2047, 1024);
+    write_map_rows(8);
+    enable_and_start();
+    ready_permille = 1000;
+    send_traffic(800, 350, 40);
+    final_checks();
+  endtask
+
+  task automatic release_resets_core();
+    @(negedge clk);
+    rst_n = 1;
+    wait_core_clear();
+  endtask
+
+  task automatic ring_reset_pulse(input int low_cycles);
+    ring_rst_n = 0;
+    repeat (low_cycles) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic test_ring_reset();
+    bit [31:0] value;
+    int spare;
+    int losses;
+    watchdog_cycles = 80000;
+    pt_permille = 500;
+    background_permille = 400;
+    bring_up(15, 0, 400, 1024, 16);
+    ready_permille = 900;
+    send_traffic(6000, 350, 40);
+    wait_cycles(500);
+
+    // a reset while the node holds a request
+    losses = ring_losses;
+    for (int i = 0; i < 3; i++) begin
+      do
+        spare = $urandom_range(255);
+      while (spare inside {stim.map_rows});
+      fork
+        begin
+          while (master_state != MASTER_SENT)
+            @(posedge clk);
+          if (i > 0) begin
+            @(posedge ring_clk);
+            #(10.0 * i - 9.7);
+          end
+          ring_reset_pulse(5 + i);
+        end
+      join_none
+      if (i == 1)
+        write_register(10'(spare), $urandom);
+      else
+        read_register(ADDR_DESCRIPTORS, value);
+      read_register(10'(spare), value);
+      wait_cycles(200);
+    end
+
+    // accesses in the first ring cycles after the reset ends
+    for (int i = 0; i < 2; i++) begin
+      drop_probe = 1;
+      @(posedge ring_clk);
+      #0.3;
+      fork
+        ring_reset_pulse(4);
+      join_none
+      @(posedge ring_clk);
+      losses = ring_losses;
+      read_register(ADDR_HITS, value);
+      if (ring_losses != losses)
+        fail("ring request in the first cycle after the ring reset not served");
+      drop_probe = 0;
+      wait_cycles(300);
+    end
+    counter_reads();
+    wait_drained();
+    final_checks();
+  endtask
+
+  task automatic test_ring();
+    bit [31:0] value;
+    bit [9:0] unlisted [7] = '{10'h107, 10'h10E, 10'h10F, 10'h180, 10'h1FF, 10'h200, 10'h3FF};
+    int rows [$];
+    int row;
+    watchdog_cycles = 80000;
+    pt_permille = 300;
+    background_permille = 400;
+    probe_permille = 500;
+    release_resets();
+
+    // reset values and refusals before the start
+    for (int address = ADDR_CONTROL; address <= ADDR_AGED_OUT; address++)
+      if (address != 10'h107)
+        read_register(10'(address), value);
+    foreach (unlisted[i]) begin
+      expect_refusal(0, unlisted[i], 0);
+      expect_refusal(1, unlisted[i], $urandom);
+    end
+    for (int address = ADDR_STATUS; address <= ADDR_AGED_OUT; address++)
+      if (address != 10'h107)
+        expect_refusal(1, 10'(address), $urandom);
+    write_register(ADDR_FLOW_PRESCALE, 32'hABCD_0005);
+    write_register(ADDR_DEDUP_PRESCALE, 32'h1234_0002);
+    write_register(ADDR_FLOW_TIMEOUT, 32'hFFFF_F87F);
+    write_register(ADDR_DEDUP_WINDOW, 32'hFFFF_8123);
+    write_register(ADDR_CONTROL, 32'hFFFF_FFFE);
+    for (int address = ADDR_CONTROL; address <= ADDR_STATUS; address++)
+      read_register(10'(address), value);
+    write_register(ADDR_FLUSH, 32'h5555_5551);
+    poll_flush();
+    stim.configuration = 1;
+
+    // copy-map rows
+    write_map_rows(40);
+    for (int i = 0; i < 40; i++)
+      read_register(10'(stim.map_rows[i]), value);
+    for (int i = 0; i < 12; i++) begin
+      row = $urandom_range(255);
+      read_register(10'(row), value);
+    end
+
+    enable_and_start();
+    read_register(ADDR_STATUS, value);
+    expect_refusal(1, ADDR_FLOW_PRESCALE, 7);
+    expect_refusal(1, ADDR_DEDUP_PRESCALE, 0);
+    expect_refusal(1, ADDR_FLOW_TIMEOUT, 100);
+    expect_refusal(1, ADDR_DEDUP_WINDOW, 100);
+    for (int address = ADDR_FLOW_PRESCALE; address <= ADDR_DEDUP_WINDOW; address++)
+      read_register(10'(address), value);
+
+    // traffic with counters and copy-map writes meeting releases
+    ready_permille = 900;
+    send_traffic(8000, 350, 40);
+    for (int i = 0; i < 4; i++) begin
+      counter_reads();
+      map_rewrites(4);
+      read_register(10'(stim.map_rows[$urandom_range(stim.map_rows.size() - 1)]), value);
+    end
+
+    // enable cleared stops acceptance only
+    write_register(ADDR_CONTROL, 0);
+    wait_cycles(40);
+    read_register(ADDR_STATUS, value);
+    read_register(ADDR_CONTROL, value);
+    while (expected.size() > 0)
+      @(posedge clk);
+    if (desc_queue.size() == 0)
+      fail("bench error: traffic ended before enable was cleared");
+    counter_reads();
+    write_register(ADDR_CONTROL, 1);
+    wait_drained();
+    probe_permille = 0;
+    final_checks();
+  endtask
+
+  task automatic test_tcp();
+    bit [103:0] key;
+    bit [103:0] keys [4];
+    bit [175:0] batch [$];
+    int bank;
+    int row;
+    watchdog_cycles = 60000;
+    pt_permille = 300;
+    background_permille = 150;
+    bring_up(1023, 0, 2047, 1024, 16);
+
+    // every flag combination from every state that a new flow can take
+    for (int first = 0; first < 16; first++)
+      for (int second = 0; second < 16; second++) begin
+        key = stim.random_key(1000);
+        send(stim.make_desc(key, stim.pick_rule(), 4'(first), $urandom, 0));
+        batch.push_back(stim.make_desc(key, stim.pick_rule(), 4'(second), $urandom, 0));
+        batch.push_back(stim.make_desc(key, stim.pick_rule(), 4'($urandom), $urandom, 0));
+      end
+    foreach (batch[i])
+      send(batch[i]);
+    batch.delete();
+    wait_drained();
+
+    // from closing and closed
+    for (int second = 0; second < 16; second++) begin
+      key = stim.random_key(1000);
+      send(stim.make_desc(key, stim.pick_rule(), 4'h4, $urandom, 0));
+      send(stim.make_desc(key, stim.pick_rule(), 4'h4, $urandom, 0));
+      send(stim.make_desc(key, stim.pick_rule(), 4'(second), $urandom, 0));
+      send(stim.make_desc(key, stim.pick_rule(), 4'(second), $urandom, 0));
+    end
+
+    // other protocols keep state 0
+    for (int flags = 0; flags < 16; flags++) begin
+      key = stim.random_key(0);
+      send(stim.make_desc(key, stim.pick_rule(), 4'(flags), $urandom, 0));
+      send(stim.make_desc(key, stim.pick_rule(), 4'(15 - flags), $urandom, 0));
+      key[103:96] = 8'd6;
+      send(stim.make_desc(key, stim.pick_rule(), 4'(flags), $urandom, 0));
+    end
+    wait_drained();
+
+    // three flows in one row, the third not tracked
+    for (int i = 0; i < 6; i++) begin
+      bank = $urandom_range(7);
+      row = $urandom_range(255);
+      for (int k = 0; k < 4; k++)
+        keys[k] = stim.key_at(bank, row, k == 3 ? 0 : 800);
+      send(stim.make_desc(keys[0], stim.pick_rule(), 4'h1, $urandom, 0));
+      send(stim.make_desc(keys[1], stim.pick_rule(), 4'h2, $urandom, 0));
+      send(stim.make_desc(keys[2], stim.pick_rule(), 4'h4, $urandom, 0));
+      send(stim.make_desc(keys[3], stim.pick_rule(), 4'h1, $urandom, 0));
+      send(stim.make_desc(keys[2], stim.pick_rule(), 4'h1, $urandom, 0));
+      send(stim.make_desc(keys[0], stim.pick_rule(), 4'h2, $urandom, 0));
+      send(stim.make_desc(keys[1], stim.pick_rule(), 4'h8, $urandom, 0));
+      send(stim.make_desc(keys[2], stim.pick_rule(), 4'h0, $urandom, 1));
+    end
+    wait_drained();
+    final_checks();
+  endtask
+
+  initial begin
+    int seed;
+    model = new();
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    cycle = 0;
+    ring_cycle = 0;
+    watchdog_cycles = 100000;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_status = UNSURE;
+    core_epoch = 0;
+    core_exit_cycle = 0;
+    started_seen = 0;
+    first_accept_cycle = -1;
+    accepted_total = 0;
+    transferred_total = 0;
+    seen_new = 0;
+    seen_hits = 0;
+    seen_duplicates = 0;
+    seen_not_tracked = 0;
+    seen_aged = 0;
+    head_wait = 0;
+    idle_cycles = 0;
+    flush_writing = 0;
+    max_latency = 0;
+    last_latency = 0;
+    enable_state = ENABLE_OFF;
+    enable_off_at = 0;
+    quiet_from = 0;
+    quiet_until = -1;
+    flush_phase = 0;
+    ready_permille = 1000;
+    ready_hold_low = 0;
+    ready_drop_cycle = -1;
+    drop_offset = 0;
+    pt_permille = 500;
+    verbose = $test$plusargs("verbose");
+    timed_sends = 0;
+    timed_late = 0;
+    rate_from = -1;
+    rate_to = -1;
+    rate_count = 0;
+    hold_previous = 0;
+    held_data = 0;
+    pt_in_history[0] = 0;
+    pt_in_history[1] = 0;
+    pt_out_previous = 0;
+    pt_edges = 0;
+    ring_low_edges = 0;
+    ring_high_edges = 0;
+    ring_status = UNSURE;
+    ring_previous_status = UNSURE;
+    ring_epoch = 0;
+    ring_fell = 0;
+    wire_valid = 0;
+    wire_message = 0;
+    wire_master = 0;
+    sampled_valid = 0;
+    sampled_message = 0;
+    sampled_master = 0;
+    node_busy = 0;
+    node_request = 0;
+    master_state = MASTER_IDLE;
+    master_message = 0;
+    master_sent = -1;
+    master_answered = 0;
+    master_wait_start = 0;
+    master_epoch = 0;
+    master_opcode = 0;
+    master_data = 0;
+    ring_passes = 0;
+    ring_losses = 0;
+    ring_probes = 0;
+    background_permille = 200;
+    probe_permille = 0;
+    drop_probe = 0;
+    stim = new();
+
+    slice_id = test_name == "ring" ? 3'd2 : 3'd5;
+    rst_n = 0;
+    ring_rst_n = 0;
+    desc_valid = 0;
+    desc_data = 0;
+    dec_ready = 1;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    pt_in = 0;
+    scan_en = 0;
+    scan_in = 0;
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "virus": test_virus();
+      "same_flow": test_same_flow();
+      "backpressure": test_backpressure();
+      "ageing": test_ageing();
+      "dedup": test_dedup();
+      "flush": test_flush();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "ring": test_ring();
+      "tcp": test_tcp();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
