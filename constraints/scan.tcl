@@ -18,3 +18,9 @@ set_input_delay {*}$ring_clock -max [expr {0.4 * $ring_period}] $ring_scan_in
 set_input_delay {*}$ring_clock -min 0 $ring_scan_in
 set_output_delay {*}$ring_clock -max [expr {0.4 * $ring_period}] $ring_scan_out
 set_output_delay {*}$ring_clock -min 0 $ring_scan_out
+
+# scan_en comes from the tester's distribution and settles well ahead of the edge.
+# signoff holds it by case analysis in each mode; the flow times it, with most of
+# the cycle left for its buffer tree to every scan flop and clock gate.
+set_input_delay {*}$core_clock -max [expr {0.2 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]

@@ -256,7 +256,7 @@ The indices are
    d       = signature + (b3 ^ c3)                      (modulo 2^32)
    dindex  = d[31:16] ^ d[15:0]
 
-With N flow banks (``FLOW_BANKS``, 8 in this build) the flow bank is
+With N flow banks (``FLOW_BANKS``, 6 in this build) the flow bank is
 ``(bucket[15:8] * N) >> 8`` and the flow row is ``bucket[7:0]``. The dedup bank
 is ``dindex[9:8]`` and the dedup row is ``dindex[7:0]``.
 
@@ -604,10 +604,11 @@ Ring reset alone:
   dropped. A request that the node had taken gets no response. If the core had
   served it, its effect stays.
 * Descriptors and decisions are not affected.
-* For two ``ring_clk`` cycles after the node leaves reset its view of the core's
-  state is refilled through its synchronizer, and requests for the slice are
-  refused with opcode 3. An acknowledge of an access dropped by the reset can
-  then not be taken for a later access.
+* The node's synchronizers of the acknowledge and of the core's state are not
+  reset, so they keep tracking the core. After the reset the node takes no
+  request while it still sees the acknowledge of an access that the reset
+  dropped. Such a request passes on unchanged and the master retries it, so an
+  old acknowledge can never be taken for a later access.
 
 The handshake relies on two ratios that the clocks of this design meet with a
 wide margin: ``clk`` is at least twice as fast as ``ring_clk``, and the
@@ -656,5 +657,5 @@ Meeting requests
    * - an access in the first cycle after a reset ends
      - a descriptor is not accepted (``desc_ready`` is low); a ring message that
        arrives within two ``ring_clk`` edges of ``ring_rst_n`` rising is
-       dropped; a request for the slice in the next two cycles is refused with
-       opcode 3, and one after that is served
+       dropped, and one after that is served, or passed on unchanged while the
+       node still sees the acknowledge of an access that the reset dropped

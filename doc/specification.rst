@@ -121,7 +121,7 @@ by a flush, so every descriptor in the pipeline sees one configuration.
 Flow table
 ----------
 
-The table has ``FLOW_BANKS`` banks (8 in this build, accepted range 6 to 10),
+The table has ``FLOW_BANKS`` banks (6 in this build, accepted range 6 to 10),
 each a ``fakeram7_256x256`` behind the ``frs_sram`` wrapper. A row is one
 two-way bucket of 128-bit entries. Every lookup is one read-modify-write. The
 macro has a single port, so an access costs one read cycle and one write cycle.

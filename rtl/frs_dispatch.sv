@@ -1,5 +1,5 @@
 module frs_dispatch #(
-  parameter int FLOW_BANKS = 8
+  parameter int FLOW_BANKS = 6
 ) (
   input  logic                          clk,
   input  logic                          rst,

@@ -1,6 +1,6 @@
 package frs_model_pkg;
 
-  localparam int FLOW_BANKS = 8;
+  localparam int FLOW_BANKS = 6;
   localparam int DEDUP_BANKS = 4;
   localparam int ROWS = 256;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
@@ -81,7 +81,8 @@ package frs_model_pkg;
     endfunction
 
     static function void frs_hash(input bit [103:0] key, input bit [31:0] signature, input bit [1:0] cfg,
-                                  output bit [15:0] bucket, output bit [12:0] tag, output bit [15:0] dindex);
+                                  output bit [15:0] bucket, output bit [12:0] tag, output bit [15:0] dindex,
+                                  output bit [31:0] offset);
       bit [31:0] a;
       bit [31:0] b;
       bit [31:0] c;
@@ -114,7 +115,8 @@ package frs_model_pkg;
       h = a ^ b;
       bucket = h[31:16] ^ h[15:0];
       tag = c[12:0];
-      d = signature + (b3 ^ c3);
+      offset = b3 ^ c3;
+      d = signature + offset;
       dindex = d[31:16] ^ d[15:0];
     endfunction
 
@@ -166,6 +168,7 @@ package frs_model_pkg;
     longint aged_lookups;
     longint aged_flushed_low;
     longint aged_flushed_high;
+    longint bank_accepted [FLOW_BANKS];
 
     function new();
       reset();
@@ -216,6 +219,8 @@ package frs_model_pkg;
       aged_lookups = 0;
       aged_flushed_low = 0;
       aged_flushed_high = 0;
+      foreach (bank_accepted[bank])
+        bank_accepted[bank] = 0;
     endfunction
 
     function void start(longint cycle);
@@ -232,30 +237,39 @@ package frs_model_pkg;
     endfunction
 
     // entries that a scan must have aged by now, and entries that it may have aged
-    function longint count_stale(longint now_cycle, longint age_over);
+    // valid entries older than age_over, or older than idle_age_over in a bank without lookups since they went stale
+    function longint count_stale(longint now_cycle, longint age_over, longint idle_age_over);
       longint now_time;
       longint count;
+      longint age;
+      longint stale_cycle;
       now_time = flow_time(now_cycle);
       count = 0;
       for (int bank = 0; bank < FLOW_BANKS; bank++)
         for (int row = 0; row < ROWS; row++)
           for (int way = 0; way < 2; way++)
-            if (flow_table[bank][row][way].valid && now_time - flow_table[bank][row][way].last_seen > age_over)
-              count++;
+            if (flow_table[bank][row][way].valid) begin
+              age = now_time - flow_table[bank][row][way].last_seen;
+              stale_cycle = start_cycle + (flow_table[bank][row][way].last_seen + flow_timeout + 257)
+                            * (longint'(flow_prescale) + 1);
+              if (age > age_over || (age > idle_age_over && bank_accepted[bank] < stale_cycle - 300))
+                count++;
+            end
       return count;
     endfunction
 
-    // two scan passes of margin, because a scan write dropped for a lookup leaves the row to the next pass
+    // one scan pass after an entry goes stale in a bank without lookups, two otherwise, because a scan write
+    // dropped for a lookup leaves the row to the next pass
     function longint aged_must(longint now_cycle);
       if (!started)
         return 0;
-      return count_stale(now_cycle, longint'(flow_timeout) + 256 + 2048);
+      return count_stale(now_cycle, longint'(flow_timeout) + 256 + 2048 + 16, longint'(flow_timeout) + 256 + 1024 + 16);
     endfunction
 
     function longint aged_may(longint now_cycle);
       if (!started)
         return 0;
-      return count_stale(now_cycle, longint'(flow_timeout) + 256);
+      return count_stale(now_cycle, longint'(flow_timeout) + 256, longint'(flow_timeout) + 256);
     endfunction
 
     function void flush_start(bit [1:0] next_configuration);
@@ -289,6 +303,7 @@ package frs_model_pkg;
       bit [15:0] bucket;
       bit [12:0] tag;
       bit [15:0] dindex;
+      bit [31:0] offset;
       int bank;
       int row;
       int dedup_bank;
@@ -317,13 +332,14 @@ package frs_model_pkg;
       packet = desc[175:164];
       tcp = key[103:96] == 8'd6;
 
-      frs_rules::frs_hash(key, signature, configuration, bucket, tag, dindex);
+      frs_rules::frs_hash(key, signature, configuration, bucket, tag, dindex, offset);
       bank = frs_rules::flow_bank_of(bucket);
       row = bucket[7:0];
       dedup_bank = dindex[9:8];
       dedup_row = dindex[7:0];
       now_flow = flow_time(cycle);
       now_dedup = dedup_time(cycle);
+      bank_accepted[bank] = cycle;
 
       // dedup filter, on absolute time because the scan clears stale entries before the wrap
       duplicate = dedup_table[dedup_bank][dedup_row].valid

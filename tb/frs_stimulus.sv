@@ -35,7 +35,8 @@ package frs_stimulus_pkg;
       bit [15:0] bucket;
       bit [12:0] tag;
       bit [15:0] dindex;
-      frs_rules::frs_hash(key, 0, configuration, bucket, tag, dindex);
+      bit [31:0] offset;
+      frs_rules::frs_hash(key, 0, configuration, bucket, tag, dindex, offset);
       bank = frs_rules::flow_bank_of(bucket);
       row = bucket[7:0];
     endfunction
@@ -51,8 +52,33 @@ package frs_stimulus_pkg;
       bit [15:0] bucket;
       bit [12:0] tag;
       bit [15:0] dindex;
-      frs_rules::frs_hash(key, signature, configuration, bucket, tag, dindex);
+      bit [31:0] offset;
+      frs_rules::frs_hash(key, signature, configuration, bucket, tag, dindex, offset);
       return dindex[9:0];
+    endfunction
+
+    // a signature that puts a key on a chosen dedup entry
+    function bit [31:0] signature_for_slot(bit [103:0] key, int slot);
+      bit [15:0] bucket;
+      bit [12:0] tag;
+      bit [15:0] dindex;
+      bit [31:0] offset;
+      bit [15:0] high;
+      frs_rules::frs_hash(key, 0, configuration, bucket, tag, dindex, offset);
+      high = 16'($urandom);
+      return {high, high ^ 16'(slot)} - offset;
+    endfunction
+
+    // a signature that puts another key on the same dedup entry
+    function bit [31:0] signature_sharing(bit [103:0] key, bit [31:0] signature, bit [103:0] other);
+      bit [15:0] bucket;
+      bit [12:0] tag;
+      bit [15:0] dindex;
+      bit [31:0] offset;
+      bit [31:0] other_offset;
+      frs_rules::frs_hash(key, 0, configuration, bucket, tag, dindex, offset);
+      frs_rules::frs_hash(other, 0, configuration, bucket, tag, dindex, other_offset);
+      return signature + offset - other_offset;
     endfunction
 
     // a random key for a given bank and row (-1 for any row)

@@ -892,6 +892,8 @@ module frs_tb;
       @(posedge clk);
     if (desc_queue.size() == 0)
       fail("workload ran dry inside the rate window");
+    if (rate_count < 19800)
+      fail($sformatf("%0d descriptors accepted in 20000 cycles, well short of one a cycle", rate_count));
     $display("accepted %0d descriptors in the %0d-cycle window from cycle %0d", rate_count, rate_to - rate_from, rate_from);
     $display("FIGURE rate_permille %0d", rate_count * 1000 / (rate_to - rate_from));
     final_checks();
@@ -910,6 +912,8 @@ module frs_tb;
       wait_cycles($urandom_range(0, 6));
     end
     $display("FIGURE latency_cycles %0d", max_latency);
+    if (max_latency > 14)
+      fail($sformatf("latency %0d cycles, more than 14", max_latency));
     final_checks();
   endtask
 
@@ -927,10 +931,11 @@ module frs_tb;
     bit [103:0] key;
     bit [31:0] signature;
     int bank;
+    int slots [256];
     watchdog_cycles = 80000;
     pt_permille = 500;
     background_permille = 200;
-    bring_up(0, 0, 24, 1024, 16);
+    bring_up(0, 0, 24, 24, 16);
 
     // one flow at full rate
     key = stim.random_key(1000);
@@ -950,13 +955,45 @@ module frs_tb;
       send(stim.make_desc(stim.random_key(500), stim.pick_rule(), 0, signature, 2'($urandom)));
     wait_drained();
 
-    // lookups racing the scan on the rows of one bank, each row old enough for the scan to rewrite it
-    bank = $urandom_range(7);
-    for (int round = 0; round < 6; round++) begin
-      for (int i = 0; i < 128; i++) begin
-        key = stim.key_at(bank, -1, 700);
-        send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
-        send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
+    // one flow row and one dedup entry met again at every spacing, in every bank, with other banks busy in between
+    for (int gap = 1; gap <= 8; gap++)
+      for (int pattern = 0; pattern < 4 * FLOW_BANKS; pattern++) begin
+        bit [103:0] first;
+        bit [103:0] second;
+        bit [31:0] first_signature;
+        bit [31:0] second_signature;
+        int first_bank;
+        int first_row;
+        int variant;
+        longint start;
+        variant = pattern % 4;
+        first_bank = pattern / 4;
+        first_row = $urandom_range(255);
+        first = stim.key_at(first_bank, first_row, 800);
+        first_signature = $urandom;
+        second = variant >= 2 ? stim.key_at(first_bank, first_row, 800) : first;
+        second_signature = variant == 3 ? stim.signature_sharing(first, first_signature, second) : first_signature;
+        start = cycle + 8;
+        send(stim.make_desc(first, stim.pick_rule(), 4'($urandom), first_signature, 0), start);
+        for (int i = 1; i < gap; i++)
+          send(stim.make_desc(stim.key_at((first_bank + 1 + i % (FLOW_BANKS - 1)) % FLOW_BANKS, -1, 500), stim.pick_rule(), 0, $urandom, 2));
+        send(stim.make_desc(second, stim.pick_rule(), 4'($urandom), second_signature, variant == 1 ? 2'd0 : 2'd1),
+             start + gap);
+        send(stim.make_desc(first, stim.pick_rule(), 4'($urandom), first_signature, 3), start + 2 * gap);
+        wait_drained();
+      end
+
+    // lookups racing the scan on the rows of one bank and on a fixed set of dedup entries, each old enough
+    // for the scans to rewrite it
+    for (int i = 0; i < 256; i++)
+      slots[i] = 256 * (i % 4) + $urandom_range(255);
+    for (int round = 0; round < 10; round++) begin
+      bank = $urandom_range(FLOW_BANKS - 1);
+      for (int i = 0; i < 256; i++) begin
+        key = i < 64 ? stim.key_at(bank, -1, 700) : stim.random_key(700);
+        signature = stim.signature_for_slot(key, slots[i]);
+        send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), signature, 2'(i)));
+        send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), signature, 2'(i + 1)));
       end
       wait_drained();
       wait_cycles(24 + 256 + 40);
@@ -1023,6 +1060,39 @@ module frs_tb;
     final_checks();
   endtask
 
+  // both ways of a row in every bank at the edge of FLOW_TIMEOUT (40 ticks)
+  task automatic expiry_sweep();
+    send_t schedule [$];
+    send_t item;
+    bit [103:0] first;
+    bit [103:0] second;
+    longint base;
+    int row;
+    base = flow_now() + 20;
+    for (int bank = 0; bank < FLOW_BANKS; bank++) begin
+      row = $urandom_range(255);
+      first = stim.key_at(bank, row, 600);
+      second = stim.key_at(bank, row, 600);
+      item.tag = 0;
+      for (int step = 0; step < 6; step++) begin
+        item.data = stim.make_desc(step % 2 ? second : first, stim.pick_rule(), 4'($urandom), $urandom, 2'(step));
+        case (step)
+          0: item.not_before = flow_tick_cycle(base + 3 * bank);
+          1: item.not_before = flow_tick_cycle(base + 3 * bank + 1);
+          2: item.not_before = flow_tick_cycle(base + 3 * bank + 40);
+          3: item.not_before = flow_tick_cycle(base + 3 * bank + 42);
+          4: item.not_before = flow_tick_cycle(base + 3 * bank + 81);
+          default: item.not_before = flow_tick_cycle(base + 3 * bank + 82);
+        endcase
+        schedule.push_back(item);
+      end
+    end
+    schedule.sort() with (item.not_before);
+    foreach (schedule[i])
+      desc_queue.push_back(schedule[i]);
+    wait_drained();
+  endtask
+
   task automatic test_ageing();
     bit [103:0] key;
     bit [103:0] other;
@@ -1030,6 +1100,8 @@ module frs_tb;
     bit [103:0] fill;
     bit [103:0] phase_keys [6];
     bit [103:0] flows [$];
+    bit [103:0] wrap_keys [FLOW_BANKS];
+    int wrap_rows [FLOW_BANKS];
     int rows [6];
     int bank;
     int row;
@@ -1051,9 +1123,11 @@ module frs_tb;
              flow_tick_cycle(base + 3 * i + (step == 0 ? 0 : step == 1 ? 40 : 81 + 40)));
     wait_drained();
 
+    expiry_sweep();
+
     // the other way ages: with a new flow, then with a hit
     base = flow_now() + 20;
-    bank = $urandom_range(7);
+    bank = $urandom_range(FLOW_BANKS - 1);
     row = $urandom_range(255);
     key = stim.key_at(bank, row, 1000);
     other = stim.key_at(bank, row, 1000);
@@ -1071,7 +1145,7 @@ module frs_tb;
     wait_drained();
 
     // the same descriptors with the scan free, then starved by lookups on the same bank
-    bank = $urandom_range(7);
+    bank = $urandom_range(FLOW_BANKS - 1);
     for (int j = 0; j < 6; j++) begin
       rows[j] = 40 * j + $urandom_range(39);
       phase_keys[j] = stim.key_at(bank, rows[j], 600);
@@ -1111,6 +1185,8 @@ module frs_tb;
           fail($sformatf("decision %0d differs between scan loads: %h and %h", step + j, tag_decision[step + j],
                          tag_decision[step + 10 + j]));
 
+    expiry_sweep();
+
     // a descriptor frozen behind a full reorder buffer is judged at its own time
     key = stim.random_key(1000);
     other = stim.random_key(0);
@@ -1130,24 +1206,31 @@ module frs_tb;
     ready_hold_low = 0;
     wait_drained();
 
-    // a bank kept busy for more than a wrap of the flow time still ages its entries
-    bank = $urandom_range(7);
-    row = $urandom_range(255);
-    key = stim.key_at(bank, row, 1000);
+    // a bank kept busy for more than a wrap of the flow time still ages its entries, as do the idle banks
+    bank = $urandom_range(FLOW_BANKS - 1);
+    for (int b = 0; b < FLOW_BANKS; b++) begin
+      wrap_rows[b] = $urandom_range(255);
+      wrap_keys[b] = stim.key_at(b, wrap_rows[b], 600);
+    end
     base = flow_now() + 10;
-    send(stim.make_desc(key, stim.pick_rule(), 4'h1, $urandom, 0), flow_tick_cycle(base));
+    for (int b = 0; b < FLOW_BANKS; b++)
+      send(stim.make_desc(wrap_keys[b], stim.pick_rule(), 4'h1, $urandom, 0), flow_tick_cycle(base));
     wait_sent();
     while (flow_now() < base + 4096 + 5) begin
       fill = stim.key_at(bank, -1, 600);
       stim.key_place(fill, key_bank, key_row);
-      if (key_row != row)
+      if (key_row != wrap_rows[bank])
         send(stim.make_desc(fill, stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
       while (desc_queue.size() >= 4)
         @(posedge clk);
     end
-    send(stim.make_desc(key, stim.pick_rule(), 4'h2, $urandom, 0), flow_tick_cycle(base + 4096 + 35));
+    for (int b = 0; b < FLOW_BANKS; b++)
+      send(stim.make_desc(wrap_keys[b], stim.pick_rule(), 4'h2, $urandom, 0), flow_tick_cycle(base + 4096 + 30));
     wait_drained();
-    wait_cycles(2600);
+    expiry_sweep();
+    wait_cycles(1200);
+    expiry_sweep();
+    wait_cycles(1700);
     final_checks();
   endtask
 
@@ -1158,6 +1241,8 @@ module frs_tb;
   task automatic test_dedup();
     bit [103:0] keys [8];
     bit [31:0] signatures [8];
+    bit [103:0] wrap_keys [8];
+    bit [31:0] wrap_signatures [8];
     int protected_slots [$];
     longint base;
     int caught;
@@ -1174,6 +1259,14 @@ module frs_tb;
       keys[i] = stim.random_key(600);
       signatures[i] = $urandom;
       protected_slots.push_back(stim.dedup_slot(keys[i], signatures[i]));
+    end
+    for (int i = 0; i < 8; i++) begin
+      do begin
+        wrap_keys[i] = stim.random_key(600);
+        wrap_signatures[i] = $urandom;
+      end while (stim.dedup_slot(wrap_keys[i], wrap_signatures[i]) / 256 != i / 2
+                 || stim.dedup_slot(wrap_keys[i], wrap_signatures[i]) inside {protected_slots});
+      protected_slots.push_back(stim.dedup_slot(wrap_keys[i], wrap_signatures[i]));
     end
     base = model.dedup_time(cycle) + 30;
 
@@ -1194,6 +1287,8 @@ module frs_tb;
     send(stim.make_desc(keys[6], stim.pick_rule(), 0, signatures[6], 1), dedup_tick_cycle(base + 20));
     send(stim.make_desc(keys[7], stim.pick_rule(), 0, signatures[7], 2), dedup_tick_cycle(base + 21));
     send(stim.make_desc(keys[7] ^ 104'h1, stim.pick_rule(), 0, signatures[7], 1), dedup_tick_cycle(base + 22));
+    for (int i = 0; i < 8; i++)
+      send(stim.make_desc(wrap_keys[i], stim.pick_rule(), 0, wrap_signatures[i], 0), dedup_tick_cycle(base + 24 + i));
     send(stim.make_desc(keys[7], stim.pick_rule(), 0, signatures[7], 0), dedup_tick_cycle(base + 21 + 8000));
     send(stim.make_desc(keys[0], stim.pick_rule(), 0, signatures[0], 1), dedup_tick_cycle(base + 8192));
     send(stim.make_desc(keys[1], stim.pick_rule(), 0, signatures[1], 2), dedup_tick_cycle(base + 1 + 8193));
@@ -1229,9 +1324,12 @@ module frs_tb;
                distances[d]);
     end
 
-    // repeats after a full wrap of the dedup time
+    // repeats after a full wrap of the dedup time, in every dedup bank
     send(stim.make_desc(keys[5], stim.pick_rule(), 0, signatures[5], 2), dedup_tick_cycle(base + 8 + 65536));
     send(stim.make_desc(keys[4], stim.pick_rule(), 0, signatures[4], 1), dedup_tick_cycle(base + 7 + 65536 + 5));
+    for (int i = 0; i < 8; i++)
+      send(stim.make_desc(wrap_keys[i], stim.pick_rule(), 0, wrap_signatures[i], 1),
+           dedup_tick_cycle(base + 24 + 2 * i + 65536));
     wait_drained();
     final_checks();
   endtask
@@ -1255,7 +1353,7 @@ module frs_tb;
     bring_up(31, 0, 300, 1024, 16);
 
     // flows of one bank, moved by the next configuration
-    bank = $urandom_range(7);
+    bank = $urandom_range(FLOW_BANKS - 1);
     for (int i = 0; i < 24; i++)
       moved.push_back(stim.key_at(bank, -1, 600));
     foreach (moved[i])
@@ -1490,6 +1588,18 @@ module frs_tb;
     for (int address = ADDR_STATUS; address <= ADDR_AGED_OUT; address++)
       if (address != 10'h107)
         expect_refusal(1, 10'(address), $urandom);
+    for (int address = ADDR_FLOW_PRESCALE; address <= ADDR_DEDUP_WINDOW; address++) begin
+      write_register(10'(address), 32'h5555_5555);
+      read_register(10'(address), value);
+      write_register(10'(address), 32'hAAAA_AAAA);
+      read_register(10'(address), value);
+      write_register(10'(address), 32'h0000_FFFF);
+      read_register(10'(address), value);
+    end
+    write_register(ADDR_CONTROL, 32'h0000_0001);
+    read_register(ADDR_CONTROL, value);
+    read_register(ADDR_STATUS, value);
+    write_register(ADDR_CONTROL, 32'h0000_0000);
     write_register(ADDR_FLOW_PRESCALE, 32'hABCD_0005);
     write_register(ADDR_DEDUP_PRESCALE, 32'h1234_0002);
     write_register(ADDR_FLOW_TIMEOUT, 32'hFFFF_F87F);
@@ -1589,7 +1699,7 @@ module frs_tb;
 
     // three flows in one row, the third not tracked
     for (int i = 0; i < 6; i++) begin
-      bank = $urandom_range(7);
+      bank = $urandom_range(FLOW_BANKS - 1);
       row = $urandom_range(255);
       for (int k = 0; k < 4; k++)
         keys[k] = stim.key_at(bank, row, k == 3 ? 0 : 800);
