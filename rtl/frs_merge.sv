@@ -157,7 +157,9 @@ module frs_merge #(
 
   logic [5:0] count_next;
 
-  assign count_next = count + 6'(accept) - 6'(release_head);
+  // room for one more whether or not a descriptor is accepted now, so that desc_valid
+  // stays off this path
+  assign count_next = count + 6'd1 - 6'(release_head);
   assign rob_room   = count_next < 6'(DEPTH);
   assign rob_empty  = count == 6'd0;
 
@@ -262,12 +264,12 @@ module frs_merge #(
   assign released_not_tracked = read_decision.flow.kind == 2'd2;
   assign released_duplicate   = read_decision.duplicate;
 
-  // output buffer, the decision register and two entries behind it
+  // output buffer, the decision register and three entries behind it
   logic [63:0] lookup_word;
-  logic [2:0]  out_valid;
-  logic [63:0] out_word [3];
+  logic [3:0]  out_valid;
+  logic [63:0] out_word [4];
   logic        pop;
-  logic [1:0]  out_count;
+  logic [2:0]  out_count;
   logic [1:0]  write_slot;
   logic [2:0]  in_flight;
 
@@ -279,32 +281,34 @@ module frs_merge #(
                         lookup_decision.duplicate ? 32'h0 : map_rdata};
 
   assign pop        = out_valid[0] && dec_ready;
-  assign out_count  = 2'(out_valid[0]) + 2'(out_valid[1]) + 2'(out_valid[2]);
-  assign write_slot = out_count - 2'(pop);
+  assign out_count  = 3'(out_valid[0]) + 3'(out_valid[1]) + 3'(out_valid[2]) + 3'(out_valid[3]);
+  assign write_slot = 2'(out_count - 3'(pop));
 
-  // a release needs room for every decision already on its way to the buffer. dec_ready
-  // enters only at the last gate because it arrives late from the port.
-  assign in_flight   = 3'(out_count) + 3'(read_valid) + 3'(lookup_valid);
-  assign output_room = in_flight < 3'd3 || (in_flight == 3'd3 && pop);
+  // a release needs room for every decision already on its way to the buffer, counted
+  // without this cycle's pop. The fourth entry pays for keeping dec_ready, which arrives
+  // late from the port, off the release and its fanout.
+  assign in_flight   = out_count + 3'(read_valid) + 3'(lookup_valid);
+  assign output_room = in_flight < 3'd4;
 
-  logic [2:0]  shifted_valid;
-  logic [63:0] shifted_word [3];
+  logic [3:0]  shifted_valid;
+  logic [63:0] shifted_word [4];
 
-  assign shifted_valid   = pop ? {1'b0, out_valid[2:1]} : out_valid;
+  assign shifted_valid   = pop ? {1'b0, out_valid[3:1]} : out_valid;
   assign shifted_word[0] = pop ? out_word[1] : out_word[0];
   assign shifted_word[1] = pop ? out_word[2] : out_word[1];
-  assign shifted_word[2] = out_word[2];
+  assign shifted_word[2] = pop ? out_word[3] : out_word[2];
+  assign shifted_word[3] = out_word[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= '0;
     end else begin
-      out_valid <= shifted_valid | (3'(lookup_valid) << write_slot);
+      out_valid <= shifted_valid | (4'(lookup_valid) << write_slot);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 3; slot++) begin
+    for (int slot = 0; slot < 4; slot++) begin
       if (lookup_valid && write_slot == 2'(slot)) begin
         out_word[slot] <= lookup_word;
       end else if (pop) begin
@@ -319,7 +323,7 @@ module frs_merge #(
   // impossible states
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(lookup_valid && out_count == 2'd3 && !pop)) else $error("decision output buffer overflow");
+      assert (!(lookup_valid && out_count == 3'd4 && !pop)) else $error("decision output buffer overflow");
       assert (!(accept && count == 6'(DEPTH))) else $error("reorder buffer overflow");
       for (int slot = 0; slot < DEPTH; slot++) begin
         assert (!(flow_arrive[slot] && flow_done[slot])) else $error("second flow result for one slot");

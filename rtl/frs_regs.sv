@@ -258,10 +258,13 @@ module frs_regs #(
   end
 
   logic [4:0] aged_recent;
+  logic       accept_recent;
 
+  // acceptance is counted a cycle late, to keep desc_valid off the counter's carry chain
   always_ff @(posedge clk) begin
     if (rst) begin
       aged_recent <= '0;
+      accept_recent <= 1'b0;
       descriptors <= '0;
       new_flows   <= '0;
       hits        <= '0;
@@ -270,8 +273,9 @@ module frs_regs #(
       aged_out    <= '0;
     end else begin
       aged_recent <= aged_sum;
+      accept_recent <= accept;
       aged_out    <= aged_out + 32'(aged_recent);
-      if (accept) begin
+      if (accept_recent) begin
         descriptors <= descriptors + 32'd1;
       end
       if (released && released_new) begin
