@@ -40,8 +40,9 @@ plan after the first fixes, and their fixes are now part of the design.
      - The head is released two edges before its decision reaches the output.
        If ``dec_ready`` falls one edge after a release, that decision is lost.
      - high
-     - A two-entry output buffer behind the copy-map read. A release needs room
-       for every decision already released.
+     - An output buffer behind the copy-map read (three entries behind the
+       decision register in the design). A release needs room for every
+       decision already released.
      - bench run ``backpressure``
    * - R4
      - Four bank units of about 1,800 registers do not fit a 22 um channel. The

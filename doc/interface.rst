@@ -606,12 +606,13 @@ Ring reset alone:
 * Descriptors and decisions are not affected.
 * The node's synchronizers of the acknowledge and of the core's state are not
   reset, so they keep tracking the core. After the reset the node takes no
-  request while it still sees the acknowledge of an access that the reset
-  dropped. Such a request passes on unchanged and the master retries it, so an
-  old acknowledge can never be taken for a later access.
+  request in its first cycle, nor while it still sees the acknowledge of an
+  access that the reset dropped. Such a request passes on unchanged and the
+  master retries it, so an old acknowledge can never be taken for a later
+  access.
 
 The handshake relies on two ratios that the clocks of this design meet with a
-wide margin: ``clk`` is at least twice as fast as ``ring_clk``, and the
+wide margin: ``clk`` is at least three times as fast as ``ring_clk``, and the
 post-reset clear lasts longer than three ``ring_clk`` cycles. A low request seen
 by the core during its reset or clear does not count as the low request that it
 must see before it serves again.
@@ -657,5 +658,6 @@ Meeting requests
    * - an access in the first cycle after a reset ends
      - a descriptor is not accepted (``desc_ready`` is low); a ring message that
        arrives within two ``ring_clk`` edges of ``ring_rst_n`` rising is
-       dropped, and one after that is served, or passed on unchanged while the
-       node still sees the acknowledge of an access that the reset dropped
+       dropped; one in the next cycle is passed on unchanged, and one after
+       that is served, or passed on while the node still sees the acknowledge
+       of an access that the reset dropped

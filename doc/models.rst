@@ -17,37 +17,51 @@ below with the testbench case that each one calls for.
 Ring handshake model
 --------------------
 
-The model contains the ring node and the core side of the four-phase handshake.
-Each step is one edge of ``ring_clk`` or one edge of ``clk``, and the two kinds of
-edge interleave freely apart from the clock bound below. A signal that crosses
-the boundary passes through two flops of the receiving domain, so the receiver
-sees it two of its own edges late.
+The model contains the ring node and the core side of the four-phase handshake
+as they are built in ``frs_ring_node`` and ``frs_regs``. Each step is one edge of
+``ring_clk`` or one edge of ``clk``, and the two kinds of edge interleave freely
+apart from the clock bound below. A signal that crosses the boundary passes
+through two flops of the receiving domain, so the receiver sees it two of its
+own edges late. None of the three synchronizers (``req``, ``ack`` and
+``core_ready``) is reset, so they keep tracking the other domain through either
+reset.
 
 Ring side:
 
-* A node state: idle, taken and waiting for the acknowledge to be low, request
-  raised, and response waiting for an empty slot.
-* The request registers (access kind and its take number), loaded only when an
-  access is taken and never reset. The ``req`` register.
-* Synchronizers for ``ack`` and ``core_ready``, both reset to 0 by the ring reset.
+* The node states of the RTL: idle, waiting for the acknowledge, waiting for the
+  acknowledge to fall, and response waiting for an empty slot.
+* The request registers (access kind and its take number), loaded whenever a
+  request for the slice meets an idle node that does not see ``ack``, also in
+  ring reset, and never reset. The ``req`` register.
 * In every ring edge the slot holds nothing, a message for another slice, or one
   of five accesses for this slice: a read of ``CONTROL``, a write of 0 or 1 to
   ``CONTROL``, a write to a copy-map row, and a write to a read-only register.
-  A request that arrives while the node is busy passes on. The response leaves
-  in an empty slot.
+* An idle node takes a request only while its synchronized ``ack`` is low.
+  Otherwise the request passes on and the master retries it. A request taken
+  while the synchronized ``core_ready`` is low is answered with opcode 3 at once.
+* A waiting node that sees ``ack`` captures the answer. One that sees
+  ``core_ready`` low without ``ack`` withdraws the request with opcode 3. In both
+  cases it drops ``req`` and waits for ``ack`` low before the response leaves.
 
 Core side:
 
 * The post-reset clear, which writes 0 to the copy-map row, and the
   ``core_ready`` register.
-* The ``req`` synchronizer, reset by the core reset, and the flag that records
-  that ``req`` has been seen low after the clear.
-* Register accesses served in one edge and copy-map writes in one further merge
-  edge, the answer registers (error flag and data, not reset) and ``ack``.
+* The ``armed`` flag of ``frs_regs``. It is cleared by the core reset and set in
+  an edge in which ``core_ready`` (before the edge) is high and the synchronized
+  ``req`` is low, so a low seen during the reset or the clear does not count.
+* The request capture in the idle state, a register access that takes effect in
+  the serve edge, and a copy-map write that takes effect in the edge after it and
+  answers four edges after the serve edge, as the copy-map port does. ``ack``
+  rises with the answer only while the synchronized ``req`` is still high, and
+  the answer registers (error flag and data, not reset) are loaded either way.
 
-Either reset can be asserted or released at any edge of its own domain. A core
-reset clears ``CONTROL.enable``, and the clear that follows it clears the copy-map
-row, so both kinds of write have an effect that a reset removes.
+Either reset can be asserted or released at any edge of its own domain, and a
+ring reset can last a single edge, as a pin pulse of one ``ring_clk`` cycle
+gives after the reset synchronizer. A core reset clears ``CONTROL.enable``, and
+the clear that follows it clears the copy-map row, so both kinds of write have
+an effect that a reset removes. The model starts with both domains in reset and
+every line low.
 
 .. list-table::
    :header-rows: 1
@@ -59,15 +73,18 @@ row, so both kinds of write have an effect that a reset removes.
      - 3
      - enough that no number is reused while it is still in flight (checked)
    * - ``clk`` edges between two ``ring_clk`` edges
-     - at least 2
-     - 1 fails, see below. The design runs at 10.
+     - at least 10
+     - the clocks of this design; the variant runs below find the smallest ratio
    * - ``ring_clk`` edges from ``core_ready`` falling to the end of the clear
      - at least 3
      - 2 fails, see below. The clear lasts 256 ``clk`` cycles, about 25
        ``ring_clk`` cycles.
-   * - ``clk`` edges in the clear
-     - at least 2
-     - so that the ``req`` synchronizer holds real samples when the clear ends
+   * - edges of a ring reset
+     - at least 1
+     - ``MIN_RING_RESET``, 2 in a variant run
+   * - ``clk`` edges from the serve edge of a copy-map write to its answer
+     - 4
+     - the copy-map port of ``frs_merge``
 
 Every level on ``req`` and ``ack`` carries the take number it belongs to, and a
 record per take holds the checker's view of it. The model checks the following.
@@ -77,88 +94,104 @@ record per take holds the checker's view of it. The model checks the following.
   began between its take and its serve. No access is served after the node has
   decided to refuse it.
 * An access refused with opcode 3 has no effect left when its response leaves.
-  Any write it made was removed by a core reset that began after the write.
 * A normal response is given only for an access served exactly once, and it
   carries the result of that serve. If no core reset began after the serve, the
-  written value is still in the register, so the clear erased no served write.
-* Every level that a state consumes belongs to the take that the state expects.
-  An acknowledge of another take, a request of another take while acknowledging,
-  an acknowledge before its request was raised, answer registers that hold another
-  take's answer and request registers that hold no request are errors. Reading an
-  undefined field is an error too.
+  written value is still in the register.
+* Every level that a state consumes belongs to the take that the state expects:
+  the acknowledge captured by a waiting node, the request seen by the core when
+  it captures the request registers, when its answer is ready and while it
+  acknowledges. Reading an undefined field is an error too.
 * Once resets stop, the handshake always returns to rest: node and core idle,
-  both lines low, ``core_ready`` seen by the node and ``req`` seen low by the core.
+  both lines low, ``core_ready`` seen by the node and the core armed.
 
-The invariant that can be proved for a normal response is therefore this. The
-access was served exactly once, after the last core reset that began before it
-was taken, and the response carries that serve's result. A core reset can still
-begin between the serve and the moment the response leaves, either before the
-node has seen the acknowledge or while the response waits for an empty slot. In
-that case the response is normal, although the reset and clear have removed the
-write. This is the race that the specification documents, and a cover property
-shows that the model reaches it. No wider race exists.
+Counterexample and the fix in the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An earlier version of the node, without the settle cycle, failed with
+"acknowledge of another take". The shortest trace at the design's clock ratio
+runs as follows.
+
+1. The node takes a read (take A) and raises ``req``. Within the same
+   ``ring_clk`` cycle the core captures it, serves it and raises ``ack``.
+2. The next ``ring_clk`` edge is a ring reset of a single edge. The node returns
+   to idle and drops ``req``. The ``ack`` synchronizer, which is not reset,
+   samples the high ``ack`` into its first flop.
+3. At the following edge the ring is out of reset and the master retries (or
+   another access arrives, take B). The ``ack`` guard looks only at the second
+   flop, which is still low, so the node takes B and raises ``req``.
+4. At the next edge the acknowledge of A reaches the second flop. The node takes
+   it as the acknowledge of B and captures A's answer registers. B's response
+   carries A's data and error flag.
+
+A pin pulse of one ``ring_clk`` cycle gives a reset of exactly one edge, so the
+case is reachable. The node now takes no request in its first cycle after a
+reset (``settled`` in ``frs_ring_node``, ``SETTLE_EDGE`` in the model), which
+gives the acknowledge time to reach the second flop. The committed model holds
+that design and passes. The run with ``SETTLE_EDGE`` false still gives the trace
+above, which shows that the settle cycle is what removes it. The other changes
+that passed the model were a guard on both synchronizer flops, which reads a
+first synchronizer stage, and a ``core_ready`` synchronizer reset to 0, which
+answers opcode 3 for two edges after every ring reset.
 
 Decisions
 ~~~~~~~~~
 
+Each choice was run against its alternative with a copy of the model in which the
+constant concerned was changed. The variant runs were made before the settle
+cycle was added, with ``GUARD_BOTH_STAGES`` true, so that the counterexample above
+did not hide other results, unless stated.
+
 .. list-table::
    :header-rows: 1
 
-   * - Decision
+   * - Choice in the RTL
      - Alternative run
      - Result of the alternative
-   * - The ring side ``core_ready`` synchronizer is reset to 0 by the ring reset,
-       so the node refuses accesses until it has seen ``core_ready`` again.
-     - reset to 1
-     - An access taken after a ring reset while the core is still in its clear is
-       served after the clear, although the specification refuses it.
-   * -
-     - neither synchronizer reset
-     - After a ring reset of one edge, an acknowledge still on its way for the
-       dropped access is taken as the acknowledge of the next access, whose
-       response then carries the old access's data.
-   * - The core sets its "seen low" flag only after the clear is done.
-     - flag set during the clear
-     - A write that the node withdrew with opcode 3 is served after the clear and
-       its effect stays.
-   * - The core waits for ``req`` low after its clear.
-     - no wait
-     - Same as above.
-   * - ``clk`` runs at least twice as fast as ``ring_clk``.
-     - equal rates
-     - After a ring reset the core still sees the request of the dropped access
-       when the request registers already hold the next one.
+   * - The node takes no request in its first cycle after a ring reset.
+     - ``SETTLE_EDGE`` false
+     - Fails with "acknowledge of another take" (the trace above).
+   * - The node takes no request while it sees ``ack`` high.
+     - no guard, with resets of two edges
+     - Passes. At a ratio of 10 the guard only matters after a reset of one
+       edge, where it must also see the first flop.
+   * - Neither synchronizer on the ring side is reset.
+     - ``core_ready`` synchronizer reset to 0
+     - Passes, with and without the guard on both flops. The reset adds two
+       edges of opcode 3 answers after every ring reset.
+   * - The core arms only when ``core_ready`` is high.
+     - armed by a low ``req`` during the clear
+     - A request taken during the core reset is served after the clear,
+       although the core reset began after its take.
+   * - When ``core_ready`` low and ``ack`` high reach the node in the same edge,
+       the node captures the acknowledge.
+     - withdraw first
+     - Passes. Both orders meet the specification.
+   * - ``clk`` runs at least ten times as fast as ``ring_clk``.
+     - ratios of 2 to 6
+     - 2 fails with either fix: a core that saw the request before the reset
+       raises ``ack`` after the reset edge, and the acknowledge reaches the node
+       as that of the next access. 3 and above pass.
    * - The clear lasts at least three ``ring_clk`` cycles.
      - two cycles
      - The clear ends before the node has seen ``core_ready`` fall, and the core
        serves an access that the node took during the reset.
-   * - When ``core_ready`` low and ``ack`` high reach the node in the same edge,
-       the node withdraws the access with opcode 3.
-     - capture the acknowledge
-     - Passes. Both orders meet the specification.
-   * - The request registers on the ring side and the answer registers on the core
-       side are never reset, and are loaded only when an access is taken and when
-       it is served.
-     - not run
-     -
+
+The branches of ``frs_regs`` that give no acknowledge when ``req`` has fallen
+during the service are never reached at a ratio of 3 or more. A request is high
+for at least one ``ring_clk`` cycle, so the core always captures and answers it
+while it still sees it.
 
 Findings for the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* After ``ring_rst_n`` rises, the Meeting requests table says that a message is
-  dropped within two ``ring_clk`` edges and served after that. With the choices
-  above, the node answers accesses with opcode 3 for two more edges, until its
-  ``core_ready`` synchronizer has refilled. This wait is needed. Without it, an
-  acknowledge raised for the dropped access can still be in the synchronizer and
-  be taken for the next access's acknowledge. The table entry should give these
-  two further edges.
-* The handshake depends on two timing facts that the specification does not
-  state: ``clk`` is at least twice as fast as ``ring_clk``, and the clear lasts
-  longer than three ``ring_clk`` cycles. Both hold at 1.0 GHz and 100 MHz by a
-  wide margin.
+* The counterexample above contradicted the Ring reset section, which states that
+  an old acknowledge can never be taken for a later access. The settle cycle is
+  now in the RTL and in the specification.
+* The handshake needs ``clk`` at least three times as fast as ``ring_clk``, which
+  the specification now states. Both hold at 1.0 GHz and 100 MHz by a wide
+  margin.
 * The rule that after its clear the core serves nothing until it has seen the
-  request line low must be taken strictly. A low seen before the clear ends does
-  not count.
+  request line low holds as built, because ``armed`` needs ``core_ready``.
 
 Testbench cases
 ~~~~~~~~~~~~~~~
@@ -168,22 +201,31 @@ Testbench cases
 
    * - Case
      - Sequence and expected result
+     - Place
    * - ``ring_reset_short``
-     - While the core acknowledges a register read, ``ring_rst_n`` is low for one
-       ``ring_clk`` cycle. Accesses follow in each of the next six ring cycles.
-       Two are dropped, the next two get opcode 3, and later ones are served. No
-       response carries another access's data.
+     - A one-cycle ``ring_rst_n`` pulse at each half ring cycle of a register
+       read in the handshake, for four ring cycles after the take. The master
+       retries at once. The read must return the register's value, and a request
+       passed on shortly after the reset counts as a pass.
+     - bench run ``test=ring_reset``, case ``ring_reset_short``
    * - ``core_reset_withdraw_write``
-     - A core reset begins while a write of ``CONTROL.enable`` = 1 is waiting in
-       the handshake. The write gets opcode 3, and ``CONTROL`` reads 0 after the
-       clear. Repeat with the write taken in each of the three ring cycles after
-       the reset begins, and with a copy-map write.
+     - A core reset begins while a write is waiting in the handshake. The write
+       gets opcode 3, and the row reads its old value after the clear.
+     - bench run ``test=core_reset``, case ``core_reset_withdraw_write``, with a
+       copy-map write only
    * - ``reset_overlap_access``
      - A ring reset ends while the core is still in its clear, and an access
        arrives in the first ring cycle after that. It gets opcode 3.
+     - not in the bench
    * - ``core_reset_after_serve``
      - A core reset begins just after a copy-map write has been served. A normal
        response is allowed, and the row reads 0 after the clear.
+     - not in the bench
+
+``ring_reset_short`` cannot show the counterexample, because the master retries
+the same access and the old acknowledge then carries the right answer. A second
+master that sends another access in the first cycle after the reset is needed
+for that.
 
 Flow bank model
 ---------------
@@ -311,6 +353,16 @@ confirms the rules of the micro-architecture.
      - ``scan_margin``: the largest ``FLOW_TIMEOUT`` with the flow prescaler at 0,
        a flow that returns exactly at its timeout while the bank is loaded.
 
+The flow bank cases are in bench run ``test=same_flow``: ``bank_single_flow_burst``
+is its first sequence (160 descriptors of one flow at full rate),
+``bank_back_to_back_row`` its sweep of one row met again at every spacing (two
+keys of one row one cycle apart, then the first again), and
+``scan_slot_collision`` its lookups racing the scan with the flow prescaler and
+the timeout at their smallest settings. ``scan_margin`` is in bench run
+``test=ageing``, case ``scan_margin``, which meets a flow at exactly
+``FLOW_TIMEOUT`` and one tick later with the flow prescaler at 0, but with a
+timeout of 40 ticks rather than the largest.
+
 Left out
 ~~~~~~~~
 
@@ -331,9 +383,9 @@ Left out
 Runs
 ----
 
-The times below are from one ``make model`` run on a machine with 15 hardware
-threads. The verifier uses every thread, so a machine with fewer threads takes
-longer.
+The times below are from one ``make -k -f model/model.mk model`` run on a machine
+with 15 hardware threads. The verifier uses every thread, so a machine with fewer
+threads takes longer.
 
 .. list-table::
    :header-rows: 1
@@ -342,27 +394,64 @@ longer.
      - States
      - Rules fired
      - Wall time
+     - Verdict
    * - ``ring_handshake``
-     - 45,720
-     - 217,755
-     - 1 s
+     - 102,446
+     - 303,235
+     - below 1 s
+     - pass
    * - ``flow_bank``
      - 5,572,156
      - 37,837,336
-     - 32 s
+     - 39 s
+     - pass
    * - ``flow_bank_hold``
      - 290,048
      - 1,970,464
-     - 22 s
+     - 23 s
+     - pass
    * - ``flow_bank_reorder``
      - 613,872
      - 3,908,080
-     - 29 s
+     - 33 s
+     - pass
 
-All four passed, in 1 min 37 s for the whole target including translation and
-compilation. The alternative runs above were made with copies of the models
-in which the constant or line concerned was changed. Each stopped at its first
-counterexample in less than a second. An earlier ``flow_bank`` run with results
-from other banks and flow-time ticks together reached 22,439,840 states in 162 s,
-and one with a reorder buffer of five entries did not finish within five minutes,
-so those configurations were cut down to the three runs above.
+The whole target took 1 min 38 s including translation and compilation. The
+``ring_handshake`` row is from ``make -f model/model.mk model-ring_handshake``
+after the settle cycle was added (4 s including compilation); the same model
+with ``SETTLE_EDGE`` false fails with "acknowledge of another take". The
+three flow bank models were not changed. The ring handshake variants were run
+from copies of the model with one constant changed, each in less than a second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - States
+     - Verdict
+   * - resets of at least two edges
+     - 101,435
+     - no safety error
+   * - guard on both flops
+     - 102,446
+     - pass
+   * - guard on both flops, ratio 2
+     - 6,595 at the error
+     - acknowledge of another take
+   * - guard on both flops, ratio 3 to 6
+     - 39,680 to 65,378
+     - pass
+   * - ``core_ready`` synchronizer reset to 0
+     - 120,010
+     - pass
+   * - armed during the clear
+     - 3,913 at the error
+     - access served although a core reset began after it was taken
+   * - clear of two ring cycles
+     - 3,444 at the error
+     - access served although a core reset began after it was taken
+
+The guard on both flops passes completely, covers included. The runs with
+resets of at least two edges leave the cover property "idle node sees an
+acknowledge left from a dropped take" unreached, because the acknowledge has
+fallen before the node leaves the reset, and fail on it for that reason alone.

@@ -233,9 +233,12 @@ the lookup stays bounded (see Ageing), whatever ``dec_ready`` does.
 
 The copy-map table is one ``fakeram7_256x32``, read once for each released
 decision at edge 11. A decision reaches the decision register two edges after
-its release, so a two-entry output buffer behind the copy-map read keeps
-decisions while ``dec_ready`` is low. The head is released only when that
-buffer has room for every decision already released. Ring accesses to the
+its release, so an output buffer of three entries behind the decision
+register keeps decisions while ``dec_ready`` is low. The head is released only
+when that buffer has room for every decision already released, counted without
+the decision that may leave in the same cycle. The third entry pays for keeping
+``dec_ready``, which arrives late from the port, off the release logic and its
+fanout to the reorder buffer. Ring accesses to the
 copy-map and the post-reset clear take single cycles of the same port.
 
 Ageing
@@ -436,7 +439,7 @@ bits.
      - input and skid 2 x 176, four stages of 96 hash bits and the carried fields
    * - merge
      - 1,250
-     - reorder buffer 32 x about 33, output buffer and decision register 3 x 64
+     - reorder buffer 32 x about 33, output buffer and decision register 4 x 64
    * - pass-through
      - 1,154
      - 2 x 577

@@ -55,11 +55,23 @@ module frs_ring_node (
   logic [31:0] in_data;
   logic        for_us;
   logic        take;
+  logic        settled;
 
   assign {in_opcode, in_slice, in_address, in_data} = ring_in_data;
 
   assign for_us = ring_in_valid && in_slice == slice_id && (in_opcode == READ || in_opcode == WRITE);
-  assign take   = for_us && state == IDLE && !ack_seen;
+  assign take   = for_us && state == IDLE && !ack_seen && settled;
+
+  // the node takes nothing in its first cycle after a reset. An acknowledge of an
+  // access that a short reset dropped may then still be in the synchronizer's first
+  // stage, and it must reach ack_seen before a new access can be taken.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      settled <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+    end
+  end
 
   // access state
   always_ff @(posedge ring_clk) begin

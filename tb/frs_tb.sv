@@ -375,6 +375,7 @@ module frs_tb;
   longint ring_cycle;
   int ring_low_edges;
   int ring_high_edges;
+  int ring_last_low;
   int ring_status;
   int ring_previous_status;
   int ring_epoch;
@@ -398,6 +399,7 @@ module frs_tb;
   bit [1:0] master_opcode;
   bit [31:0] master_data;
   int ring_passes;
+  int stale_passes;
   int ring_losses;
   int ring_probes;
   int background_permille;
@@ -441,6 +443,7 @@ module frs_tb;
     if (!ring_rst_n) begin
       ring_high_edges = 0;
       ring_low_edges++;
+      ring_last_low = ring_low_edges;
       if (ring_low_edges == 1) begin
         ring_epoch++;
         ring_fell = 1;
@@ -451,7 +454,11 @@ module frs_tb;
       ring_low_edges = 0;
       if (ring_high_edges < 1000000)
         ring_high_edges++;
-      ring_status = ring_high_edges <= 2 ? IN_RESET : NORMAL;
+      // a pulse of fewer than three edges may give a reset of a single edge, placed either way
+      if (ring_high_edges > 2)
+        ring_status = NORMAL;
+      else
+        ring_status = ring_last_low < 3 ? UNSURE : IN_RESET;
     end
 
     // output of the previous edge against the message that the node sampled there
@@ -462,6 +469,15 @@ module frs_tb;
       if (sampled_valid && sampled_master && master_state == MASTER_SENT)
         master_state = MASTER_READY;
       node_busy = 0;
+    end
+    // shortly after a ring reset the node may still see the acknowledge of the access that the reset dropped
+    else if (sampled_valid && is_request_for_node(sampled_message) && !node_busy && out_valid
+             && out_data === sampled_message && ring_high_edges <= 12 && sampled_master) begin
+      if (master_state == MASTER_SENT) begin
+        master_state = MASTER_READY;
+        ring_passes++;
+        stale_passes++;
+      end
     end
     else if (sampled_valid && is_request_for_node(sampled_message) && !node_busy) begin
       if (out_valid)
@@ -937,7 +953,7 @@ module frs_tb;
     background_permille = 200;
     bring_up(0, 0, 24, 24, 16);
 
-    // one flow at full rate
+    // bank_single_flow_burst: one flow at full rate
     key = stim.random_key(1000);
     for (int i = 0; i < 160; i++)
       send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
@@ -955,7 +971,8 @@ module frs_tb;
       send(stim.make_desc(stim.random_key(500), stim.pick_rule(), 0, signature, 2'($urandom)));
     wait_drained();
 
-    // one flow row and one dedup entry met again at every spacing, in every bank, with other banks busy in between
+    // bank_back_to_back_row: one flow row and one dedup entry met again at every spacing, in every bank, with other
+    // banks busy in between
     for (int gap = 1; gap <= 8; gap++)
       for (int pattern = 0; pattern < 4 * FLOW_BANKS; pattern++) begin
         bit [103:0] first;
@@ -983,8 +1000,8 @@ module frs_tb;
         wait_drained();
       end
 
-    // lookups racing the scan on the rows of one bank and on a fixed set of dedup entries, each old enough
-    // for the scans to rewrite it
+    // scan_slot_collision: lookups racing the scan on the rows of one bank and on a fixed set of dedup entries,
+    // each old enough for the scans to rewrite it
     for (int i = 0; i < 256; i++)
       slots[i] = 256 * (i % 4) + $urandom_range(255);
     for (int round = 0; round < 10; round++) begin
@@ -1113,7 +1130,7 @@ module frs_tb;
     background_permille = 200;
     bring_up(0, 0, 40, 1024, 16);
 
-    // expiry at exactly FLOW_TIMEOUT + 1 ticks
+    // scan_margin: expiry at exactly FLOW_TIMEOUT + 1 ticks
     base = flow_now() + 60;
     for (int i = 0; i < 8; i++)
       flows.push_back(stim.random_key(600));
@@ -1420,7 +1437,7 @@ module frs_tb;
     while (accepted_total < 1200)
       @(posedge clk);
 
-    // a copy-map write in the handshake when the core reset comes
+    // core_reset_withdraw_write: a copy-map write in the handshake when the core reset comes
     row_held = stim.map_rows[0];
     row_early = stim.map_rows[1];
     fork
@@ -1543,6 +1560,25 @@ module frs_tb;
         read_register(ADDR_DESCRIPTORS, value);
       read_register(10'(spare), value);
       wait_cycles(200);
+    end
+
+    // ring_reset_short: a one-cycle reset at each ring cycle of a handshake, retried at once
+    for (int i = 0; i < 8; i++) begin
+      fork
+        begin
+          while (master_state != MASTER_SENT)
+            @(posedge clk);
+          repeat (1 + i / 2) @(posedge ring_clk);
+          if (i % 2)
+            #4.0;
+          ring_reset_pulse(1);
+        end
+      join_none
+      read_register(i % 2 ? ADDR_FLOW_PRESCALE : ADDR_FLOW_TIMEOUT, value);
+      if (value != (i % 2 ? 15 : 400))
+        fail($sformatf("read after a one-cycle ring reset gives %h", value));
+      read_register(10'(stim.map_rows[i]), value);
+      wait_cycles(100);
     end
 
     // accesses in the first ring cycles after the reset ends
@@ -1771,6 +1807,7 @@ module frs_tb;
     pt_edges = 0;
     ring_low_edges = 0;
     ring_high_edges = 0;
+    ring_last_low = 1000;
     ring_status = UNSURE;
     ring_previous_status = UNSURE;
     ring_epoch = 0;
@@ -1792,6 +1829,7 @@ module frs_tb;
     master_opcode = 0;
     master_data = 0;
     ring_passes = 0;
+    stale_passes = 0;
     ring_losses = 0;
     ring_probes = 0;
     background_permille = 200;
