@@ -1,0 +1,155 @@
+DESIGN  := frs
+THREADS ?= $(or $(NUM_CORES),8)
+BUILD   ?= build/$(DESIGN)
+
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+export FLOW_HOME
+
+ROOT      := $(CURDIR)
+BUILD_DIR := $(abspath $(BUILD))
+ORFS_DIR  := $(BUILD_DIR)/orfs
+RESULTS   := $(ORFS_DIR)/results/asap7/$(DESIGN)/base
+LOGS      := $(ORFS_DIR)/logs/asap7/$(DESIGN)/base
+CONFIG    := flow/config.mk
+
+# design settings that a run may override on the command line
+FLOW_BANKS ?= 6
+FRS_RTL    ?= $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FRS_SDC    ?= $(ROOT)/constraints/func.sdc
+DESIGN_VARIABLES = FLOW_BANKS FRS_RTL FRS_SDC DONT_USE
+
+# the platform overwrites DONT_USE_CELLS unless it comes from the command line;
+# DFFHQx4 has no scan twin
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# two runs in one build folder would overwrite each other's results, so they take turns
+ORFS = mkdir -p $(BUILD_DIR) && flock $(BUILD_DIR)/.lock env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/$(CONFIG) WORK_HOME=$(ORFS_DIR) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(DONT_USE)' FLOW_BANKS=$(FLOW_BANKS) FRS_RTL='$(FRS_RTL)' FRS_SDC=$(FRS_SDC)
+
+STAGES = synth floorplan place cts route final
+
+.PHONY: all $(STAGES) signoff timing channels picture clean FORCE
+all: place
+
+synth:     $(BUILD)/synth/$(DESIGN).odb
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+place:     $(BUILD)/place/$(DESIGN).odb
+cts:       $(BUILD)/cts/$(DESIGN).odb
+route:     $(BUILD)/route/$(DESIGN).odb
+final:     $(BUILD)/final/$(DESIGN).odb
+
+# stage inputs
+SDC_FILES = $(FRS_SDC) $(wildcard $(dir $(FRS_SDC))*.tcl)
+synth_inputs     = $(FRS_RTL) $(SDC_FILES)
+floorplan_inputs = $(BUILD)/synth/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).sdc \
+	flow/frs/setup.tcl flow/frs/scan.tcl flow/frs/pins.tcl flow/frs/floorplan.tcl flow/frs/pass_through.tcl \
+	flow/frs/pdn.tcl flow/frs/bumps.tcl
+place_inputs     = $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN).sdc \
+	flow/frs/setup.tcl flow/frs/stitch.tcl
+cts_inputs       = $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).sdc $(SDC_FILES) \
+	flow/frs/setup.tcl flow/frs/clock.tcl flow/frs/clock_repair.tcl
+route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl
+final_inputs     = $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/frs/setup.tcl
+
+# config.mk paragraphs are labelled by stage; each stage reads the common ones and its own
+config_labels = synthesis floorplan placement clock routing finishing
+synth_label     = synthesis
+floorplan_label = floorplan
+place_label     = placement
+cts_label       = clock
+route_label     = routing
+final_label     = finishing
+
+# A stage reruns only when the content of its inputs changes: the stamp is rewritten, and so
+# gets a new date, only when the digest of those inputs differs from the one it holds.
+$(BUILD)/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $($*_inputs) $(sort $(wildcard flow/lib/*.tcl)); \
+	   awk -v RS= -v skip="$(filter-out $($*_label),$(config_labels))" \
+	     '{ split($$0, line, "\n"); label = line[1]; sub(/^# /, "", label); split(label, word, " "); \
+	        if (index(" " skip " ", " " word[1] " ") == 0) print }' $(CONFIG) | sha256sum; \
+	   $(foreach v,$(DESIGN_VARIABLES),echo '$(v)=$($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+# each stage hashes the database of the one before, so that one is brought up to date first
+$(BUILD)/floorplan/inputs.sha256: | $(BUILD)/synth/$(DESIGN).odb
+$(BUILD)/place/inputs.sha256:     | $(BUILD)/floorplan/$(DESIGN).odb
+$(BUILD)/cts/inputs.sha256:       | $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/route/inputs.sha256:     | $(BUILD)/cts/$(DESIGN).odb
+$(BUILD)/final/inputs.sha256:     | $(BUILD)/route/$(DESIGN).odb
+
+define seed
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/$(1)/$(DESIGN).odb $(RESULTS)/$(2).odb
+	cp $(BUILD)/$(1)/$(DESIGN).sdc $(RESULTS)/$(2).sdc
+endef
+
+define keep
+	mkdir -p $(@D)
+	cp $(RESULTS)/$(1).odb $(@D)/$(DESIGN).odb
+	cp $(RESULTS)/$(1).sdc $(@D)/$(DESIGN).sdc
+endef
+
+# synthesis
+$(BUILD)/synth/$(DESIGN).odb: $(BUILD)/synth/inputs.sha256
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call keep,1_synth)
+	cp $(RESULTS)/1_2_yosys.v $(@D)/$(DESIGN).v
+	grep -A3 "Chip area\|Number of cells" $(ORFS_DIR)/reports/asap7/$(DESIGN)/base/synth_stat.txt | head -8
+
+# floorplan, pins, taps and grid
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
+	$(call seed,synth,1_synth)
+	$(ORFS) do-floorplan
+	$(call keep,2_floorplan)
+	OUTPUT_DIR=$(@D) openroad -no_init -exit -db $@ flow/frs/bumps.tcl > $(@D)/bumps.log 2>&1 \
+	  || { cat $(@D)/bumps.log; exit 1; }
+
+# global placement, scan stitching, repair and detailed placement
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
+	$(call seed,floorplan,2_floorplan)
+	$(ORFS) do-place
+	$(call keep,3_place)
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
+	$(call seed,place,3_place)
+	$(ORFS) do-cts
+	$(call keep,4_cts)
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
+	$(call seed,cts,4_cts)
+	$(ORFS) do-route
+	$(call keep,5_route)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
+	$(call seed,route,5_route)
+	$(ORFS) do-finish do-gds
+	$(call keep,6_final)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(@D)/
+
+# reports on a saved stage: make timing STAGE=place
+STAGE ?= place
+timing: $(BUILD)/$(STAGE)/$(DESIGN).odb
+	$(ORFS) vars > /dev/null
+	VARS_TCL=$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/vars.tcl STAGE_DIR=$(BUILD_DIR)/$(STAGE) \
+	  openroad -no_init -exit -threads $(THREADS) flow/frs/timing.tcl 2>&1 | tee $(BUILD)/$(STAGE)/timing.log
+
+# reports on the placed database
+channels: $(BUILD)/place/$(DESIGN).odb
+	openroad -no_init -exit -threads $(THREADS) -db $< flow/frs/channels.tcl \
+	  2>&1 | tee $(BUILD)/place/channels.log
+
+picture: $(BUILD)/place/$(DESIGN).png
+
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/frs/picture.tcl
+	PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -db $< flow/frs/picture.tcl
+
+signoff: final
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

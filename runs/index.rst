@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one run of the flow or of signoff that decided something. Times are
+at the slow corner (SS, 0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV,
+ideal clocks and placement parasitics before the clock tree. Area is the
+standard-cell area without macros, taps and fill. The records beside this page
+give the tool lines, the diagnosis and the change that followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``synth-1``
+     - 29c8304
+     - synthesis, 8 and 6 flow banks
+     -
+     -
+     -
+     -
+     -
+     - 14,405 and 12,085
+   * - ``place-1``
+     - 29c8304
+     - global and detailed placement, trial global route
+     - -243
+     - -409,681
+     - -0.1
+     - 0 on every layer
+     - not run
+     - 13,790 (scan netlist)

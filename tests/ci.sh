@@ -1,0 +1,68 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAIL"
+  fi
+}
+
+verdict() {
+  local log=$1
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+signoff_function() {
+  signoff run signoff/frs.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/function 2>&1 | tee build/ci/function.log
+  verdict build/ci/function.log
+}
+
+flow_place() {
+  make place NUM_CORES="$jobs" 2>&1 | tail -n 40
+}
+
+signoff_early() {
+  signoff run signoff/frs.toml --early build/frs/place/frs.odb -j "$jobs" --out build/ci/early 2>&1 | tee build/ci/early.log
+  verdict build/ci/early.log
+}
+
+floorplan_check() {
+  openroad -python -exit -no_splash tests/check_floorplan.py build/frs/place/frs.odb \
+    --floorplan build/frs/floorplan/frs.odb --chains
+}
+
+floorplan_check_rejects_bad_input() {
+  local log=build/ci/bad_floorplan.log
+  openroad -python -exit -no_splash tests/check_floorplan.py tests/cases/turned_bank.def \
+    --lef tests/cases/logic_block.lef --settings tests/cases/settings.mk > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ "$status" -ne 0 ] && grep -q "flow_bank_7 is MY in the east column" "$log"
+}
+
+mkdir -p build/ci
+step "signoff lock, design, bench, mutants" signoff_function
+step "flow through placement" flow_place
+step "signoff early on the placed database" signoff_early
+step "floorplan and scan targets" floorplan_check
+step "floorplan check fails on a bad input" floorplan_check_rejects_bad_input
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
