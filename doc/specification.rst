@@ -114,9 +114,10 @@ Network Flow Hashing in FPGAs*, Section III-A (fold) and Section IV-B
 listed in the interface specification. Each stage is one 32-bit add, XOR and
 fixed rotation with a four-way multiplexer for the configuration, which keeps
 every stage well inside one cycle at the slow corner. The flow bank is chosen by
-range reduction, ``(bucket[15:8] * N) >> 8``, which needs no divider and reduces
-to ``bucket[15:13]`` for the planned eight banks. The configuration changes only
-by a flush, so every descriptor in the pipeline sees one configuration.
+range reduction, ``(bucket[15:8] * N) >> 8``, which needs no divider. With six
+banks, four banks take 43 of the 256 values of ``bucket[15:8]`` and two take 42.
+The configuration changes only by a flush, so every descriptor in the pipeline
+sees one configuration.
 
 Flow table
 ----------
@@ -134,9 +135,9 @@ access can be unwritten at a time, so one forwarding register per bank is
 enough. Lookups of one bank are issued in acceptance order, and results of one
 bank leave in request order.
 
-With uniform hashing each of the eight banks receives one descriptor every
-eight cycles. Each access takes two port cycles, so the lookups use 0.25 of a
-flow bank port.
+With uniform hashing each of the six banks receives one descriptor every six
+cycles (at most 43 in 256 cycles, from the range reduction). Each access takes
+two port cycles, so the lookups use 1/3 of a flow bank port (0.34 at most).
 
 Dedup filter
 ------------
@@ -193,13 +194,13 @@ those two probabilities for each entry.
      - Hold at
      - Chance per slot (estimate)
    * - flow
-     - 1/8
-     - 1/64
-     - 49/64
-     - 1/49
+     - 1/6
+     - 1/36
+     - 25/36
+     - 1/25
      - 8
      - 7
-     - 1.5e-12
+     - 1.6e-10
    * - dedup
      - 1/4
      - 1/16
@@ -210,9 +211,9 @@ those two probabilities for each entry.
      - 2.6e-9
 
 Over a steady window of 20,000 cycles (10,000 slots) this gives an expected
-1e-7 hold events from the eight flow queues and 1e-4 from the four dedup
-queues. A four-entry flow queue, held at three entries, would expect about 0.7
-events in the same window.
+1e-5 hold events from the six flow queues and 1e-4 from the four dedup queues.
+A four-entry flow queue, held at three entries, would expect about 4 events in
+the same window.
 
 One flow sent back to back fills its bank's queue, and the hold then slows the
 front end to that bank's rate of one descriptor every two cycles. Nothing is
@@ -307,9 +308,9 @@ is always marked before its age can wrap.
 
 The scan costs port time in proportion to the tick rate. At a flow prescaler
 of 0 (one tick a cycle) a flow bank must visit one row every four cycles,
-which takes half of its port. With the flow lookups at 0.25 this leaves a flow
-bank port at 0.75. A dedup bank at a prescaler of 0 visits one row every 64
-cycles, which takes 1/32 of its port beside the lookups' 0.5.
+which takes half of its port. With the flow lookups at 1/3 a flow bank port
+is then busy 5/6 of the time. A dedup bank at a prescaler of 0 visits one row
+every 64 cycles, which takes 1/32 of its port beside the lookups' 0.5.
 
 The ``AGED_OUT`` counter counts an expired entry once, when the scan or a lookup
 frees it. Its value at a given moment depends on when scans pass.
@@ -350,9 +351,10 @@ Pass-through
 ------------
 
 ``pt_in`` is registered in a column beside the west edge and again in a column
-beside the east edge. The east register drives ``pt_out`` directly. The data
-registers (bits 575:0) are loaded only with a valid word and are clock gated by
-bit 576, while the valid register is loaded every cycle. The path between the
+beside the east edge. The east register drives ``pt_out`` through its output
+inverter alone. The data registers (bits 575:0) are loaded only with a valid
+word and are clock gated by bit 576, while the valid register is loaded every
+cycle. The path between the
 two columns crosses the whole outline in one cycle and is buffered only in the
 channels and the spine.
 
@@ -426,14 +428,14 @@ bits.
      - Registers (estimate)
      - Basis
    * - flow bank units
-     - 14,400
-     - 8 x (queue 8 x 141, issue 141, read data 256, forwarding 256, result)
+     - 10,800
+     - 6 x (queue 8 x 141, issue 141, read data 256, forwarding 256, result)
    * - dedup bank units
      - 3,900
      - 4 x (queue 10 x 76, issue 76, read data 64, forwarding 64, result)
    * - dispatch registers
-     - 1,430
-     - 8 x 141 + 4 x 76
+     - 1,150
+     - 6 x 141 + 4 x 76
    * - ingress and hash
      - 1,600
      - input and skid 2 x 176, four stages of 96 hash bits and the carried fields
@@ -448,13 +450,15 @@ bits.
      - six 32-bit counters, settings, prescalers, two 47-bit ring registers,
        handshake
    * - total
-     - about 24,000
+     - about 20,500
      -
 
 Most of the cell area is flip-flops (the scan flop ``SDFHx1`` is 1.35 by
 0.27 um, 0.36 um2). Taking the logic around them into account, the estimate is
-0.5 um2 of cells per register, or about 12,000 um2 of standard cells. The first
-synthesis measures it (measured in runs/).
+0.5 um2 of cells per register, or about 10,250 um2 of standard cells. The first
+synthesis at six banks counted 23,388 flip-flops and 12,085 um2 of cells, and
+13,790 um2 once the scan flops were swapped in, which is 0.59 um2 per register
+(runs/synth-1).
 
 .. list-table::
    :header-rows: 1
@@ -467,8 +471,8 @@ synthesis measures it (measured in runs/).
    * - ``fakeram7_256x256``
      - 33.25 x 84
      - 2,793.00
-     - 8
-     - 22,344.00
+     - 6
+     - 16,758.00
    * - ``fakeram_256x64``
      - 16.72 x 42
      - 702.24
@@ -482,12 +486,12 @@ synthesis measures it (measured in runs/).
    * - total
      -
      -
-     - 13
-     - 25,504.08
+     - 11
+     - 19,918.08
 
 The outline is a rectangle of 3:2 with its long side east-west, at a starting
 utilization of 52% (cells and macros over the core). It is fixed once from the
-cell count of the first synthesis by
+cell area of the first synthesis by
 
 .. code-block:: text
 
@@ -496,69 +500,152 @@ cell count of the first synthesis by
    H      = W / 1.5
 
 where A_cells is the synthesized cell area with every register counted as a
-scan flop. With the estimate above, A_core is (12,000 + 25,504) / 0.52 =
-72,123 um2, W is 328.9 um and H is 219.3 um, so the outline is near 330 by
-220 um.
+scan flop. With the estimates above, A_core is (10,250 + 19,918) / 0.52 =
+58,015 um2, W is 295.0 um and H is 196.7 um.
+
+The first synthesis fixed the outline (runs/synth-1). With 13,790 um2 of cells
+in the scan netlist and 19,911 um2 of SRAM, A_core is 64,811 um2. The core is
+311.742 by 207.9 um, a whole number of sites and rows, and with a margin of
+1.08 um on every side the die is 313.902 by 210.06 um. The SRAM area of
+runs/synth-1 is 7 um2 below the LEF total in the table above, which changes the
+core by 13 um2 and leaves the outline as it is.
+
+At six banks the placed design holds 95,914 instances (86,694 cells, 9,209
+taps and end caps and 11 SRAMs, runs/place-1), about 96,000 against an early
+estimate of 50,000. The estimate was low because every ASAP7 flip-flop has only
+a QN output, so about 16,500 inverters come with the flops, and the queue read
+multiplexers and the key compares add about 19,000 NAND2 and OA211 cells
+(runs/synth-1). One flow bank costs about 8,300 cells. At eight banks the
+placed design would pass the ceiling of 100,000 cells in the specification's
+limits, and six is the count in the accepted range that comes nearest the
+estimate.
 
 Floorplan
 ~~~~~~~~~
 
-The eight flow banks stand upright (84 um tall) in four columns of two. Two
-columns form the west field and two the east field, each stacked to 168 um.
-The macro pins lie on the west edge of an unmirrored macro, on M4. In each
-field the west column is therefore mirrored (MY) and the east column is placed
-R0, so all four banks of a field face the channel between the two columns. That
-channel holds their four bank units and the dispatch registers at its north end.
-Macros are placed by a script that finds them by name, on the placement grid,
-with halos that keep a routing ring around their pins.
+The six flow banks stand upright (84 um tall) in two fields of three, one at
+each side of the core. A field has a column of two banks at its outer side and a
+column of one at its inner side, where the lone bank is placed at the north end
+to leave the south of the spine wide. The macro pins lie on the west edge of an
+unmirrored macro, on M4. In each field the west column is therefore mirrored
+(MY) and the east column is placed R0, so all three banks face the channel
+between the two columns, which holds their bank units. The columns stand from
+19.44 to 189.84 um, and the two banks of a column are 2.4 um apart (a 2.16 um
+gap rounded up to the macro grid below).
 
-A channel holds four bank units of about 1,800 registers each, 7,200 in all. At
-0.5 um2 per register that is 3,600 um2 of cells, which at no more than 60%
-density needs 6,000 um2. Over the 168 um height of the columns this is 35.7 um,
-and with the macro halos the channel is about 38 um wide. The flip-flops alone
-(7,200 x 0.36 um2 = 2,620 um2) would fill 71% of a 22 um channel. Each bank has
-523 signal pins along its 84 um edge, one every 0.16 um or one in 3.3 M4 tracks
-(0.048 um pitch). Every data bit crosses into the channel, and routing there is
-judged by global-route overflow per layer (measured in runs/).
+Macros are placed on the site grid, at heights that are multiples of 2.16 um.
+That is both a row boundary (eight rows) and 45 M4 tracks, so the macro pins
+lie on M4 tracks. Standard-cell rows are cut 1.08 um around every macro and
+3.24 um along every pin edge, which leaves the pins a routing ring on M2 to M4.
+
+The floorplan script sizes both flow channels from the cell area of the three
+bank units of one field, read from the netlist, by
+
+.. code-block:: text
+
+   W_channel = 1.10 * A_units / (0.60 * 170.16) + 2 * 3.24
+
+where 170.16 um is the height of a column of two (2 x 84 + 2.16), 0.60 is the
+highest channel density and 3.24 um is the pin keep-out on each side. The factor
+1.10 covers the repair buffers, hold buffers and clock tree that are added
+after the floorplan. The result is rounded down to the 0.054 um site and
+widened by one site, and is never less than 20 um. With about 1,280 um2 per bank
+unit (runs/synth-1) this is 1.10 x 3,840 / 102.1 + 6.48 = 47.9 um. The script
+gave 47.95 um for the netlist of runs/place-1, where the flow channels were
+filled to 40.2% and 39.0% of their free row area.
+
+Each bank has 523 signal pins along its 84 um edge, one every 0.16 um or one in
+3.3 M4 tracks (0.048 um pitch). Every data bit crosses into the channel. The
+trial global route of runs/place-1 had no overflow on M2 to M7.
 
 .. list-table::
    :header-rows: 1
 
-   * - East-west span
+   * - East-west span (runs/place-1)
+     - From x (um)
      - Width (um)
-   * - west pass-through column
-     - about 3
-   * - west field (MY column, channel, R0 column)
-     - 33.25 + 38 + 33.25 = 104.5
-   * - spine
-     - 115
-   * - east field (MY column, channel, R0 column)
-     - 104.5
-   * - east pass-through column
-     - about 3
+   * - core margin
+     - 0
+     - 1.08
+   * - west pass-through strip
+     - 1.08
+     - 5.40
+   * - gap
+     - 6.48
+     - 2.16
+   * - west field, MY column of two
+     - 8.64
+     - 33.25
+   * - west flow channel
+     - 41.89
+     - 47.91
+   * - west field, R0 column of one
+     - 89.80
+     - 33.25
+   * - gap
+     - 123.05
+     - 2.16
+   * - spine, north of the lone banks
+     - 125.21
+     - 63.41
+   * - gap
+     - 188.62
+     - 2.16
+   * - east field, MY column of one
+     - 190.78
+     - 33.25
+   * - east flow channel
+     - 224.03
+     - 47.91
+   * - east field, R0 column of two
+     - 271.94
+     - 33.25
+   * - gap
+     - 305.19
+     - 2.23
+   * - east pass-through strip
+     - 307.42
+     - 5.40
+   * - core margin
+     - 312.82
+     - 1.08
    * - total
-     - 330
+     -
+     - 313.90
 
-A pass-through column holds 577 flip-flops (577 x 0.36 um2 = 210 um2), which at
-60% over 220 um is 1.6 um of cells. The columns are made wider than that to
-take the input buffers and hold buffers, and the floorplan script sets their
-final width.
+Column positions are snapped to the site grid, so the channels are 47.91 um
+between the macros and the east gap is 2.23 um. Below the lone banks (under
+105.84 um) the spine widens to the inner edges of the empty inner columns, from
+91.96 to 221.87 um.
 
-The spine between the fields holds the ingress and hash units at the north,
-beside the descriptor pins, and the dedup banks, copy-map, merge, ring node and
-registers at the south, beside the decision and ring pins. The four dedup banks
-stand in two columns of two, mirrored in the same way to face a channel of
-their own. Their four bank units of about 1,000 registers each need
-4,000 x 0.5 / 0.6 / 84 = 40 um of channel beside the 84 um of two stacked
-dedup banks, so the dedup field is about 33.44 + 40 = 73 um wide and fits the
-spine with the copy-map beside it. The remaining 52 um of core height, above
-and below the flow columns, holds standard-cell rows.
+The four dedup banks stand low in the south spine, 10.8 um above the die edge,
+in two columns of two. As in the flow fields the west column is mirrored (MY)
+and the east column is R0, so they face a channel of their own. Its width comes
+from the same formula with the area of the four dedup bank units, a column
+height of 2 x 42 + 2.16 = 86.16 um and a floor of 16.2 um. The units are larger
+than first estimated (about 700 um2 each against 500 um2), and the script gave
+66.53 um for runs/place-1, where the dedup channel was filled to 58.0%. The
+copy-map table is placed R0 16.2 um east of the dedup banks at the same height,
+with its pins facing the merge logic in the gap. The dedup banks, their channel
+and the copy-map take 124.5 um of the 129.9 um south spine, centred in it.
+
+Standard cells are placed freely. The pins draw the ingress and hash units to
+the north of the spine and the merge, ring node and registers to the south.
+The strips of core below and above the flow columns, 18.4 and 19.1 um tall,
+hold standard-cell rows.
+
+Each pass-through data register is placed at the height of its own pins, so
+that every bit can cross the block on one M6 track. A register stands in the
+row at its pin's height, one ``SDFHx1`` (1.35 um) wide, 1.08 um inside the core
+edge, in the 5.4 um strip left on each side for the pass-through. Because the
+pins are further apart than a row, every row holds at most one of them. The
+valid registers and the two clock gates are placed by the placer.
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The pass-through
-crosses the macro fields on M6, the only horizontal signal layer free over the
-macros (M5 and M7 are vertical and the macros block M1 to M4). It crosses the
-spine on M4 and M6, with repeaters only in the channels and the spine. Over the
-macro fields the M6 power straps are spaced to leave tracks for it.
+crosses the flow fields on M6, the only horizontal signal layer free over the
+macros (M5 and M7 are vertical and the macros block M1 to M4). Repeaters can
+be placed only in the channels and the spine. Over the flow banks the M6 power
+straps are four times as far apart as elsewhere to leave tracks for it.
 
 Pins
 ~~~~
@@ -567,18 +654,36 @@ Pins
    :header-rows: 1
 
    * - Edge
+     - Layer
+     - Pitch (um)
      - Ports
    * - north
-     - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - M5
+     - 0.48
+     - ``desc_valid``, ``desc_ready``, ``desc_data``, centred on the die
    * - south
-     - ``dec_*``, ``ring_*``, ``slice_id``, clocks, resets, scan ports
+     - M5
+     - 0.384
+     - ``ring_in_*``, ``ring_out_*``, ``slice_id``, ``ring_rst_n``,
+       ``ring_clk`` and scan chain 15 to the west, ``clk`` at the centre, then
+       ``rst_n``, ``scan_en`` and ``dec_*`` to the east
+   * - south
+     - M5
+     -
+     - ``scan_in[k]`` and ``scan_out[k]`` 0.48 um either side of the middle of
+       the strip of chain k (k = 0 to 14)
    * - west
-     - ``pt_in``, bit 0 at the south end, ascending to the north
+     - M6
+     - 0.32
+     - ``pt_in``, bit 0 at 12.816 um, ascending to bit 576 at 197.136 um
    * - east
+     - M6
+     - 0.32
      - ``pt_out``, each bit at the height of the same bit of ``pt_in``
 
-The 577 pass-through pins on a 220 um edge are spaced 0.38 um apart, which is
-one in six M6 tracks (0.064 um pitch).
+The pass-through pins take one in five M6 tracks (0.064 um pitch) and are
+centred on the edge. The descriptor pins take one in ten M5 tracks and the
+south pins one in eight (0.048 um pitch).
 
 Clock tree
 ~~~~~~~~~~
@@ -587,29 +692,78 @@ Clock tree
 centre of the spine. The SRAM clock pins are clocked with the registers beside
 them, not from a separate macro tree. Skew is held within 80 ps, and registers
 on port paths lie within 30 ps of the mean arrival. ``ring_clk`` drives only the
-ring node at the south of the spine. Scan chains are stitched by placement. The
-15 chains on ``clk`` hold about 1,600 flops each.
+ring node at the south of the spine. Scan chains are stitched by placement in
+strips of equal flop count from west to east. The 15 chains on ``clk`` hold
+about 1,550 flops each.
 
 Only the cells that the slow corner needs are SLVT, within the specification's
-32% of cells.
+32% of cells (3.3% in runs/place-1).
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-The grid uses the M1 and M2 rails, M5 and M6 straps over the standard cells, M5
-straps over the macros that reach their M4 supply pins, M7 straps, and wide M8
-and M9 straps under the bump array. Over the channels the straps use the
-ordinary pitch.
+The grid runs from the M1 and M2 rails to M8 and M9 straps under the bump
+array. VDD and VSS alternate on every strap layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Where
+   * - M1, M2
+     - 0.018
+     -
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 0.072
+     - 5.4
+     - everywhere, and across the M4 supply pins of every SRAM
+   * - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - over the standard cells and the dedup and copy-map macros
+   * - M6
+     - 0.288
+     - 0.096
+     - 21.6
+     - over the flow banks
+   * - M7
+     - 0.544
+     - 0.576
+     - 10.8
+     - everywhere
+   * - M8
+     - 1.6
+     - 3.4
+     - 10.0
+     - horizontal, aligned to the bump rows
+   * - M9
+     - 1.6
+     - 3.4
+     - 10.0
+     - vertical, aligned to the bump columns
+
+Vias connect M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9,
+and each SRAM's M4 pins to M5. The M6 to M7 vias use a cut pitch of 0.078 um
+and the M8 to M9 vias 0.114 um, because the tool's default via arrays break the
+cut spacing rules above M6. The SRAM grids keep a 1.08 um halo.
 
 The bumps are on a 50 um pitch with VDD and VSS alternating in a checkerboard.
-The array is centred on the outline, with its outer rows and columns within
-25 um of each edge. The number of bumps along a side of length L is the
-smallest n with 50 (n - 1) >= L - 50, which gives 7 columns and 5 rows for a
-330 by 220 um outline. An array that started at (25 um, 25 um) would leave
-strips up to 55 um wide without a bump on the east and north sides. The flow
-generates the positions from the outline with the grid. Each bump is taken as a
-16 um square landing pad and is given to signoff as feed points on the M9
-straps inside that square.
+The number of bumps along a side of length L is the smallest n with
+50 (n - 1) >= L - 50, which gives 7 columns and 5 rows for the 313.902 by
+210.06 um die. The array is centred, so the first bump (VDD) is at
+((313.902 - 6 x 50) / 2, (210.06 - 4 x 50) / 2) = (6.951, 5.030) um and the
+last at (306.951, 205.030) um, and no bump is more than 7 um from an edge.
+The M8 and M9 straps are offset so that the centres of two straps of each
+supply lie under every bump. Each bump is taken as a 16 um square landing pad,
+clipped at the die edge, and is given to signoff as feed points every 4 um
+along the M9 straps of its own supply inside that square.
 
 IR budget and power
 ~~~~~~~~~~~~~~~~~~~
@@ -649,8 +803,8 @@ cycle.
      - Total (mW)
    * - ``fakeram7_256x256``
      - 2.5
-     - 8
-     - 20.0
+     - 6
+     - 15.0
    * - ``fakeram_256x64``
      - 0.9
      - 4
@@ -661,12 +815,12 @@ cycle.
      - 0.6
    * - total
      -
-     - 13
-     - 24.2
+     - 11
+     - 19.2
 
 The kit's Liberty views of these macros also carry an internal energy of
 1.345 pJ on each edge of the clock pin. At 1 GHz that is 2.69 mW per macro and
-35 mW for the thirteen, more than the whole estimate above. The flow therefore
+30 mW for the eleven, more than the whole estimate above. The flow therefore
 gives signoff run-time copies of the views (under build/) without that energy,
 and the estimate is added once per instance. Figures for power and drop rest on
 this estimate for the SRAM share and are marked as estimates. The power-virus

@@ -27,7 +27,7 @@ verdict() {
 }
 
 signoff_function() {
-  signoff run signoff/frs.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/function 2>&1 | tee build/ci/function.log
+  signoff run signoff/frs.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/function 2>&1 | tee build/ci/function.log
   verdict build/ci/function.log
 }
 
@@ -55,7 +55,7 @@ floorplan_check_rejects_bad_input() {
 }
 
 mkdir -p build/ci
-step "signoff lock, design, bench, mutants" signoff_function
+step "signoff lock, design, bench, coverage, mutants" signoff_function
 step "flow through placement" flow_place
 step "signoff early on the placed database" signoff_early
 step "floorplan and scan targets" floorplan_check
