@@ -656,8 +656,9 @@ Meeting requests
    * - a ring reset and an access waiting in the handshake
      - the access gets no response; its effect may or may not have taken place
    * - an access in the first cycle after a reset ends
-     - a descriptor is not accepted (``desc_ready`` is low); a ring message that
-       arrives within two ``ring_clk`` edges of ``ring_rst_n`` rising is
-       dropped; one in the next cycle is passed on unchanged, and one after
-       that is served, or passed on while the node still sees the acknowledge
-       of an access that the reset dropped
+     - a descriptor is not accepted (``desc_ready`` is low); a ring message
+       that arrives at an edge at which the node's synchronized reset is still
+       active (up to two ``ring_clk`` edges after ``ring_rst_n`` rises) is
+       dropped; a request in the node's first cycle out of reset is passed on
+       unchanged, and one after that is served, or passed on while the node
+       still sees the acknowledge of an access that the reset dropped

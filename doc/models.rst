@@ -205,27 +205,50 @@ Testbench cases
    * - ``ring_reset_short``
      - A one-cycle ``ring_rst_n`` pulse at each half ring cycle of a register
        read in the handshake, for four ring cycles after the take. The master
-       retries at once. The read must return the register's value, and a request
-       passed on shortly after the reset counts as a pass.
+       retries the same read when no response comes. The read must return the
+       register's value, and a request passed on shortly after the reset counts
+       as a pass.
      - bench run ``test=ring_reset``, case ``ring_reset_short``
+   * - ``ring_reset_second_access``
+     - A register or copy-map read is taken, and a one-cycle ``ring_rst_n``
+       pulse places the node's reset edge one to eight ring cycles after the
+       take. Another access reaches the node at the third, fourth or fifth ring
+       edge after the pin rises (the third is the settle cycle): a read of
+       another register, a copy-map write with a read-back, or a refused write
+       to ``STATUS``. Its response must carry its own data and opcode, and a
+       request in the settle cycle must be passed on unchanged.
+     - bench run ``test=ring_reset``, case ``ring_reset_second_access``
    * - ``core_reset_withdraw_write``
      - A core reset begins while a write is waiting in the handshake. The write
-       gets opcode 3, and the row reads its old value after the clear.
+       gets opcode 3. A copy-map row reads 0 after the clear. After a withdrawn
+       ``CONTROL.enable`` write, ``desc_ready`` stays low with a descriptor
+       waiting until ``enable`` is written again.
      - bench run ``test=core_reset``, case ``core_reset_withdraw_write``, with a
-       copy-map write only
+       copy-map write and with a ``CONTROL`` write
    * - ``reset_overlap_access``
      - A ring reset ends while the core is still in its clear, and an access
-       arrives in the first ring cycle after that. It gets opcode 3.
-     - not in the bench
+       reaches the node at the third, fourth or fifth ring edge after the pin
+       rises. The ring reset is held across the core reset or is a one-cycle
+       pulse inside the clear. The access (a ``CONTROL`` read, a ``CONTROL``
+       write or a copy-map write) gets opcode 3, or is passed on in the settle
+       cycle and then gets opcode 3.
+     - bench run ``test=core_reset``, case ``reset_overlap_access``
    * - ``core_reset_after_serve``
-     - A core reset begins just after a copy-map write has been served. A normal
-       response is allowed, and the row reads 0 after the clear.
-     - not in the bench
+     - ``rst_n`` falls between about 1 ns and 43 ns after the ring edge at which
+       the node takes a copy-map write, which spans the serve, the acknowledge
+       and its release, while a burst fills one flow bank queue and one dedup
+       bank queue. Either opcode is allowed, and the row reads 0 after the
+       clear.
+     - bench run ``test=core_reset``, case ``core_reset_after_serve``
 
-``ring_reset_short`` cannot show the counterexample, because the master retries
-the same access and the old acknowledge then carries the right answer. A second
-master that sends another access in the first cycle after the reset is needed
-for that.
+In ``ring_reset_second_access`` a reset edge one ring cycle after the take is
+the counterexample's position, and an access at the third edge after the pin
+rises meets the settle cycle. At the clock ratio of the bench the core serves
+that access before the old acknowledge reaches the second flop, so its answer
+registers already hold its own result. The response data therefore cannot show
+the counterexample, and the case detects a missing settle cycle through the
+request that must be passed on. The ``ring_reset`` run with ``settled`` removed
+from a copy of the node fails on that check.
 
 Flow bank model
 ---------------

@@ -384,9 +384,11 @@ module frs_tb;
   bit wire_valid;
   bit [46:0] wire_message;
   bit wire_master;
+  bit wire_decoy;
   bit sampled_valid;
   bit [46:0] sampled_message;
   bit sampled_master;
+  bit sampled_decoy;
   bit node_busy;
   bit [46:0] node_request;
 
@@ -405,6 +407,10 @@ module frs_tb;
   int background_permille;
   int probe_permille;
   bit drop_probe;
+  bit master_hold;
+  int master_first_edge;
+  bit decoy_armed;
+  bit [46:0] decoy_message;
 
   function automatic bit is_request_for_node(bit [46:0] message);
     return message[46:45] <= 2'd1 && message[44:42] == slice_id;
@@ -447,6 +453,7 @@ module frs_tb;
       if (ring_low_edges == 1) begin
         ring_epoch++;
         ring_fell = 1;
+        master_hold = 0;
       end
       ring_status = ring_low_edges <= 3 ? UNSURE : IN_RESET;
     end
@@ -470,6 +477,10 @@ module frs_tb;
         master_state = MASTER_READY;
       node_busy = 0;
     end
+    // every bench reset releases the pin between edges, so the node's settle cycle is the third edge after it
+    else if (sampled_valid && is_request_for_node(sampled_message) && ring_high_edges == 4
+             && (!out_valid || out_data !== sampled_message))
+      fail($sformatf("ring request %h not passed on in the node's first cycle after a ring reset", sampled_message));
     // shortly after a ring reset the node may still see the acknowledge of the access that the reset dropped
     else if (sampled_valid && is_request_for_node(sampled_message) && !node_busy && out_valid
              && out_data === sampled_message && ring_high_edges <= 12 && sampled_master) begin
@@ -489,7 +500,7 @@ module frs_tb;
         master_wait_start = ring_cycle;
         master_epoch = ring_epoch;
       end
-      else
+      else if (!sampled_decoy)
         fail("bench error: a probe was taken by an idle node");
     end
     else if (sampled_valid) begin
@@ -532,10 +543,19 @@ module frs_tb;
     sampled_valid = wire_valid;
     sampled_message = wire_message;
     sampled_master = wire_master;
+    sampled_decoy = wire_decoy;
 
-    // next ring input; a probe follows a message that keeps a busy node from answering
+    // next ring input; a probe follows a message that keeps a busy node from answering, and a decoy goes out
+    // even in reset
     wire_master = 0;
-    if (master_state == MASTER_READY && ring_rst_n && ring_high_edges >= 2) begin
+    wire_decoy = 0;
+    if (decoy_armed) begin
+      wire_valid = 1;
+      wire_message = decoy_message;
+      wire_decoy = 1;
+      decoy_armed = 0;
+    end
+    else if (master_state == MASTER_READY && ring_rst_n && ring_high_edges >= master_first_edge && !master_hold) begin
       wire_valid = 1;
       wire_message = master_message;
       wire_master = 1;
@@ -948,6 +968,8 @@ module frs_tb;
     bit [31:0] signature;
     int bank;
     int slots [256];
+    bit [103:0] sharing_key;
+    longint start;
     watchdog_cycles = 80000;
     pt_permille = 500;
     background_permille = 200;
@@ -987,7 +1009,7 @@ module frs_tb;
         first_bank = pattern / 4;
         first_row = $urandom_range(255);
         first = stim.key_at(first_bank, first_row, 800);
-        first_signature = $urandom;
+        first_signature = stim.signature_for_slot(first, 256 * (first_bank % 4) + $urandom_range(255));
         second = variant >= 2 ? stim.key_at(first_bank, first_row, 800) : first;
         second_signature = variant == 3 ? stim.signature_sharing(first, first_signature, second) : first_signature;
         start = cycle + 8;
@@ -999,6 +1021,30 @@ module frs_tb;
         send(stim.make_desc(first, stim.pick_rule(), 4'($urandom), first_signature, 3), start + 2 * gap);
         wait_drained();
       end
+
+    // a duplicate, which leaves its dedup entry unchanged, and right behind it another signature and tag on that
+    // entry from a third tap, in every dedup bank
+    for (int i = 0; i < 8; i++) begin
+      key = stim.random_key(800);
+      signature = stim.signature_for_slot(key, 256 * (i % 4) + $urandom_range(255));
+      sharing_key = stim.random_key(800);
+      start = cycle + 8;
+      send(stim.make_desc(key, stim.pick_rule(), 4'h1, signature, 0), start);
+      send(stim.make_desc(key, stim.pick_rule(), 4'h2, signature, 1), start + 20);
+      send(stim.make_desc(sharing_key, stim.pick_rule(), 4'h1, stim.signature_sharing(key, signature, sharing_key), 2),
+           start + 21);
+      wait_drained();
+    end
+
+    // each dedup bank loaded long enough for its scan to fall behind and be issued ahead of lookups
+    for (int dedup_bank = 0; dedup_bank < 4; dedup_bank++) begin
+      for (int i = 0; i < 1500; i++) begin
+        key = stim.random_key(600);
+        signature = stim.signature_for_slot(key, 256 * dedup_bank + $urandom_range(255));
+        send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), signature, 2'($urandom)));
+      end
+      wait_drained();
+    end
 
     // scan_slot_collision: lookups racing the scan on the rows of one bank and on a fixed set of dedup entries,
     // each old enough for the scans to rewrite it
@@ -1110,6 +1156,32 @@ module frs_tb;
     wait_drained();
   endtask
 
+  // a lookup right behind another of its row, so that it reads the row from the forwarding register, one tick
+  // after its own entry expires in way 0 or way 1 of every bank (FLOW_TIMEOUT 40, one tick a cycle)
+  task automatic forward_expiry_sweep();
+    bit [103:0] target;
+    bit [103:0] other;
+    bit [103:0] filler;
+    longint start;
+    int row;
+    for (int bank = 0; bank < FLOW_BANKS; bank++)
+      for (int way = 0; way < 2; way++) begin
+        row = $urandom_range(255);
+        target = stim.key_at(bank, row, 600);
+        other = stim.key_at(bank, row, 600);
+        filler = stim.key_at(bank, row, 600);
+        start = flow_now() + 20;
+        if (way == 1)
+          send(stim.make_desc(filler, stim.pick_rule(), 4'h1, $urandom, 0), flow_tick_cycle(start - 1));
+        send(stim.make_desc(target, stim.pick_rule(), 4'h1, $urandom, 0), flow_tick_cycle(start));
+        if (way == 1)
+          send(stim.make_desc(filler, stim.pick_rule(), 4'h2, $urandom, 0), flow_tick_cycle(start + 30));
+        send(stim.make_desc(other, stim.pick_rule(), 4'h1, $urandom, 1), flow_tick_cycle(start + 40));
+        send(stim.make_desc(target, stim.pick_rule(), 4'h2, $urandom, 2), flow_tick_cycle(start + 41));
+        wait_drained();
+      end
+  endtask
+
   task automatic test_ageing();
     bit [103:0] key;
     bit [103:0] other;
@@ -1141,6 +1213,7 @@ module frs_tb;
     wait_drained();
 
     expiry_sweep();
+    forward_expiry_sweep();
 
     // the other way ages: with a new flow, then with a hit
     base = flow_now() + 20;
@@ -1361,6 +1434,8 @@ module frs_tb;
 
   task automatic test_flush();
     bit [103:0] moved [$];
+    bit [103:0] last_keys [$];
+    bit [31:0] last_signatures [$];
     bit [31:0] value;
     int bank;
     int row;
@@ -1419,6 +1494,25 @@ module frs_tb;
     poll_flush();
     stim.configuration = 0;
     send_traffic(1000, 300, 40);
+    wait_drained();
+
+    // a flush that keeps the configuration, right behind one descriptor for each flow bank and dedup bank; copies
+    // from another tap afterwards must find both tables empty
+    for (int i = 0; i < 3; i++) begin
+      last_keys.delete();
+      last_signatures.delete();
+      for (int bank = 0; bank < FLOW_BANKS; bank++) begin
+        last_keys.push_back(stim.key_at(bank, -1, 600));
+        last_signatures.push_back(stim.signature_for_slot(last_keys[bank], 256 * ((bank + i) % 4) + $urandom_range(255)));
+        send(stim.make_desc(last_keys[bank], stim.pick_rule(), 4'h1, last_signatures[bank], 0));
+      end
+      wait_drained();
+      write_register(ADDR_FLUSH, model.configuration);
+      poll_flush();
+      foreach (last_keys[bank])
+        send(stim.make_desc(last_keys[bank], stim.pick_rule(), 4'h2, last_signatures[bank], 1));
+      wait_drained();
+    end
     final_checks();
   endtask
 
@@ -1427,7 +1521,13 @@ module frs_tb;
     bit [1:0] opcode;
     int row_held;
     int row_early;
+    int row;
+    int normal;
+    longint accepted_before;
+    bit [31:0] written;
+    bit [103:0] burst_key;
     bit [175:0] waiting;
+    real serve_delays [8] = '{1.0, 3.0, 5.0, 8.0, 12.0, 20.0, 30.0, 42.0};
     watchdog_cycles = 80000;
     pt_permille = 700;
     background_permille = 250;
@@ -1493,10 +1593,121 @@ module frs_tb;
     if (first_accept_cycle != model.start_cycle)
       fail("descriptor waiting since the reset not accepted in the first ready cycle");
     ready_permille = 800;
+    accepted_before = accepted_total;
     for (int i = 0; i < 400; i++)
       send(stim.make_desc(stim.random_key(600), i % 2 ? 8'(row_held) : 8'(row_early), 4'($urandom), $urandom, 2'($urandom)));
     send_traffic(1500, 350, 40);
+    while (accepted_total < accepted_before + 1000)
+      @(posedge clk);
+
+    // core_reset_withdraw_write with CONTROL: enable written while traffic runs, withdrawn by the reset
+    fork
+      begin
+        while (master_state != MASTER_SENT)
+          @(posedge clk);
+        @(negedge ring_clk);
+        #2.7;
+        rst_n = 0;
+      end
+    join_none
+    ring_access(1, ADDR_CONTROL, 1, opcode, value);
+    if (opcode != 2'd3)
+      fail("CONTROL write held in the handshake by a core reset not refused");
+    wait_cycles(30);
+    @(negedge clk);
+    rst_n = 1;
+    wait_core_clear();
+    accepted_before = accepted_total;
+    wait_cycles(400);
+    if (desc_queue.size() == 0)
+      fail("bench error: no descriptor waiting after the reset");
+    if (desc_ready || accepted_total != accepted_before)
+      fail("descriptor accepted after the clear with CONTROL.enable not written again");
+    read_register(ADDR_CONTROL, value);
+    if (value != 0)
+      fail($sformatf("CONTROL reads %h after a withdrawn enable write and the clear", value));
+    write_map_rows(16);
+    enable_and_start();
     wait_drained();
+
+    // core_reset_after_serve: the reset begins from just before to just after the core serves a copy-map write,
+    // so either response may leave, and the clear must leave the row at 0. A burst for one flow bank and one dedup
+    // bank fills their queues when the reset comes.
+    normal = 0;
+    for (int i = 0; i < 8; i++) begin
+      enable_and_start();
+      for (int k = 0; k < 40; k++) begin
+        burst_key = stim.key_at(i % FLOW_BANKS, -1, 600);
+        send(stim.make_desc(burst_key, stim.pick_rule(), 4'($urandom), stim.signature_for_slot(burst_key, 256 * (i % 4) + k),
+                            2'($urandom)));
+      end
+      while (expected.size() < 8)
+        @(posedge clk);
+      row = $urandom_range(255);
+      written = $urandom | 32'h1;
+      fork
+        begin
+          while (master_state != MASTER_SENT)
+            @(posedge clk);
+          #(10.3 + serve_delays[i]);
+          rst_n = 0;
+        end
+      join_none
+      ring_access(1, 10'(row), written, opcode, value);
+      if (opcode == 2'd2)
+        normal++;
+      desc_queue.delete();
+      wait_cycles(20);
+      release_resets_core();
+      read_register(10'(row), value);
+      if (value != 0)
+        fail($sformatf("copy-map row %0d reads %h after a core reset met its write", row, value));
+    end
+    $display("core_reset_after_serve: %0d of 8 writes answered normally", normal);
+
+    // reset_overlap_access: a ring reset ends inside the post-reset clear, and an access follows at once; a long
+    // ring reset held across the core reset, then a one-cycle pulse
+    for (int i = 0; i < 6; i++) begin
+      row = $urandom_range(255);
+      master_hold = 1;
+      master_first_edge = 2 + i % 3;
+      if (i < 3)
+        ring_rst_n = 0;
+      wait_cycles(5);
+      #0.4;
+      rst_n = 0;
+      wait_cycles(20);
+      @(negedge clk);
+      rst_n = 1;
+      while (core_status != NORMAL)
+        @(posedge clk);
+      fork
+        begin
+          wait_cycles(25 + 45 * (i % 3));
+          @(negedge ring_clk);
+          if (i < 3)
+            ring_rst_n = 1;
+          else
+            ring_reset_pulse(1);
+        end
+      join_none
+      case (i % 3)
+        0: ring_access(0, ADDR_CONTROL, 0, opcode, value);
+        1: ring_access(1, ADDR_CONTROL, 1, opcode, value);
+        default: ring_access(1, 10'(row), $urandom | 32'h1, opcode, value);
+      endcase
+      if (opcode != 2'd3)
+        fail("reset_overlap_access: access answered normally inside the post-reset clear");
+      master_first_edge = 2;
+      wait_core_clear();
+      read_register(ADDR_CONTROL, value);
+      read_register(10'(row), value);
+      if (value != 0)
+        fail($sformatf("copy-map row %0d reads %h after a refused write", row, value));
+      wait_cycles(100);
+      if (desc_ready)
+        fail("desc_ready high after a refused enable write");
+    end
 
     // a reset with nothing in flight
     wait_cycles(20);
@@ -1527,8 +1738,13 @@ module frs_tb;
 
   task automatic test_ring_reset();
     bit [31:0] value;
+    bit [31:0] written;
+    bit [1:0] opcode;
     int spare;
     int losses;
+    int passes;
+    int place;
+    int variant;
     watchdog_cycles = 80000;
     pt_permille = 500;
     background_permille = 400;
@@ -1580,6 +1796,59 @@ module frs_tb;
       read_register(10'(stim.map_rows[i]), value);
       wait_cycles(100);
     end
+
+    // ring_reset_second_access: a read taken just before a one-cycle reset, placed at each ring cycle of its
+    // handshake, and then another access from the first ring cycles after the reset
+    passes = stale_passes;
+    for (int i = 0; i < 24; i++) begin
+      place = i % 8;
+      variant = (i + i / 8) % 3;
+      case (variant)
+        0: decoy_message = {2'd0, slice_id, ADDR_FLOW_TIMEOUT, 32'(i)};
+        1: decoy_message = {2'd0, slice_id, ADDR_FLOW_PRESCALE, 32'(i)};
+        default: decoy_message = {2'd0, slice_id, 10'(stim.map_rows[i % 16]), 32'(i)};
+      endcase
+      master_hold = 1;
+      master_first_edge = 2 + i / 8;
+      fork
+        begin
+          @(negedge ring_clk);
+          decoy_armed = 1;
+          repeat (place) @(negedge ring_clk);
+          ring_reset_pulse(1);
+        end
+      join_none
+      case (variant)
+        0: begin
+          read_register(ADDR_FLOW_PRESCALE, value);
+          if (value != 15)
+            fail($sformatf("ring_reset_second_access: FLOW_PRESCALE reads %h after a dropped read", value));
+        end
+        1: begin
+          do
+            spare = $urandom_range(255);
+          while (spare inside {stim.map_rows});
+          written = $urandom;
+          ring_access(1, 10'(spare), written, opcode, value);
+          if (opcode != 2'd2 || value != written)
+            fail($sformatf("ring_reset_second_access: write answered %0d %h after a dropped read", opcode, value));
+          master_first_edge = 2;
+          read_register(10'(spare), value);
+          if (value != written)
+            fail($sformatf("ring_reset_second_access: row %0d reads %h, written %h", spare, value, written));
+        end
+        default: begin
+          ring_access(1, ADDR_STATUS, $urandom, opcode, value);
+          if (opcode != 2'd3)
+            fail("ring_reset_second_access: write to STATUS after a dropped read not refused");
+        end
+      endcase
+      master_first_edge = 2;
+      wait_cycles(100);
+    end
+    if (stale_passes - passes < 8)
+      fail($sformatf("ring_reset_second_access: %0d requests passed on after the resets, fewer than the settle cycles",
+                     stale_passes - passes));
 
     // accesses in the first ring cycles after the reset ends
     for (int i = 0; i < 2; i++) begin
@@ -1815,9 +2084,11 @@ module frs_tb;
     wire_valid = 0;
     wire_message = 0;
     wire_master = 0;
+    wire_decoy = 0;
     sampled_valid = 0;
     sampled_message = 0;
     sampled_master = 0;
+    sampled_decoy = 0;
     node_busy = 0;
     node_request = 0;
     master_state = MASTER_IDLE;
@@ -1835,6 +2106,10 @@ module frs_tb;
     background_permille = 200;
     probe_permille = 0;
     drop_probe = 0;
+    master_hold = 0;
+    master_first_edge = 2;
+    decoy_armed = 0;
+    decoy_message = 0;
     stim = new();
 
     slice_id = test_name == "ring" ? 3'd2 : 3'd5;
