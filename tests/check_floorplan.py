@@ -356,30 +356,47 @@ def clock_source(net, limit=64):
     return None
 
 
+def next_hop(net):
+    """The scan output port or the next scan flop that a chain net reaches, through buffers and inverters."""
+    frontier, seen = [net], set()
+    for _ in range(8):
+        following = []
+        for current in frontier:
+            if current.getId() in seen:
+                continue
+            seen.add(current.getId())
+            ends = [bterm.getName() for bterm in current.getBTerms() if bterm.getName().startswith("scan_out")]
+            if ends:
+                return ends[0], None
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                if pin == "SI" and inst.getMaster().isSequential():
+                    return None, inst
+                outputs = [out for out in inst.getITerms() if out.isOutputSignal() and out.getNet() is not None]
+                if pin == "A" and len(outputs) == 1 and re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
+                    following.append(outputs[0].getNet())
+        frontier = following
+    return None, None
+
+
 def trace_chain(net):
     flops, clocks, seen = 0, set(), set()
-    while net is not None and net.getId() not in seen:
-        seen.add(net.getId())
-        ends = [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
-        if ends:
-            return ends[0], flops, clocks
-        onward = None
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            pin = iterm.getMTerm().getName()
-            outputs = [out for out in inst.getITerms() if out.isOutputSignal() and out.getNet() is not None]
-            if pin == "SI" and inst.getMaster().isSequential():
-                flops += 1
-                clock_pin = inst.findITerm("CLK")
-                if clock_pin is not None and clock_pin.getNet() is not None:
-                    clocks.add(clock_source(clock_pin.getNet()))
-                onward = outputs[0].getNet() if outputs else None
-                break
-            if pin == "A" and len(outputs) == 1 and re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
-                onward = outputs[0].getNet()
-        net = onward
+    while net is not None:
+        port, flop = next_hop(net)
+        if port is not None:
+            return port, flops, clocks
+        if flop is None or flop.getId() in seen:
+            break
+        seen.add(flop.getId())
+        flops += 1
+        clock_pin = flop.findITerm("CLK")
+        if clock_pin is not None and clock_pin.getNet() is not None:
+            clocks.add(clock_source(clock_pin.getNet()))
+        outputs = [out for out in flop.getITerms() if out.isOutputSignal() and out.getNet() is not None]
+        net = outputs[0].getNet() if outputs else None
     return None, flops, clocks
 
 
