@@ -156,7 +156,15 @@ module frs_dedup_bank #(
   );
 
   // a scan clears entries only 256 ticks after they leave the window
-  assign issue_limit = {1'b0, window} + (issue_scan ? 16'd256 : 16'd0);
+  // the setting is static while traffic runs, and a local copy keeps the wire from
+  // the register block off the age arithmetic
+  logic [14:0] window_local;
+
+  always_ff @(posedge clk) begin
+    window_local <= window;
+  end
+
+  assign issue_limit = {1'b0, window_local} + (issue_scan ? 16'd256 : 16'd0);
   assign issue_lower = issue_time - issue_limit;
   assign issue_wrap = issue_time < issue_limit;
 

@@ -170,7 +170,15 @@ module frs_flow_bank #(
   );
 
   // a scan ages entries only 256 ticks after a lookup would find them expired
-  assign issue_limit = {1'b0, timeout} + (issue_scan ? 12'd256 : 12'd0);
+  // the setting is static while traffic runs, and a local copy keeps the wire from
+  // the register block off the age arithmetic
+  logic [10:0] timeout_local;
+
+  always_ff @(posedge clk) begin
+    timeout_local <= timeout;
+  end
+
+  assign issue_limit = {1'b0, timeout_local} + (issue_scan ? 12'd256 : 12'd0);
   assign issue_lower = issue_time - issue_limit;
   assign issue_wrap = issue_time < issue_limit;
 

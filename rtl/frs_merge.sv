@@ -105,12 +105,40 @@ module frs_merge #(
   logic      ring_take;
   logic      release_head;
 
-  assign head_flow_ready  = flow_done[head] || flow_arrive[head];
-  assign head_dedup_ready = dedup_done[head] || dedup_arrive[head];
+  // the arriving results are compared with the head directly, not through the slot
+  // decode, because the bank result registers are far away and this feeds the release
+  logic  head_flow_arrive;
+  flow_t head_flow_value;
+  logic  head_dedup_arrive;
+  logic  head_dedup_value;
+
+  always_comb begin
+    head_flow_arrive  = 1'b0;
+    head_flow_value   = '0;
+    head_dedup_arrive = 1'b0;
+    head_dedup_value  = 1'b0;
+    for (int bank = 0; bank < FLOW_BANKS; bank++) begin
+      if (flow_res_valid[bank] && flow_res_tag[bank] == head) begin
+        head_flow_arrive = 1'b1;
+        head_flow_value  = head_flow_value
+                           | flow_t'{kind: flow_res_kind[bank], cmi: flow_res_cmi[bank],
+                               tcp: flow_res_tcp[bank], took_expired: flow_res_took_expired[bank]};
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (dedup_res_valid[bank] && dedup_res_tag[bank] == head) begin
+        head_dedup_arrive = 1'b1;
+        head_dedup_value  = head_dedup_value | dedup_res_duplicate[bank];
+      end
+    end
+  end
+
+  assign head_flow_ready  = flow_done[head] || head_flow_arrive;
+  assign head_dedup_ready = dedup_done[head] || head_dedup_arrive;
 
   assign head_decision.origin    = origin[head];
-  assign head_decision.flow      = flow_done[head] ? flow_result[head] : flow_arrive_value[head];
-  assign head_decision.duplicate = dedup_done[head] ? duplicate[head] : dedup_arrive_value[head];
+  assign head_decision.flow      = flow_done[head] ? flow_result[head] : head_flow_value;
+  assign head_decision.duplicate = dedup_done[head] ? duplicate[head] : head_dedup_value;
 
   assign ring_take    = ring_start;
   assign release_head = count != 6'd0 && head_flow_ready && head_dedup_ready && output_room
