@@ -19,9 +19,10 @@ FRS_RTL    ?= $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".jo
 FRS_SDC    ?= $(ROOT)/constraints/func.sdc
 DESIGN_VARIABLES = FLOW_BANKS FRS_RTL FRS_SDC DONT_USE
 
-# the platform overwrites DONT_USE_CELLS unless it comes from the command line;
-# DFFHQx4 has no scan twin
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform overwrites DONT_USE_CELLS unless it comes from the command line. Its weak *xp*
+# cells stay barred except the HB delay cells, which hold repair needs; DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+	O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # two runs in one build folder would overwrite each other's results, so they take turns
 ORFS = mkdir -p $(BUILD_DIR) && flock $(BUILD_DIR)/.lock env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -51,7 +52,7 @@ place_inputs     = $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN)
 cts_inputs       = $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).sdc $(SDC_FILES) \
 	flow/frs/setup.tcl flow/frs/clock.tcl flow/frs/clock_repair.tcl
 route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl
-final_inputs     = $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/frs/setup.tcl
+final_inputs     = $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/final.tcl
 
 # config.mk paragraphs are labelled by stage; each stage reads the common ones and its own
 config_labels = synthesis floorplan placement clock routing finishing
@@ -112,6 +113,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(call seed,floorplan,2_floorplan)
 	$(ORFS) do-place
 	$(call keep,3_place)
+	cp $(RESULTS)/scan_chains.txt $(@D)/scan_chains.txt
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(call seed,place,3_place)
@@ -127,7 +129,8 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
 	$(call seed,route,5_route)
 	$(ORFS) do-finish do-gds
 	$(call keep,6_final)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(@D)/
+	cp $(RESULTS)/6_final.gds $(@D)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(@D)/$(DESIGN).v
 
 # reports on a saved stage: make timing STAGE=place
 STAGE ?= place

@@ -74,8 +74,15 @@ export PRE_CTS_TCL  = $(FRS_FLOW)/frs/clock.tcl
 export POST_CTS_TCL = $(FRS_FLOW)/frs/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(FRS_FLOW)/frs/final.tcl
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 20
 export TNS_END_PERCENT    = 100
+
+# The metrics reports after each stage time every path of a flop-heavy netlist and take
+# minutes; make timing reports a saved stage instead.
+export SKIP_REPORT_METRICS = 1

@@ -1,7 +1,8 @@
 source $::env(FRS_FLOW)/lib/db.tcl
 
-# Each SRAM clock pin joins the leaf net of the nearest register of its own unit whose clock is
-# not gated, so that the SRAM and the registers around it see one arrival.
+# Each SRAM clock pin joins the tree one buffer above the leaf of the nearest register of its own
+# unit whose clock is not gated. The SRAM then takes its clock a little ahead of the registers
+# that launch into it, which its 50 ps input hold time needs, and its read data leaves earlier.
 proc ungated_leaf {inst} {
   set net [[$inst findITerm CLK] getNet]
   set leaf $net
@@ -16,6 +17,14 @@ proc ungated_leaf {inst} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
+}
+
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return $net
+  }
+  return [[[$driver getInst] findITerm A] getNet]
 }
 
 set block [ord::get_db_block]
@@ -39,8 +48,9 @@ dict for {name clock} $::sram_clock_nets {
   if {$best eq ""} {
     utl::error FLW 952 "no ungated register of $unit to clock $name"
   }
-  [$macro findITerm clk] connect [ungated_leaf $best]
-  utl::info FLW 953 [format "%s on the leaf of %s, %.1f um away" $name [$best getName] [microns $best_distance]]
+  set net [parent_net [ungated_leaf $best]]
+  [$macro findITerm clk] connect $net
+  utl::info FLW 953 [format "%s on %s, above the leaf of %s %.1f um away" $name [$net getName] [$best getName] [microns $best_distance]]
 }
 
 # port budgets follow the tree from here on

@@ -7,7 +7,7 @@ set flow_banks [instances_of fakeram7_256x256]
 set dedup_banks [instances_of fakeram_256x64]
 set copy_map [lindex [instances_of fakeram7_256x32] 0]
 if {[llength $flow_banks] < 6 || [llength $dedup_banks] != 4 || $copy_map eq ""} {
-  utl::error FLW 921 "expected 6 to 10 flow banks, 4 dedup banks and a copy-map table"
+  utl::error FLW 921 "expected 6 to 8 flow banks, 4 dedup banks and a copy-map table"
 }
 
 # Macros sit on the site grid, and at a height that is both a row boundary and a multiple of the

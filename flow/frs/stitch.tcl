@@ -57,6 +57,28 @@ proc register_order {registers} {
   return $ordered
 }
 
+# Registers behind one clock gate stay together in the chain, since shift paths between branches
+# of the tree meet its skew as hold time. Groups follow the order of their middle member.
+proc group_by_clock {registers} {
+  set groups {}
+  set position 0
+  foreach inst $registers {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $position $inst]
+    incr position
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    lappend keyed [list [lindex [lindex $members [expr {[llength $members] / 2}]] 0] $members]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 0 $keyed] {
+    foreach member [lindex $group 1] {
+      lappend ordered [lindex $member 1]
+    }
+  }
+  return $ordered
+}
+
 proc net_of {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -77,7 +99,7 @@ proc add_buffer {name input output near} {
 
 proc stitch_chain {chain registers} {
   set block [ord::get_db_block]
-  set registers [register_order $registers]
+  set registers [group_by_clock [register_order $registers]]
 
   # a chain never ends on the first stage of a synchronizer
   set last [lindex $registers end]
@@ -108,8 +130,14 @@ proc stitch_chain {chain registers} {
     }
   }
   add_buffer "scan_out_buffer$chain" $previous $output [lindex $registers end]
+  foreach inst $registers {
+    puts $::chain_list "$chain [$inst getName]"
+  }
   utl::info FLW 942 "chain $chain: [llength $registers] registers"
 }
+
+# the registers of every chain in shift order, from scan_in to scan_out
+set ::chain_list [open $::env(RESULTS_DIR)/scan_chains.txt w]
 
 set core_registers {}
 set ring_registers {}
@@ -133,3 +161,4 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   stitch_chain $chain [lmap entry [lrange $by_x $first $last] {lindex $entry 1}]
 }
 stitch_chain $core_chains $ring_registers
+close $::chain_list
