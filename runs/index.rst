@@ -37,3 +37,12 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - not run
      - 13,790 (scan netlist)
+   * - ``place-2``
+     - 5f90e42
+     - global and detailed placement, trial global route
+     - +7.5
+     - 0
+     - -0.9
+     - 0 on every layer
+     - not run
+     - 14,271 (placed, scan flops)

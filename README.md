@@ -10,24 +10,32 @@ own 100 MHz clock reaches the registers. The block `frs` is implemented flat in
 ASAP7 for 1.0 GHz at the slow corner, with 11 SRAM macros (six flow banks, four
 dedup banks and the copy-map).
 
-![Placed design, run place-1](runs/place-1.png)
+![Placed design, run place-2](runs/place-2.png)
 
 ## Targets and results
 
 | Target | Specification | Result | Run and commit |
 |---|---|---|---|
-| sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, 2b50ca7 |
-| latency without contention | at most 14 cycles | 13 | bench `test=latency`, 2b50ca7 |
-| core clock at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | register paths +46 ps, whole design -243 ps at placement | `place-1`, 29c8304 |
-| hold at SS and FF | 8 ps uncertainty | not measured after a clock tree | open |
-| clock skew | 80 ps | no clock tree yet | open |
-| SLVT share | at most 32% of cells | 3.3% at placement | `place-1`, 29c8304 |
-| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um die, 52.0% at the floorplan | `synth-1`, 29c8304 |
-| placed instances | about 50,000 planned, 100,000 ceiling | 95,914 | `place-1`, 29c8304 |
-| static IR drop | 3% at 1.25 times the virus power | not run | open |
-| routing layers | signals M1 to M7, power M8 and M9 | global route on M2 to M7, overflow 0 | `place-1`, 29c8304 |
-| line and branch coverage | 90% | 99.7% and 99.3% | signoff coverage, 2b50ca7 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | signoff mutants, 2b50ca7 |
+| sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, signoff bench check, 5f90e42 |
+| latency without contention | at most 14 cycles | 13 | bench `test=latency`, 5f90e42 |
+| core clock at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | setup WNS +7.5 ps, TNS 0 at placement (ideal clocks) | `place-2`, 5f90e42 |
+| hold at SS and FF | 8 ps uncertainty | -0.9 ps at placement, before the clock tree and hold repair | `place-2`, 5f90e42 |
+| clock skew | 80 ps | no clock tree in the flow yet | open |
+| SLVT share | at most 32% of cells | 2.9% at placement | `place-2`, 5f90e42 |
+| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um die, 52.6% at the floorplan | `synth-1`, `place-2` |
+| placed instances | about 50,000 planned, 100,000 ceiling | 95,534 with six flow banks | `place-2`, 5f90e42 |
+| static IR drop | 3% per rail at 1.25 times the virus power | not run | open |
+| routing layers | signals M1 to M7, power M8 and M9 | trial global route on M2 to M7, overflow 0 | `place-2`, 5f90e42 |
+| line and branch coverage | 90% | 99.7% and 99.3% | signoff coverage in CI, 5f90e42 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 17 of 20 (85%) | signoff mutants in CI, 5f90e42 |
+
+The figures of the placed design are at the slow corner with ideal clocks and
+placement parasitics, from the flow's own timing report, not from signoff.
+Six flow banks were built, the count in the accepted range (6 to 10) that comes
+nearest the planned instance count (`runs/synth-1.rst`). The planned 50,000
+instances were low by about half, because every ASAP7 flop has only a QN
+output and brings an inverter, and the queue multiplexers and key compares are
+larger than estimated.
 
 The block is not signed off. The RTL, the testbench, the constraints of both
 modes and the flow through placement are in place; the clock tree, routing,
