@@ -156,3 +156,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Murphi models of the ring handshake and the flow bank pipeline, outside CI
+include model/model.mk
