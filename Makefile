@@ -48,7 +48,7 @@ floorplan_inputs = $(BUILD)/synth/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).sdc \
 	flow/frs/setup.tcl flow/frs/scan.tcl flow/frs/pins.tcl flow/frs/floorplan.tcl flow/frs/pass_through.tcl \
 	flow/frs/pdn.tcl flow/frs/bumps.tcl
 place_inputs     = $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN).sdc \
-	flow/frs/setup.tcl flow/frs/stitch.tcl
+	flow/frs/setup.tcl flow/frs/stitch.tcl flow/frs/supplies.tcl
 cts_inputs       = $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).sdc $(SDC_FILES) \
 	flow/frs/setup.tcl flow/frs/clock.tcl flow/frs/clock_repair.tcl
 route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl
@@ -114,6 +114,8 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(ORFS) do-place
 	$(call keep,3_place)
 	cp $(RESULTS)/scan_chains.txt $(@D)/scan_chains.txt
+	OUTPUT_DB=$@ openroad -no_init -exit -db $@ flow/frs/supplies.tcl > $(@D)/supplies.log 2>&1 \
+	  || { cat $(@D)/supplies.log; exit 1; }
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(call seed,place,3_place)

@@ -426,6 +426,31 @@ def check_chains(block, wanted):
     report("scan_chains", problems, f"{len(chains)} chains, {sum(flops for ended, flops, clocks in chains.values())} flops")
 
 
+def check_supplies(block):
+    """Every supply pin of every instance is on a supply net of its own kind."""
+    problems = []
+    nets = {net.getName(): net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
+    for kind in ("POWER", "GROUND"):
+        if not any(net.getSigType() == kind for net in nets.values()):
+            problems.append(f"no {kind.lower()} net in the design")
+    pins = 0
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            pins += 1
+            net = iterm.getNet()
+            if net is None:
+                problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()} is not connected")
+            elif net.getSigType() != kind:
+                problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()} is on {net.getName()}, a {net.getSigType().lower()} net")
+    for net in nets.values():
+        if not net.getBTerms():
+            problems.append(f"{net.getName()} has no block pin to be fed from")
+    report("supplies", problems, f"{pins} supply pins on {len(nets)} nets")
+
+
 def main():
     parser = argparse.ArgumentParser(prog="check_floorplan")
     parser.add_argument("layout", help="placed database (.odb), or a DEF with --lef")
@@ -482,6 +507,7 @@ def main():
     check_field(block, "flow_bank", flow_banks, 4, default_halo, macros)
     check_field(block, "dedup_bank", dedup_banks, 2, default_halo, macros)
     check_routing_layers(block, settings)
+    check_supplies(block)
     check_chains(block, args.chains)
 
     failed = [item for item, failures in results if failures]

@@ -1,0 +1,3 @@
+# cells that placement repair added join the grid's supply nets
+global_connect
+write_db $::env(OUTPUT_DB)
