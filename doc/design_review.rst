@@ -142,10 +142,11 @@ plan after the first fixes, and their fixes are now part of the design.
      - A bank kept busy never gets an idle cycle for its scan, so expired
        entries become live again when the 12-bit time wraps.
      - high
-     - A scan behind its 1,024-tick schedule goes ahead of queued lookups and
-       reserves its write slot. A row counts as visited only when its write
-       completes.
-     - bench run ``ageing``, ``model/flow_bank.m``
+     - A scan behind its schedule (a quarter of the time wrap) goes ahead of
+       queued lookups and reserves its write slot. A row that needs a write
+       counts as visited only when the write completes.
+     - bench run ``ageing`` (a bank kept busy for more than a wrap of the flow
+       time); the bank model leaves the schedule out
    * - D3
      - A ring write served again after a core reset can set ``enable`` while
        the copy-map is still empty.
