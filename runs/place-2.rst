@@ -65,6 +65,18 @@ of ``scan_out[14]`` drives its 50 fF load with a slew of 351 ps against a limit
 of 320 ps; the flow's repair after the clock tree is expected to size it, and
 it is not yet seen to.
 
+Supply connections
+------------------
+
+The floorplan check was then given a supply item, which holds every supply pin
+to a supply net of its kind. On the place-2 database it failed: about 5,700
+cells that placement repair had added (``placeNNNNN``) had no VDD and VSS
+connections. The place stage now ends with ``global_connect``
+(``flow/frs/supplies.tcl``). A second clean-clone CI run on commit 293ce4e
+passed all five steps in about 26 minutes, with 191,068 supply pins on two
+nets, and ``make timing STAGE=place`` on its database gave the same figures as
+above (setup WNS +7.5 ps, TNS 0, hold -0.9 ps).
+
 Not run: the clock tree, routing, DRC and any signoff check on this database
 other than the early run, which passed (lock, placement taps, sdc, constrained,
 exceptions in both modes).

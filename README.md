@@ -26,7 +26,7 @@ dedup banks and the copy-map).
 | placed instances | about 50,000 planned, 100,000 ceiling | 95,534 with six flow banks | `place-2`, 5f90e42 |
 | static IR drop | 3% per rail at 1.25 times the virus power | not run | open |
 | routing layers | signals M1 to M7, power M8 and M9 | trial global route on M2 to M7, overflow 0 | `place-2`, 5f90e42 |
-| line and branch coverage | 90% | 99.7% and 99.3% | signoff coverage in CI, 5f90e42 |
+| line and branch coverage | 90% | 99.7% and 99.3% | signoff coverage in CI, 5f90e42 and 293ce4e |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 17 of 20 (85%) | signoff mutants in CI, 5f90e42 |
 
 The figures of the placed design are at the slow corner with ideal clocks and
