@@ -55,7 +55,7 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: signoff lock, design, bench and mutants, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, and the floorplan, scan and supply check with its run on a bad input |
 | `make place` | synthesis, floorplan with grid and pins, placement; each stage's database under `build/frs/STAGE/` |
 | `make model` | the Murphi models of the ring handshake and the flow bank pipeline |
 | `signoff run signoff/frs.toml` | every sign-off check |
