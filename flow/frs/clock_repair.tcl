@@ -1,30 +1,25 @@
 source $::env(FRS_FLOW)/lib/db.tcl
 
-# Each SRAM clock pin joins the tree one buffer above the leaf of the nearest register of its own
-# unit whose clock is not gated. The SRAM then takes its clock a little ahead of the registers
-# that launch into it, which its 50 ps input hold time needs, and its read data leaves earlier.
-proc ungated_leaf {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  set leaf $net
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]] > 0} {
-      return $leaf
+# Each SRAM clock pin joins the clock net that feeds the nearest clock gate of its own unit. The
+# registers that launch into the SRAM sit behind such gates, so the SRAM takes its clock ahead of
+# them by the gate and its branch, which its 50 ps input hold time needs, and its read data
+# leaves earlier. A unit without clock gates (the merge) lends the leaf net of its nearest
+# register instead.
+proc nearest_in_unit {pattern unit x y} {
+  set best ""
+  set best_distance 1e12
+  foreach inst [instances_of $pattern] {
+    if {[string first "$unit." [$inst getName]] != 0} {
+      continue
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return ""
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
     }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
-  return ""
-}
-
-proc parent_net {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return $net
-  }
-  return [[[$driver getInst] findITerm A] getNet]
+  return $best
 }
 
 set block [ord::get_db_block]
@@ -32,25 +27,16 @@ dict for {name clock} $::sram_clock_nets {
   set macro [$block findInst $name]
   set unit [lindex [split $name .] 0]
   lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e12
-  foreach inst [instances_of SDFH*] {
-    if {[string first "$unit." [$inst getName]] != 0} {
-      continue
-    }
-    set box [$inst getBBox]
-    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
-    if {$distance < $best_distance && [ungated_leaf $inst] ne ""} {
-      set best $inst
-      set best_distance $distance
-    }
+  set source [nearest_in_unit ICG* $unit $pin_x $pin_y]
+  if {$source eq ""} {
+    set source [nearest_in_unit SDFH* $unit $pin_x $pin_y]
   }
-  if {$best eq ""} {
-    utl::error FLW 952 "no ungated register of $unit to clock $name"
+  if {$source eq ""} {
+    utl::error FLW 952 "no register or clock gate in $unit to take the clock of $name from"
   }
-  set net [parent_net [ungated_leaf $best]]
+  set net [[$source findITerm CLK] getNet]
   [$macro findITerm clk] connect $net
-  utl::info FLW 953 [format "%s on %s, above the leaf of %s %.1f um away" $name [$net getName] [$best getName] [microns $best_distance]]
+  utl::info FLW 953 "$name on [$net getName], the clock of [$source getName]"
 }
 
 # port budgets follow the tree from here on
@@ -60,6 +46,9 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement
+
+# clock and repair buffers join the grid's supply nets
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -36,7 +36,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs: M5 straps across their M4 supply pins
+# M5 straps across the SRAM supply pins on M4
 define_pdn_grid -name spine_sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_256x32} \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid spine_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
