@@ -46,3 +46,12 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - not run
      - 14,271 (placed, scan flops)
+   * - ``cts-1``
+     - trial, about 293ce4e
+     - clock tree, timing repair, global route
+     - -63.7 (after global route)
+     - -280 (after the tree)
+     - +9.8
+     - 0 on every layer
+     - not run
+     - not recorded
