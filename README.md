@@ -19,8 +19,8 @@ dedup banks and the copy-map).
 | sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, signoff bench check, 5f90e42 |
 | latency without contention | at most 14 cycles | 13 | bench `test=latency`, 5f90e42 |
 | core clock at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | setup WNS +7.5 ps, TNS 0 at placement (ideal clocks) | `place-2`, 5f90e42 |
-| hold at SS and FF | 8 ps uncertainty | -0.9 ps at placement, before the clock tree and hold repair | `place-2`, 5f90e42 |
-| clock skew | 80 ps | no clock tree in the flow yet | open |
+| hold at SS and FF | 8 ps uncertainty | +9.8 ps after a trial tree and hold repair (placement parasitics) | `cts-1`, trial |
+| clock skew | 80 ps | trial tree: register arrivals 436 to 534 ps (5th to 95th percentile), not yet judged by signoff | `cts-1`, trial |
 | SLVT share | at most 32% of cells | 2.9% at placement | `place-2`, 5f90e42 |
 | outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um die, 52.6% at the floorplan | `synth-1`, `place-2` |
 | placed instances | about 50,000 planned, 100,000 ceiling | 95,534 with six flow banks | `place-2`, 5f90e42 |
@@ -38,9 +38,11 @@ output and brings an inverter, and the queue multiplexers and key compares are
 larger than estimated.
 
 The block is not signed off. The RTL, the testbench, the constraints of both
-modes and the flow through placement are in place; the clock tree, routing,
-GDS, power and IR drop are the next work, and every check that `signoff` has
-not passed yet stands in `signoff/pending` with its figure.
+modes and the flow through placement are in place. A trial clock tree met hold
+and left clock-gate enables driven from ports 106 ps short of setup
+(`runs/cts-1.rst`); routing, GDS, power and IR drop are the next work, and
+every check that `signoff` has not passed yet stands in `signoff/pending` with
+its figure.
 
 ## Tools
 
