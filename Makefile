@@ -51,7 +51,7 @@ place_inputs     = $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN)
 	flow/frs/setup.tcl flow/frs/stitch.tcl flow/frs/supplies.tcl
 cts_inputs       = $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).sdc $(SDC_FILES) \
 	flow/frs/setup.tcl flow/frs/clock.tcl flow/frs/clock_repair.tcl
-route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl
+route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/supplies.tcl
 final_inputs     = $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/final.tcl
 
 # config.mk paragraphs are labelled by stage; each stage reads the common ones and its own
@@ -114,8 +114,6 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	$(ORFS) do-place
 	$(call keep,3_place)
 	cp $(RESULTS)/scan_chains.txt $(@D)/scan_chains.txt
-	OUTPUT_DB=$@ openroad -no_init -exit -db $@ flow/frs/supplies.tcl > $(@D)/supplies.log 2>&1 \
-	  || { cat $(@D)/supplies.log; exit 1; }
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(call seed,place,3_place)

@@ -165,7 +165,11 @@ registers therefore stall together on one registered ``hold``. While it is
 high, nothing advances in edges 0 to 5 and a dispatch register keeps its
 request without presenting it again. ``desc_ready`` is itself a register, and
 the skid entry of the input register keeps a descriptor that arrives in the
-cycle in which the hold takes effect.
+cycle in which the hold takes effect. The clock gates of the input register
+and the skid entry are enabled from registers alone (the hold and the skid
+entry's valid), never from ``desc_valid``: the input register loads in every
+cycle without a hold and the skid entry in every cycle of a hold while it is
+empty, and a word loaded without a descriptor is never marked valid.
 
 Each bank reports its queue occupancy from a register, and the hold is a
 register too. When the hold is computed, two more descriptors can still be on
@@ -352,9 +356,13 @@ Pass-through
 
 ``pt_in`` is registered in a column beside the west edge and again in a column
 beside the east edge. The east register drives ``pt_out`` through its output
-inverter alone. The data registers (bits 575:0) are loaded only with a valid
-word and are clock gated by bit 576, while the valid register is loaded every
-cycle. The path between the
+inverter alone. The west registers, data and valid, load in every cycle. The
+east data registers (bits 575:0) are loaded only with a valid word, clock gated
+by the west valid register, so ``pt_out`` changes only with a valid word. The
+west column is not gated: a gate enabled straight from ``pt_in[576]`` needs the
+valid about 65 ps ahead of the data, since the gate's clock arrives ahead of
+its registers spread along the edge (runs/cts-1.rst), while both enter with the
+same input delay. The path between the
 two columns crosses the whole outline in one cycle and is buffered only in the
 channels and the spine.
 

@@ -68,6 +68,7 @@ export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FRS_FLOW)/frs/stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FRS_FLOW)/frs/supplies.tcl
 
 # clock tree
 export PRE_CTS_TCL  = $(FRS_FLOW)/frs/clock.tcl
@@ -75,6 +76,14 @@ export POST_CTS_TCL = $(FRS_FLOW)/frs/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+# Each detailed-route pass over the whole block takes about 50 minutes on 8 threads; later passes
+# work only round the remaining faults. The pass count is bounded so that the stage always ends
+# with a database, and what is left is repaired in the ECO stage or listed.
+export DETAILED_ROUTE_END_ITERATION = 24
+export POST_GLOBAL_ROUTE_TCL = $(FRS_FLOW)/frs/supplies.tcl
+export POST_FILLCELL_TCL     = $(FRS_FLOW)/frs/supplies.tcl
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(FRS_FLOW)/frs/final.tcl

@@ -71,8 +71,12 @@ module frs_ingress (
   end
 
   // input register and skid entry
-  assign input_load = !hold && (skid_valid || accept);
-  assign skid_load  = hold && accept;
+  // The clock-gate enables are built from registers only (hold, skid_valid), so that no port path
+  // ends at a clock gate, whose clock arrives ahead of the registers' behind it. The input register
+  // therefore loads in every cycle without a hold, and the skid entry in every cycle of a hold
+  // while it is empty; a word loaded without a descriptor is never marked valid.
+  assign input_load = !hold;
+  assign skid_load  = hold && !skid_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

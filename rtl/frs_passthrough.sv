@@ -8,21 +8,14 @@ module frs_passthrough (
   // west column
   logic         west_valid;
   logic [575:0] west_data;
-  logic         west_clk;
 
+  // The west data registers load in every cycle: a clock gate enabled by pt_in[576] would need the
+  // port's valid well ahead of the data, since the gate's clock arrives ahead of its 576 registers
+  // spread along the west edge. The east column alone is gated, by the registered valid, so pt_out
+  // still changes only with a valid word.
   always_ff @(posedge clk) begin
     west_valid <= pt_in[576];
-  end
-
-  frs_clock_gate u_west_gate (
-    .clk       (clk),
-    .enable    (pt_in[576]),
-    .scan_en   (scan_en),
-    .gated_clk (west_clk)
-  );
-
-  always_ff @(posedge west_clk) begin
-    west_data <= pt_in[575:0];
+    west_data  <= pt_in[575:0];
   end
 
   // east column

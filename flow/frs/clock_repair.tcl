@@ -23,7 +23,7 @@ proc nearest_in_unit {pattern unit x y} {
 }
 
 set block [ord::get_db_block]
-dict for {name clock} $::sram_clock_nets {
+foreach name $::sram_clocks {
   set macro [$block findInst $name]
   set unit [lindex [split $name .] 0]
   lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
@@ -41,6 +41,61 @@ dict for {name clock} $::sram_clock_nets {
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
+source $::env(FRS_SDC)
+estimate_parasitics -placement
+
+# Registers on port paths must see the clock within 30 ps of the registers' mean arrival. The
+# pass-through registers sit behind two clock gates whose branches are shallower than the rest of
+# the tree, so each gate drives its branch through delay cells until its registers arrive within
+# 15 ps of the mean; the SDC is then read again, since its port delays count from that mean.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# register clock pins below a clock gate, through the tree's buffers
+proc branch_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "CLK"} {
+          lappend found [get_pins "[$inst getName]/CLK"]
+        } elseif {([string match BUF* $master] || [string match HB* $master]) && $pin eq "A"} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set mean [mean_arrival [all_registers -clock clk -edge_triggered -clock_pins]]
+foreach gate [instances_of ICG*] {
+  if {[string first "u_passthrough." [$gate getName]] != 0} {
+    continue
+  }
+  set branch [branch_registers $gate]
+  for {set step 0} {$step < 3 && $mean - [mean_arrival $branch] > 15.0} {incr step} {
+    insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell HB4xp67_ASAP7_75t_L \
+      -buffer_name "[$gate getName]_delay$step" -net_name "[$gate getName]_delayed$step"
+    estimate_parasitics -placement
+  }
+  utl::info FLW 954 [format "%s: registers at %.1f ps against a mean of %.1f ps after %d delay cells" \
+    [$gate getName] [mean_arrival $branch] $mean $step]
+}
 source $::env(FRS_SDC)
 estimate_parasitics -placement
 repair_timing_helper

@@ -1,3 +1,2 @@
-# cells that placement repair added join the grid's supply nets
+# cells that placement, the tree and repair added join the grid's supply nets
 global_connect
-write_db $::env(OUTPUT_DB)
