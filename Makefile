@@ -1,5 +1,8 @@
 DESIGN  := frs
 THREADS ?= $(or $(NUM_CORES),8)
+
+# Detailed routing is most of a run and its memory does not grow with the thread count.
+ROUTE_THREADS ?= 12
 BUILD   ?= build/$(DESIGN)
 
 FLOW_HOME  ?= /opt/orfs/flow
@@ -29,9 +32,9 @@ ORFS = mkdir -p $(BUILD_DIR) && flock $(BUILD_DIR)/.lock env -u MAKEFLAGS -u MFL
 	DESIGN_CONFIG=$(ROOT)/$(CONFIG) WORK_HOME=$(ORFS_DIR) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(DONT_USE)' FLOW_BANKS=$(FLOW_BANKS) FRS_RTL='$(FRS_RTL)' FRS_SDC=$(FRS_SDC)
 
-STAGES = synth floorplan place cts route final
+STAGES = synth floorplan place cts route eco final
 
-.PHONY: all $(STAGES) signoff timing channels picture clean FORCE
+.PHONY: all $(STAGES) signoff sram-views timing channels picture clean FORCE
 all: place
 
 synth:     $(BUILD)/synth/$(DESIGN).odb
@@ -39,6 +42,7 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place:     $(BUILD)/place/$(DESIGN).odb
 cts:       $(BUILD)/cts/$(DESIGN).odb
 route:     $(BUILD)/route/$(DESIGN).odb
+eco:       $(BUILD)/eco/$(DESIGN).odb
 final:     $(BUILD)/final/$(DESIGN).odb
 
 # stage inputs
@@ -52,15 +56,17 @@ place_inputs     = $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN)
 cts_inputs       = $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).sdc $(SDC_FILES) \
 	flow/frs/setup.tcl flow/frs/clock.tcl flow/frs/clock_repair.tcl
 route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/supplies.tcl
-final_inputs     = $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/final.tcl
+eco_inputs       = $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/eco.tcl
+final_inputs     = $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/final.tcl
 
 # config.mk paragraphs are labelled by stage; each stage reads the common ones and its own
-config_labels = synthesis floorplan placement clock routing finishing
+config_labels = synthesis floorplan placement clock routing eco finishing
 synth_label     = synthesis
 floorplan_label = floorplan
 place_label     = placement
 cts_label       = clock
 route_label     = routing
+eco_label       = routing
 final_label     = finishing
 
 # A stage reruns only when the content of its inputs changes: the stamp is rewritten, and so
@@ -79,7 +85,8 @@ $(BUILD)/floorplan/inputs.sha256: | $(BUILD)/synth/$(DESIGN).odb
 $(BUILD)/place/inputs.sha256:     | $(BUILD)/floorplan/$(DESIGN).odb
 $(BUILD)/cts/inputs.sha256:       | $(BUILD)/place/$(DESIGN).odb
 $(BUILD)/route/inputs.sha256:     | $(BUILD)/cts/$(DESIGN).odb
-$(BUILD)/final/inputs.sha256:     | $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/eco/inputs.sha256:       | $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/final/inputs.sha256:     | $(BUILD)/eco/$(DESIGN).odb
 
 define seed
 	mkdir -p $(RESULTS)
@@ -122,11 +129,24 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call seed,cts,4_cts)
-	$(ORFS) do-route
+	$(subst NUM_CORES=$(THREADS),NUM_CORES=$(ROUTE_THREADS),$(ORFS)) do-route
 	$(call keep,5_route)
 
+# setup and hold repair on the extracted layout, with incremental routing of the touched nets
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	$(ORFS) vars > /dev/null
+	mkdir -p $(@D)/input
+	cp $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc $(@D)/input/
+	VARS_TCL=$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/vars.tcl STAGE_DIR=$(BUILD_DIR)/eco/input \
+	  NUM_CORES=$(ROUTE_THREADS) OUTPUT_DB=$(BUILD_DIR)/eco/$(DESIGN).odb.new \
+	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/frs/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -40 $(@D)/eco.log; exit 1; }
+	cp $(@D)/input/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
+	rm -rf $(@D)/input
+	mv $@.new $@
+
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha256
-	$(call seed,route,5_route)
+	$(call seed,eco,5_route)
 	$(ORFS) do-finish do-gds
 	$(call keep,6_final)
 	cp $(RESULTS)/6_final.gds $(@D)/$(DESIGN).gds
@@ -149,8 +169,13 @@ picture: $(BUILD)/place/$(DESIGN).png
 $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/frs/picture.tcl
 	PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -db $< flow/frs/picture.tcl
 
-signoff: final
-	signoff run signoff/$(DESIGN).toml
+# SRAM views for power, without the internal energy that the specification's estimate covers
+SRAM_LIBS = $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+sram-views:
+	$(PYTHON_EXE) flow/sram_power_views.py $(BUILD)/views/sram $(SRAM_LIBS)
+
+signoff: final sram-views
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
 
 clean:
 	rm -rf $(BUILD)

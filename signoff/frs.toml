@@ -1,4 +1,4 @@
-include = "signoff/frs.limits.toml"
+include = ["signoff/frs.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -8,12 +8,24 @@ gds = "build/frs/final/frs.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
+lib = { slow = "build/frs/views/sram/fakeram7_256x256.lib", typical = "build/frs/views/sram/fakeram7_256x256.lib", fast = "build/frs/views/sram/fakeram7_256x256.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "build/frs/views/sram/fakeram_256x64.lib", typical = "build/frs/views/sram/fakeram_256x64.lib", fast = "build/frs/views/sram/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { slow = "build/frs/views/sram/fakeram7_256x32.lib", typical = "build/frs/views/sram/fakeram7_256x32.lib", fast = "build/frs/views/sram/fakeram7_256x32.lib" }
+
+# The SRAMs draw the specification's estimate (macro_mw in the limits), so their views' internal
+# energy is dropped in run-time copies (flow/sram_power_views.py) to avoid counting it twice.
+[power]
+workload = "test=virus"
+
+[[rebuilt]]
+committed = "signoff/bumps.toml"
+built = "build/frs/floorplan/bumps.toml"
 
 [[mode]]
 name = "func"

@@ -32,7 +32,7 @@ signoff_function() {
 }
 
 flow_place() {
-  make place NUM_CORES="$jobs" 2>&1 | tail -n 40
+  make place sram-views NUM_CORES="$jobs" 2>&1 | tail -n 40
 }
 
 signoff_early() {
