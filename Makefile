@@ -34,7 +34,7 @@ ORFS = mkdir -p $(BUILD_DIR) && flock $(BUILD_DIR)/.lock env -u MAKEFLAGS -u MFL
 
 STAGES = synth floorplan place cts route eco final
 
-.PHONY: all $(STAGES) signoff sram-views timing channels picture clean FORCE
+.PHONY: all $(STAGES) signoff sram-views ir-map timing channels picture clean FORCE
 all: place
 
 synth:     $(BUILD)/synth/$(DESIGN).odb
@@ -174,13 +174,31 @@ SRAM_LIBS = $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_256x32,$(FL
 sram-views:
 	$(PYTHON_EXE) flow/sram_power_views.py $(BUILD)/views/sram $(SRAM_LIBS)
 
+# every stage, the hand-off views, signoff and the project's own checks; each part runs even when
+# one before it failed, and the target fails if any did
 signoff: final sram-views
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
+	status=0; \
+	$(MAKE) -k views || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log; \
+	tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) ir-map || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# IR drop map of the signoff run, at the typical corner's 0.7 V
+ir-map:
+	$(PYTHON_EXE) flow/ir_map.py $(BUILD)/signoff/ir 0.7 $(BUILD)/views
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# hand-off views of the final database
+include flow/views.mk
+
+# scan shift and four-state reset simulations, and the targets that signoff does not measure
+include tests/checks.mk
 
 # Murphi models of the ring handshake and the flow bank pipeline, outside CI
 include model/model.mk

@@ -131,3 +131,14 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 50
+
+# outline at RTL freeze: 52% starting utilization at about 3:2
+[[goal]]
+figure = "die_width_um"
+min = 313.9
+max = 313.91
+
+[[goal]]
+figure = "die_height_um"
+min = 210.05
+max = 210.07

@@ -43,4 +43,5 @@ status=$?
 grep -E "^(PASS|FAIL)  chain|^scan shift|FAIL  no usable" "$work/scan.log"
 echo "simulated in $((SECONDS - start)) s"
 [ "$status" -eq 0 ] || fail "vvp stopped with status $status"
-tail -n 5 "$work/scan.log" | grep -q "^scan shift PASS" || fail "the simulation did not end with a pass, see $work/scan.log"
+grep -q "^scan shift FAIL" "$work/scan.log" && exit 1
+grep -q "^scan shift PASS" "$work/scan.log" || fail "the simulation gave no verdict, see $work/scan.log"

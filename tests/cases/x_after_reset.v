@@ -1,0 +1,39 @@
+module frs (clk, rst_n, ring_clk, ring_rst_n, desc_valid, desc_ready, desc_data, dec_valid, dec_ready, dec_data,
+  ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, slice_id, pt_in, pt_out, scan_en, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input ring_clk;
+  input ring_rst_n;
+  input desc_valid;
+  output desc_ready;
+  input [175:0] desc_data;
+  output dec_valid;
+  input dec_ready;
+  output [63:0] dec_data;
+  input ring_in_valid;
+  input [46:0] ring_in_data;
+  output ring_out_valid;
+  output [46:0] ring_out_data;
+  input [2:0] slice_id;
+  input [576:0] pt_in;
+  output [576:0] pt_out;
+  input scan_en;
+  input [15:0] scan_in;
+  output [15:0] scan_out;
+
+  assign dec_valid = 1'b0;
+  assign dec_data = 64'b0;
+  assign ring_out_valid = 1'b0;
+  assign ring_out_data = 47'b0;
+  assign pt_out = 577'b0;
+  assign scan_out = 16'b0;
+
+  // desc_ready comes from a register that no reset reaches
+  SDFHx1_ASAP7_75t_L ready_register (
+    .CLK (clk),
+    .D   (desc_ready),
+    .SE  (scan_en),
+    .SI  (1'b0),
+    .QN  (desc_ready)
+  );
+endmodule
