@@ -56,7 +56,8 @@ place_inputs     = $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN)
 cts_inputs       = $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).sdc $(SDC_FILES) \
 	flow/frs/setup.tcl flow/frs/clock.tcl flow/frs/clock_repair.tcl
 route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/supplies.tcl
-eco_inputs       = $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/eco.tcl
+eco_inputs       = $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/extract.tcl \
+	flow/frs/eco.tcl
 final_inputs     = $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/final.tcl
 
 # config.mk paragraphs are labelled by stage; each stage reads the common ones and its own
@@ -137,6 +138,10 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	$(ORFS) vars > /dev/null
 	mkdir -p $(@D)/input
 	cp $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc $(@D)/input/
+	VARS_TCL=$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/vars.tcl STAGE_DIR=$(BUILD_DIR)/eco/input \
+	  OUTPUT_SPEF=$(BUILD_DIR)/eco/input/$(DESIGN).spef \
+	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/frs/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -40 $(@D)/extract.log; exit 1; }
 	VARS_TCL=$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/vars.tcl STAGE_DIR=$(BUILD_DIR)/eco/input \
 	  NUM_CORES=$(ROUTE_THREADS) OUTPUT_DB=$(BUILD_DIR)/eco/$(DESIGN).odb.new \
 	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/frs/eco.tcl > $(@D)/eco.log 2>&1 \

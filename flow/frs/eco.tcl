@@ -5,26 +5,59 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design frs.odb frs.sdc
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
 
 # slack on the extracted layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef $::env(STAGE_DIR)/frs.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 utl::info FLW 961 [format "before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-set block [ord::get_db_block]
 if {$setup_before >= 0 && $hold_before >= 0} {
   utl::info FLW 962 "no setup or hold miss, database unchanged"
   write_db $::env(OUTPUT_DB)
   exit
 }
 
-# cells before the repair
+# The resizer needs global routes to estimate the nets that it changes, and the guides that the
+# routed database keeps miss pins of some nets, so the routes are built again. The router then
+# needs the old guides back on every net that keeps its wires, which are saved here.
+set saved_guides {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set saved_guides [$net getName] $guides
+}
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+read_spef $::env(STAGE_DIR)/frs.spef
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# cells and connections before the repair
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 global_route -start_incremental
@@ -49,8 +82,15 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# The router keeps existing wires, so every net on a new, resized or moved cell loses its wires.
+# The router keeps existing wires, so every net on a new, resized or moved cell, and every net
+# whose pins changed (pin swaps, split loads), loses its wires.
 set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -75,12 +115,32 @@ dict for {name net} $touched {
 utl::info FLW 963 "[dict size $touched] nets rerouted"
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+set restored 0
+dict for {name guides} $saved_guides {
+  set net [$block findNet $name]
+  if {[dict exists $touched $name] || $net eq "NULL"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach saved $guides {
+    lassign $saved layer via_layer box congested jumper connected
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+  incr restored
+}
+utl::info FLW 965 "guides of $restored untouched nets restored"
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# slack after the repair
+write_db $::env(OUTPUT_DB)
+
+# slack after the repair, once the database is written
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 utl::info FLW 964 [format "after: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-write_db $::env(OUTPUT_DB)
