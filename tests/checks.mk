@@ -12,7 +12,7 @@ targets_command = env TARGETS_ODB=$(1) TARGETS_SDC=$(2) TARGETS_FLOORPLAN=$(3) T
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FRS_FLOW=$(CURDIR)/flow \
 	openroad -no_init -exit -threads $(THREADS) tests/targets/targets.tcl
 
-.PHONY: own-checks scan-sim reset-sim targets checks-fail scan-sim-rejects reset-sim-rejects targets-rejects
+.PHONY: own-checks scan-sim reset-sim targets checks-fail scan-sim-rejects reset-sim-rejects targets-rejects ir-map-rejects sram-views-rejects
 
 own-checks: scan-sim reset-sim targets checks-fail
 
@@ -38,7 +38,7 @@ targets:
 	  { tail -n 5 $(CHECKS_BUILD)/targets/targets.log; exit 1; }
 
 # each check must reject its bad case with the message named here
-checks-fail: scan-sim-rejects reset-sim-rejects targets-rejects
+checks-fail: scan-sim-rejects reset-sim-rejects targets-rejects ir-map-rejects sram-views-rejects
 
 define rejects
 	@mkdir -p $(CHECKS_BUILD)/cases
@@ -62,3 +62,10 @@ targets-rejects:
 	@CASE_ODB=$(CHECKS_BUILD)/cases/slvt_heavy.odb openroad -no_init -exit tests/cases/slvt_heavy.tcl \
 	  > $(CHECKS_BUILD)/cases/slvt_heavy.log 2>&1 || { cat $(CHECKS_BUILD)/cases/slvt_heavy.log; exit 1; }
 	$(call rejects,targets,^FAIL  SLVT share,$(call targets_command,$(CHECKS_BUILD)/cases/slvt_heavy.odb,tests/cases/slvt_heavy.sdc,$(CHECKS_BUILD)/cases/slvt_heavy.odb,$(CHECKS_BUILD)/cases/targets))
+
+# the IR map and the SRAM power views refuse inputs they cannot read
+ir-map-rejects:
+	$(call rejects,ir-map,unexpected header,$(PYTHON_EXE) flow/ir_map.py tests/cases/ir_bad_header 0.7 $(CHECKS_BUILD)/cases/ir)
+
+sram-views-rejects:
+	$(call rejects,sram-views,no internal_power group found,$(PYTHON_EXE) flow/sram_power_views.py $(CHECKS_BUILD)/cases/sram tests/cases/sram_no_power/fakeram_case.lib)

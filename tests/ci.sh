@@ -54,12 +54,17 @@ floorplan_check_rejects_bad_input() {
   [ "$status" -ne 0 ] && grep -q "flow_bank_7 is MY in the east column" "$log"
 }
 
+own_checks_reject_bad_inputs() {
+  make --no-print-directory checks-fail
+}
+
 mkdir -p build/ci
 step "signoff lock, design, bench, coverage, mutants" signoff_function
 step "flow through placement" flow_place
 step "signoff early on the placed database" signoff_early
 step "floorplan and scan targets" floorplan_check
 step "floorplan check fails on a bad input" floorplan_check_rejects_bad_input
+step "own sign-off scripts fail on bad inputs" own_checks_reject_bad_inputs
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
