@@ -169,9 +169,9 @@ channels: $(BUILD)/place/$(DESIGN).odb
 	openroad -no_init -exit -threads $(THREADS) -db $< flow/frs/channels.tcl \
 	  2>&1 | tee $(BUILD)/place/channels.log
 
-picture: $(BUILD)/place/$(DESIGN).png
+picture: $(BUILD)/$(STAGE)/$(DESIGN).png
 
-$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/frs/picture.tcl
+$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/frs/picture.tcl
 	PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -db $< flow/frs/picture.tcl
 
 # SRAM views for power, without the internal energy that the specification's estimate covers

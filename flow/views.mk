@@ -16,7 +16,7 @@ views_cells = $(foreach vt,$(views_vt), \
 	$(views_nldm)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
 	$(views_nldm)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .v .lef .sdc _pins.csv \
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .v .lef .sdc _shift.sdc _pins.csv \
 	_ss.spef _tt.spef _ff.spef _ss.lib _tt.lib _ff.lib)
 
 .PHONY: views
@@ -67,3 +67,7 @@ $(VIEWS)/$(DESIGN)_ff.lib: $(VIEWS)/$(DESIGN)_ff.spef flow/views/liberty.tcl $(v
 # the functional SDC with its driving cells, at the slow corner
 $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN)_ss.spef flow/views/sdc.tcl $(views_timing_inputs) $(call views_cells,SS)
 	$(call views_timing,sdc,SS,ss,$(FRS_SDC))
+
+# the shift mode's SDC, with scan_en held high
+$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_ss.spef flow/views/sdc.tcl $(views_timing_inputs) $(call views_cells,SS)
+	$(call views_timing,sdc,SS,ss,constraints/shift.sdc)
