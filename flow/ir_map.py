@@ -98,14 +98,14 @@ def main():
     write_png(output / "ir_map.png", image)
 
     with open(output / "ir_map.csv", "w", newline="") as stream:
-        writer = csv.writer(stream)
+        writer = csv.writer(stream, lineterminator="\n")
         writer.writerow(["net", "x_um", "y_um", "worst_drop_mv"])
         for net, grid in grids.items():
             for row, column in zip(*numpy.nonzero(grid)):
                 writer.writerow([net, f"{column * TILE_UM:.1f}", f"{row * TILE_UM:.1f}", f"{grid[row, column] * 1000:.3f}"])
 
     with open(output / "ir_worst.csv", "w", newline="") as stream:
-        writer = csv.writer(stream)
+        writer = csv.writer(stream, lineterminator="\n")
         writer.writerow(["net", "instance", "x_um", "y_um", "drop_mv", "drop_pct"])
         for net, rows in nets.items():
             for name, x, y, drop in sorted(rows, key=lambda item: -item[3])[:20]:

@@ -41,6 +41,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the scan chains after placement; the RTL ties scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["desc_data[148]", "desc_data[149]", "desc_data[150]", "desc_data[151]", "desc_data[152]",
+         "desc_data[153]", "desc_data[154]", "desc_data[155]", "desc_data[156]", "desc_data[157]",
+         "desc_data[158]", "desc_data[159]", "desc_data[160]", "desc_data[161]"]
+reason = "the descriptor's length field (desc_data[161:148]) is part of the link format and is used by no decision"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
