@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow or of signoff that decided something. Times are
 at the slow corner (SS, 0.63 V, 100 C) with 30 ps setup uncertainty and 5% OCV,
-ideal clocks and placement parasitics before the clock tree. Area is the
+ideal clocks and placement parasitics before the clock tree, and signoff's
+extracted timing from route-1 on. Area is the
 standard-cell area without macros, taps and fill. The records beside this page
 give the tool lines, the diagnosis and the change that followed.
 
@@ -55,3 +56,12 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - not run
      - not recorded
+   * - ``route-1``
+     - dc789d7 (RTL 21d332e)
+     - GDS and signoff in both modes at SS, TT and FF, extracted parasitics
+     - +1.2 (signoff, SS)
+     - 0
+     - -3.1 (signoff, FF)
+     - 0 on every layer
+     - 0 (router and DRC deck)
+     - 15,459 (placed cells)

@@ -83,9 +83,75 @@ hold misses without repairing them. The routed hold repair is open.
 Sign-off
 --------
 
-@SIGNOFF@
+``signoff run signoff/frs.toml`` (signoff 1.6d, 10 jobs, 32 minutes) on the
+final database, with both modes at SS, TT and FF on extracted parasitics:
+
+.. code-block:: text
+
+   PASS  routing      0 router violations, no open or short
+   PASS  drc          0 violations
+   PASS  lvs          every pin and port on its net (metal traced, SRAMs by their LEF pins)
+   PASS  power        53.7 mW at TT on the virus run, 17.5 us
+   OPEN  ir           fail drop/VSS: 3.5703 % (at most 2.4), 25 mV at place12486 (202.608, 104.76)
+   OPEN  slack        fail hold/func/FF: -0.00313 ns, 2 of 49164 endpoints miss
+   OPEN  clocks       fail slew/func/TT: 129.95 ps (at most 60), 45 of 23540 pins over
+   OPEN  electrical   fail slew/func/SS: 90 pins over; worst scan_out_buffer6/Y 0.3518 ns (at most 0.32)
+   OPEN  gatesim      fail synth/test=ageing: fails from seed3: decision 105 differs between scan loads
+   OPEN  structure    fail unread_input: 14 unread inputs not listed (desc_data[161:148])
+
+Every other check passed: lock, design, bench, coverage, mutants, size,
+equivalence, RTL match, crossings, placement, macros, grid, antenna, corners,
+parasitics, SDC, constraints, exceptions, rebuilt and goals. The rows of
+``signoff/pending`` that these passes made stale were removed, and the unread
+length field was listed under ``[[allow]]`` with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-1
+   * - setup slack, SS / TT / FF (func)
+     - +1.2 / +171.0 / +250.7 ps
+   * - hold slack, SS / TT / FF (func)
+     - -2.0 / +1.0 / -3.1 ps
+   * - clock latency at SS, clock skew (signoff)
+     - 408.5 ps, 122.6 ps
+   * - placed cells, cell area, utilization
+     - 94,997, 15,459 um2, 55.0%
+   * - power at TT: total, SRAM, clock, leakage
+     - 53.7, 21.3, 9.0, 1.6 mW
+   * - static drop, VDD / VSS
+     - 0.86% / 3.57% (24.99 mV)
+   * - wire, vias
+     - 874,579 um, 1,029,571
+
+The VSS hotspot is ten 2 um tiles of one row under the south edge of a flow
+bank near (202.6, 104.8) um, where a cluster of placement repair buffers sits
+on the rail. Every other VSS tile stays under 12 mV (1.7%) and VDD under 0.86%.
+How that rail segment reaches the straps was not analysed in this run.
+
+The project's own checks (``make own-checks``) on the same database: the scan
+shift simulation passed all 16 chains (1,560 or 1,561 registers on ``clk`` and
+136 on ``ring_clk``), the four-state reset simulation found every control
+output known after reset on the synthesised and the final netlist, and
+utilization at the floorplan (52.4%), the outline (1.494:1) and the SLVT share
+(3.8% of cells) met their targets. Clock skew at SS was 124.4 ps over 23,404
+registers (5th to 95th percentile 69.8 ps, insertion 345.7 to 470.1 ps),
+against 80 ps. The tree builder balances the 155 clock gates on a tree of
+their own apart from the registers, which is the likely cause; it was not
+changed in this run.
 
 Not run or not finished
 -----------------------
 
-@OPEN@
+* Hold repair in the routed database (DRT-1231 on
+  ``u_merge.flow_result[20][6]``'s SE pin).
+* The gate-level ageing run from random start seed 3. Its check compares
+  the decisions of a first pass with those of a second pass after a flush,
+  and only bit 63 differs (the new flow's way held an expired or aged entry,
+  set in the first pass). The likely cause, found by reading the bench and not
+  yet tested, is that signoff reseeds ``$urandom``, so the first pass picks
+  rows that earlier parts of the run left holding expired entries.
+* The VSS rail under the flow bank's south edge, the clock pin slew at TT and
+  the port slews, which need grid and tree changes and a new run.
+* Hand-off views were built (``make views``, 11 files) but not read by a top.

@@ -10,39 +10,64 @@ own 100 MHz clock reaches the registers. The block `frs` is implemented flat in
 ASAP7 for 1.0 GHz at the slow corner, with 11 SRAM macros (six flow banks, four
 dedup banks and the copy-map).
 
-![Placed design, run place-2](runs/place-2.png)
+![Routed design, run route-1](runs/route-1.png)
 
 ## Targets and results
 
-| Target | Specification | Result | Run and commit |
+| Target | Specification | Result | Run |
 |---|---|---|---|
-| sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, signoff bench check, 5f90e42 |
-| latency without contention | at most 14 cycles | 13 | bench `test=latency`, 5f90e42 |
-| core clock at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV | setup WNS +7.5 ps, TNS 0 at placement (ideal clocks) | `place-2`, 5f90e42 |
-| hold at SS and FF | 8 ps uncertainty | +9.8 ps after a trial tree and hold repair (placement parasitics) | `cts-1`, trial |
-| clock skew | 80 ps | trial tree: register arrivals 436 to 534 ps (5th to 95th percentile), not yet judged by signoff | `cts-1`, trial |
-| SLVT share | at most 32% of cells | 2.9% at placement | `place-2`, 5f90e42 |
-| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um die, 52.6% at the floorplan | `synth-1`, `place-2` |
-| placed instances | about 50,000 planned, 100,000 ceiling | 95,534 with six flow banks | `place-2`, 5f90e42 |
-| static IR drop | 3% per rail at 1.25 times the virus power | not run | open |
-| routing layers | signals M1 to M7, power M8 and M9 | trial global route on M2 to M7, overflow 0 | `place-2`, 5f90e42 |
-| line and branch coverage | 90% | 99.7% and 99.3% | signoff coverage in CI, 5f90e42 and 293ce4e |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%), 17 of 20 (85%) | signoff mutants in CI, 5f90e42 |
+| sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 | signoff bench, `route-1` |
+| latency without contention | at most 14 cycles | 13 | signoff bench, `route-1` |
+| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +1.2 ps (func), +780.7 ps (shift) | signoff slack, `route-1` |
+| hold at SS and FF | 8 ps uncertainty | -2.0 ps at SS, -3.1 ps at FF on 2 endpoints: **missed** | signoff slack, `route-1` |
+| clock skew | 80 ps | 124.4 ps over 23,404 registers (5th to 95th percentile 69.8 ps): **missed** | `make targets`, `route-1` |
+| port registers near the mean clock | 30 ps | met | signoff clocks, `route-1` |
+| clock pin slew at TT | 60 ps (signoff, ASAP7) | 129.95 ps on 45 of 23,540 pins: **missed** | signoff clocks, `route-1` |
+| SLVT share | at most 32% of cells | 3.8% | `make targets`, `route-1` |
+| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 55.0% routed | `make targets`, signoff placement, `route-1` |
+| placed instances | about 50,000 planned, 100,000 ceiling | 94,997 with six flow banks | signoff placement, `route-1` |
+| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | VDD 0.86%, VSS 3.57% in one row: **missed** (estimate for the SRAM share) | signoff ir, `route-1` |
+| power at TT on the virus run | none | 53.7 mW, 21.3 mW of it in the SRAMs (estimate) | signoff power, `route-1` |
+| routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 DRC violations, LVS clean | signoff routing, drc, lvs, `route-1` |
+| scan | 16 chains, shift at 100 MHz | all 16 chains shift intact on the final netlist | `make scan-sim`, `route-1` |
+| line and branch coverage | 90% | 99.7% and 99.3% | signoff coverage, in CI |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | signoff mutants, in CI |
 
-The figures of the placed design are at the slow corner with ideal clocks and
-placement parasitics, from the flow's own timing report, not from signoff.
-Six flow banks were built, the count in the accepted range (6 to 10) that comes
-nearest the planned instance count (`runs/synth-1.rst`). The planned 50,000
-instances were low by about half, because every ASAP7 flop has only a QN
-output and brings an inverter, and the queue multiplexers and key compares are
-larger than estimated.
+`route-1` is recorded in `runs/route-1.rst`. Every figure of the table comes
+from signoff or from the project's own checks on that run's final database,
+with extracted parasitics. The SRAM timing views are typical only, so the paths
+through the SRAMs and the SRAM share of power and IR drop are estimates. Six
+flow banks were built, the count in the accepted range (6 to 10) that comes
+nearest the planned instance count (`runs/synth-1.rst`).
 
-The block is not signed off. The RTL, the testbench, the constraints of both
-modes and the flow through placement are in place. A trial clock tree met hold
-and left clock-gate enables driven from ports 106 ps short of setup
-(`runs/cts-1.rst`); routing, GDS, power and IR drop are the next work, and
-every check that `signoff` has not passed yet stands in `signoff/pending` with
-its figure.
+## RTL freeze
+
+The RTL is frozen at commit 21d332e, the commit that takes every clock-gate
+enable from a register. The outline that 52% starting utilization gives at
+about 3:2 is a die of 313.902 by 210.06 um (65,938 um2, 1.49:1, long side
+east-west), with the core 1.08 um inside it. `signoff/frs.toml` holds the
+outline as goals. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+## Sign-off status
+
+The block is not signed off. The parts of `make signoff` (the flow to GDS,
+`make views`, `signoff run signoff/frs.toml`, `make ir-map` and
+`make own-checks`) were run one after another on the build of `route-1`; one
+`make signoff` from a clean checkout has not been run end to end. Signoff
+reached a verdict in both modes at SS, TT and FF, and passed
+routing, DRC, LVS, antennas, the grid, power, equivalence, the RTL match,
+crossings, constraints and exceptions. The misses stand in `signoff/pending`
+with their figures: hold by 2 to 3 ps on two endpoints, the clock pin slew at
+TT, 90 port and buffer slews at SS, the VSS drop in one row, one gate-level
+bench run from a random start, and the clock skew target (an own check). The
+ECO stage repairs setup by SLVT swaps only, because hold buffers added to the
+routed database stopped the router (DRT-1231). The hand-off views are built by
+`make views` from that database and are not signed off either.
+
+The level is flat, so its sign-off timing, which `signoff` runs on the whole
+layout, is also its flat timing. There is no partition whose views would have
+to be timed against the top.
 
 ## Tools
 
@@ -51,16 +76,23 @@ The project needs these installed tools:
 * `signoff`, the sign-off command that judges every check of `signoff/frs.toml`
 * OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD and Yosys
 * Verilator, which `signoff` uses for the testbench
+* Icarus Verilog, for the scan shift and four-state reset simulations
 * rumur, for `make model` only (Debian package `rumur`)
+
+Detailed routing holds about 44 GB on 12 threads. On a 48 GB machine give it
+swap space, or lower `ROUTE_THREADS`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, and the floorplan, scan and supply check with its run on a bad input |
-| `make place` | synthesis, floorplan with grid and pins, placement; each stage's database under `build/frs/STAGE/` |
+| `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and supply check and its run on a bad input, and the project's own sign-off scripts on their bad inputs |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow to that stage; each stage's database under `build/frs/STAGE/`, redone only when its inputs' content changes |
+| `make signoff` | every stage, the hand-off views, `signoff run signoff/frs.toml`, the IR map and the project's own checks |
+| `make views` | hand-off views of the final database in `build/frs/views/` |
+| `make own-checks` | scan shift simulation, four-state reset simulation, and the targets that `signoff` does not measure |
+| `make timing STAGE=cts` | the flow's timing report of a saved stage |
 | `make model` | the Murphi models of the ring handshake and the flow bank pipeline |
-| `signoff run signoff/frs.toml` | every sign-off check |
 
 ## Contents
 
@@ -71,7 +103,7 @@ The project needs these installed tools:
 | `tb/` | self-checking testbench and reference model |
 | `model/` | Murphi models and their make fragment |
 | `constraints/` | SDC of the modes `func` and `shift`, by clock and interface |
-| `flow/` | flow settings and scripts by stage |
-| `signoff/` | signoff configuration, locked limits and open items |
+| `flow/` | flow settings and scripts by stage, hand-off views, SRAM power views, IR map |
+| `signoff/` | signoff configuration, locked limits, bump feed points and open items |
 | `runs/` | run table and records |
-| `tests/` | floorplan check, its cases and the CI script |
+| `tests/` | floorplan check, own sign-off scripts, their cases and the CI script |
