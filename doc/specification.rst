@@ -827,12 +827,15 @@ cycle.
      - 19.2
 
 The kit's Liberty views of these macros also carry an internal energy of
-1.345 pJ on each edge of the clock pin. At 1 GHz that is 2.69 mW per macro and
-30 mW for the eleven, more than the whole estimate above. The flow therefore
-gives signoff run-time copies of the views (under build/) without that energy,
-and the estimate is added once per instance. Figures for power and drop rest on
-this estimate for the SRAM share and are marked as estimates. The power-virus
-power and the drop are measured in runs/.
+1.345 pJ on each edge of the clock pin and 0.013 pJ on each input toggle. At
+1 GHz the clock alone is 2.69 mW per macro and 30 mW for the eleven, more than
+the whole estimate above. ``make sram-views`` therefore gives signoff run-time
+copies of the views (under build/) without any internal energy
+(``flow/sram_power_views.py``), and the estimate is added once per instance.
+Timing, pin capacitance and leakage stay as the kit gives them. Figures for
+power and drop rest on this estimate for the SRAM share and are marked as
+estimates. In route-1 the virus run drew 53.7 mW at TT, 21.3 mW of it in the
+SRAMs, and the drop was 0.86% on VDD and 3.57% on VSS (runs/route-1.rst).
 
 Hand-off
 ~~~~~~~~

@@ -146,12 +146,18 @@ Not run or not finished
 
 * Hold repair in the routed database (DRT-1231 on
   ``u_merge.flow_result[20][6]``'s SE pin).
-* The gate-level ageing run from random start seed 3. Its check compares
-  the decisions of a first pass with those of a second pass after a flush,
-  and only bit 63 differs (the new flow's way held an expired or aged entry,
-  set in the first pass). The likely cause, found by reading the bench and not
-  yet tested, is that signoff reseeds ``$urandom``, so the first pass picks
-  rows that earlier parts of the run left holding expired entries.
+* The gate-level ageing run from random start seed 3 failed in this run. The
+  same failure came from the RTL with Verilator's seed 3 and zero initial
+  values (2 of 16 seeds failed), so it was neither the netlist nor the random
+  start: only the bench's comparison between a first pass and a second pass
+  after a flush failed, on bit 63 (the new flow's way held an expired or aged
+  entry), while every decision matched the reference model. The first pass's
+  rows still held expired entries from earlier steps of the run. The bench now
+  flushes before the first pass as well; with that change the ageing run
+  passed for seeds 1 to 16 on the RTL, and ``signoff run --only
+  lock,design,bench,coverage,mutants,gatesim`` passed gatesim on both
+  netlists (24 items, the 25th being the stale pending row), coverage at
+  99.7% and 99.3%, and mutants at 28 of 30 and 16 of 20.
 * The VSS rail under the flow bank's south edge, the clock pin slew at TT and
   the port slews, which need grid and tree changes and a new run.
 * Hand-off views were built (``make views``, 11 files) but not read by a top.

@@ -1240,6 +1240,15 @@ module frs_tb;
       rows[j] = 40 * j + $urandom_range(39);
       phase_keys[j] = stim.key_at(bank, rows[j], 600);
     end
+    // The rows may still hold expired entries from the steps above, which set bit 63 of a new
+    // flow's decision, so the first pass starts from empty tables as the second does.
+    write_register(ADDR_FLUSH, 0);
+    begin
+      bit [31:0] value;
+      do
+        read_register(ADDR_FLUSH, value);
+      while (value[8]);
+    end
     for (int phase = 0; phase < 2; phase++) begin
       base = flow_now() + 30;
       for (int j = 0; j < 6; j++)
