@@ -141,6 +141,21 @@ against 80 ps. The tree builder balances the 155 clock gates on a tree of
 their own apart from the registers, which is the likely cause; it was not
 changed in this run.
 
+A second whole run (``signoff run signoff/frs.toml --record``, 8 jobs, 36
+minutes) with the stale pending rows removed and the length field listed wrote
+``runs/signoff.csv`` and ended with 24 checks passed, ``ir``, ``slack``,
+``clocks`` and ``electrical`` open with the figures above, and ``gatesim``
+failed only because its pending row had become stale: the bench change below
+was made while that run went on, and gatesim passed under it.
+
+.. code-block:: text
+
+   SIGNOFF FAIL frs (not signed off): 24 passed; failed: gatesim; open: ir, slack, clocks, electrical;
+   not applicable: frozen, antenna, levels, faults, record
+
+With the committed pending list (no gatesim row) that run would have ended
+with 25 checks passed and the same four open; that whole run was not repeated.
+
 Not run or not finished
 -----------------------
 

@@ -55,7 +55,8 @@ The block is not signed off. The parts of `make signoff` (the flow to GDS,
 `make views`, `signoff run signoff/frs.toml`, `make ir-map` and
 `make own-checks`) were run one after another on the build of `route-1`; one
 `make signoff` from a clean checkout has not been run end to end. Signoff
-reached a verdict in both modes at SS, TT and FF, and passed
+reached a verdict in both modes at SS, TT and FF (`runs/signoff.csv` holds its
+recorded figures), and passed
 routing, DRC, LVS, antennas, the grid, power, equivalence, the RTL match,
 crossings, constraints and exceptions. The misses stand in `signoff/pending`
 with their figures: hold by 2 to 3 ps on two endpoints, the clock pin slew at
