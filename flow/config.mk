@@ -90,6 +90,10 @@ export PRE_FINAL_REPORT_TCL = $(FRS_FLOW)/frs/final.tcl
 
 # timing repair
 export SETUP_SLACK_MARGIN = 0
+# Routed wires came out slower than the placement estimate: 90 pins over the 320 ps slew limit
+# at the slow corner in route-1, the worst 352 ps on a port buffer and 351 ps at the far end of a
+# 98-load net. Repair aims 20% under the limit.
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT    = 100
 
 # The metrics reports after each stage time every path of a flop-heavy netlist and take

@@ -35,9 +35,76 @@ foreach name $::sram_clocks {
     utl::error FLW 952 "no register or clock gate in $unit to take the clock of $name from"
   }
   set net [[$source findITerm CLK] getNet]
-  [$macro findITerm clk] connect $net
-  utl::info FLW 953 "$name on [$net getName], the clock of [$source getName]"
+  # The SRAM clock pin loads 25 fF and sits at the macro's edge, often tens of microns from the
+  # leaf that feeds it; on that leaf it slowed the clock pins beside it to 130 ps (route-1). Its
+  # own buffer at the pin leaves the leaf one small input and gives the pin a short, strong drive.
+  lassign [instance_box $macro] mx0 my0 mx1 my1
+  set bx [expr {abs([microns $pin_x] - $mx0) < abs([microns $pin_x] - $mx1) ? $mx0 - 3.0 : $mx1 + 3.0}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "${name}_clkbuf"]
+  set own [odb::dbNet_create $block "${name}_clk"]
+  $own setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $own
+  [$macro findITerm clk] connect $own
+  $buffer setLocation [dbu $bx] $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 953 "$name on [$net getName], the clock of [$source getName], through its own buffer"
 }
+
+# Leaf drivers to their sinks. For a gated clock of fewer than about 200 registers the tree
+# builder makes no sink clusters, and the last buffer of its H-tree can stand 50 to 80 um from
+# the registers it drives, whose clock pins then saw up to 92 ps of slew at the typical corner
+# (route-1). A buffer that drives only sinks moves to their centre; the longer wire then lies
+# ahead of it, on a net that drives a few buffer inputs only.
+proc is_clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match clkbuf_* [$inst getName]] && [string match BUF* $master]}
+}
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_clock_buffer $inst]} {
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set leaf 1
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]] || [string match HB* [[$load getMaster] getName]]} {
+      if {![string match clkload* [$load getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$leaf || $count == 0} {
+    continue
+  }
+  set cx [expr {$sum_x / $count}]
+  set cy [expr {$sum_y / $count}]
+  set box [$inst getBBox]
+  set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2.0}]
+  set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2.0}]
+  if {[microns [expr {abs($dx) + abs($dy)}]] > 15.0} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {round($x + $dx)}] [expr {round($y + $dy)}]
+    incr moved
+  }
+}
+utl::info FLW 955 "$moved leaf clock buffers moved to the centre of their sinks"
+detailed_placement
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1

@@ -16,8 +16,7 @@ utl::info FLW 961 [format "before: setup %.1f ps, hold %.1f ps" $setup_before $h
 # Setup is repaired by moving the cells of failing paths to SLVT, which keeps every cell's layout
 # and so every wire. Cells added into the routed database (hold buffers) made the router stop
 # twice on a scan flop's SE pin left without an access point (DRT-1231), and repair_timing's own
-# threshold-voltage move crashed on the extracted parasitics, so the swaps are made here and hold
-# misses are only reported.
+# threshold-voltage move crashed on the extracted parasitics, so the swaps are made here.
 for {set pass 0} {$pass < 5 && [sta::worst_slack -max] < 0} {incr pass} {
   set cells {}
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
@@ -37,6 +36,63 @@ for {set pass 0} {$pass < 5 && [sta::worst_slack -max] < 0} {incr pass} {
     replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
   }
   utl::info FLW 963 [format "pass %d: %d cells to SLVT, setup %.1f ps" $pass [dict size $cells] [sta::worst_slack -max]]
+}
+
+# Hold is repaired the same way, the other way round: a cell of a failing hold path moves one
+# threshold voltage up (SLVT to LVT, LVT to RVT), which slows it and keeps its layout. A cell is
+# moved only while every path through its output keeps 50 ps of setup slack, more than one step
+# adds to a path at the slow corner. In route-1 both misses were scan shift paths (a flop's QN
+# straight into the next SI) between clock branches 65 to 85 ps apart.
+proc slower_master {master} {
+  if {[regexp {^(.*_ASAP7_75t_)SL$} $master -> base]} {
+    return ${base}L
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> base]} {
+    return ${base}R
+  }
+  return ""
+}
+proc setup_slack_after {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+# The target leaves 3 ps for the difference between this timer and sign-off's.
+set hold_target 3.0
+set hold_swaps 0
+for {set pass 0} {$pass < 5 && [sta::worst_slack -min] < $hold_target} {incr pass} {
+  # the paths are read in full first: a slack query updates timing and frees them
+  set names {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        lappend names [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  set cells {}
+  foreach name [lsort -unique $names] {
+    set cell [get_cells $name]
+    set slower [slower_master [get_property $cell ref_name]]
+    if {$slower ne "" && [setup_slack_after $cell] > 50.0} {
+      dict set cells $name $slower
+    }
+  }
+  if {[dict size $cells] == 0} {
+    break
+  }
+  dict for {name master} $cells {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  }
+  incr hold_swaps [dict size $cells]
+  utl::info FLW 965 [format "hold pass %d: %d cells one threshold up, hold %.1f ps, setup %.1f ps" \
+    $pass [dict size $cells] [sta::worst_slack -min] [sta::worst_slack -max]]
 }
 
 set swapped 0

@@ -37,8 +37,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M5 straps across the SRAM supply pins on M4
+# The macro grids keep the core grid 1.08 um from the macros' sides but only 0.54 um from their
+# top and bottom edges. The rows stop 1.08 um from a macro, so the rail on the nearest row's edge
+# lies 1.08 um off it; with a 1.08 um halo the core straps stopped short of that rail, which was
+# fed only from the ends of the macro's width and dropped 25 mV under a flow bank (route-1).
 define_pdn_grid -name spine_sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_256x32} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 0.54 1.08 0.54}
 add_pdn_stripe -grid spine_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid spine_sram -layers {M4 M5}
 add_pdn_connect -grid spine_sram -layers {M5 M6}
@@ -46,7 +50,7 @@ add_pdn_connect -grid spine_sram -layers {M5 M6}
 # The pass-through crosses the flow bank fields on M6, the only horizontal signal layer free over
 # the macros, so M6 straps there are four times as far apart as over the standard cells.
 define_pdn_grid -name flow_sram -voltage_domains CORE -macro -cells {fakeram7_256x256} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 0.54 1.08 0.54}
 add_pdn_stripe -grid flow_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid flow_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.7
 add_pdn_connect -grid flow_sram -layers {M4 M5}
