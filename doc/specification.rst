@@ -698,8 +698,13 @@ Clock tree
 
 ``clk`` enters at the south centre and is built as a balanced tree from the
 centre of the spine. The SRAM clock pins are clocked with the registers beside
-them, not from a separate macro tree. Skew is held within 80 ps, and registers
-on port paths lie within 30 ps of the mean arrival. ``ring_clk`` drives only the
+them, not from a separate macro tree: each SRAM clock pin is driven by its own
+BUFx12 beside the pin, fed from the net that clocks the nearest clock gate of
+its unit, so that the pin's 25 fF and its wire stay off that net. The tree
+builder makes no sink clusters for a gated clock of fewer than about 200
+registers, so a leaf buffer that drives only registers is moved to the centre
+of its registers after the tree is built. Skew is held within 80 ps, and
+registers on port paths lie within 30 ps of the mean arrival. ``ring_clk`` drives only the
 ring node at the south of the spine. Scan chains are stitched by placement in
 strips of equal flop count from west to east. The 15 chains on ``clk`` hold
 about 1,550 flops each.
@@ -760,7 +765,11 @@ array. VDD and VSS alternate on every strap layer.
 Vias connect M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9,
 and each SRAM's M4 pins to M5. The M6 to M7 vias use a cut pitch of 0.078 um
 and the M8 to M9 vias 0.114 um, because the tool's default via arrays break the
-cut spacing rules above M6. The SRAM grids keep a 1.08 um halo.
+cut spacing rules above M6. The SRAM grids keep the core grid 1.08 um from
+the macros' sides and 0.54 um from their top and bottom edges. The rows end
+1.08 um from a macro, so the rail on the edge of the row next to a macro lies
+1.08 um from it; the smaller halo lets the core's M5 straps reach that rail
+with their via stacks.
 
 The bumps are on a 50 um pitch with VDD and VSS alternating in a checkerboard.
 The number of bumps along a side of length L is the smallest n with

@@ -65,3 +65,12 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - 0 (router and DRC deck)
      - 15,459 (placed cells)
+   * - ``route-2``
+     - 93e4207 (RTL 21d332e), ``make signoff`` from a clean checkout
+     - GDS and signoff in both modes at SS, TT and FF, extracted parasitics
+     - +10.4 (signoff, SS)
+     - 0
+     - +4.8 (signoff, FF)
+     - 0 on every layer
+     - 0 (router and DRC deck)
+     - 15,420 (placed cells)

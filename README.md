@@ -10,32 +10,34 @@ own 100 MHz clock reaches the registers. The block `frs` is implemented flat in
 ASAP7 for 1.0 GHz at the slow corner, with 11 SRAM macros (six flow banks, four
 dedup banks and the copy-map).
 
-![Routed design, run route-1](runs/route-1.png)
+![Routed design, run route-2](runs/route-2.png)
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 | signoff bench, `route-1` |
-| latency without contention | at most 14 cycles | 13 | signoff bench, `route-1` |
-| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +1.2 ps (func), +780.7 ps (shift) | signoff slack, `route-1` |
-| hold at SS and FF | 8 ps uncertainty | -2.0 ps at SS, -3.1 ps at FF on 2 endpoints: **missed** | signoff slack, `route-1` |
-| clock skew | 80 ps | 124.4 ps over 23,404 registers (5th to 95th percentile 69.8 ps): **missed** | `make targets`, `route-1` |
-| port registers near the mean clock | 30 ps | met | signoff clocks, `route-1` |
-| clock pin slew at TT | 60 ps (signoff, ASAP7) | 129.95 ps on 45 of 23,540 pins: **missed** | signoff clocks, `route-1` |
-| SLVT share | at most 32% of cells | 3.8% | `make targets`, `route-1` |
-| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 55.0% routed | `make targets`, signoff placement, `route-1` |
-| placed instances | about 50,000 planned, 100,000 ceiling | 94,997 with six flow banks | signoff placement, `route-1` |
-| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | VDD 0.86%, VSS 3.57% in one row: **missed** (estimate for the SRAM share) | signoff ir, `route-1` |
-| power at TT on the virus run | none | 53.7 mW, 21.3 mW of it in the SRAMs (estimate) | signoff power, `route-1` |
-| routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 DRC violations, LVS clean | signoff routing, drc, lvs, `route-1` |
-| scan | 16 chains, shift at 100 MHz | all 16 chains shift intact on the final netlist | `make scan-sim`, `route-1` |
-| line and branch coverage | 90% | 99.7% and 99.3% | signoff coverage, in CI |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | signoff mutants, after the bench change |
+| sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 | signoff bench, `route-2` |
+| latency without contention | at most 14 cycles | 13 | signoff bench, `route-2` |
+| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +10.4 ps (func), +772.7 ps (shift) | signoff slack, `route-2` |
+| hold at SS and FF | 8 ps uncertainty | +9.5 ps at SS, +4.8 ps at FF (both modes) | signoff slack, `route-2` |
+| clock skew | 80 ps | 115.5 ps over 23,404 registers (5th to 95th percentile 68.5 ps): **missed** | `make targets`, `route-2` |
+| port registers near the mean clock | 30 ps | met | signoff clocks, `route-2` |
+| clock pin slew at TT | 60 ps (signoff, ASAP7) | 144.59 ps on 1 of 23,540 pins: **missed** | signoff clocks, `route-2` |
+| slew | 320 ps (SDC) | 329.5 and 327.7 ps on 2 pins at SS: **missed**; met at TT and FF | signoff electrical, `route-2` |
+| SLVT share | at most 32% of cells | 3.8% | `make targets`, `route-2` |
+| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 54.9% routed | `make targets`, signoff placement, `route-2` |
+| placed instances | about 50,000 planned, 100,000 ceiling | 94,556 with six flow banks | signoff placement, `route-2` |
+| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | VDD 0.93%, VSS 0.92% (estimate for the SRAM share) | signoff ir, `route-2` |
+| power at TT on the virus run | none | 53.7 mW, 21.3 mW of it in the SRAMs (estimate) | signoff power, `route-2` |
+| routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 DRC violations, LVS clean | signoff routing, drc, lvs, `route-2` |
+| scan | 16 chains, shift at 100 MHz | all 16 chains shift intact on the final netlist | `make scan-sim`, `route-2` |
+| line and branch coverage | 90% | 99.7% and 99.3% | signoff coverage, `route-2` and CI |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | signoff mutants, `route-2` |
 
-`route-1` is recorded in `runs/route-1.rst`. Every figure of the table comes
-from signoff or from the project's own checks on that run's final database,
-with extracted parasitics. The SRAM timing views are typical only, so the paths
+`route-2` is recorded in `runs/route-2.rst`, the run before it in
+`runs/route-1.rst`. Every figure of the table comes from signoff or from the
+project's own checks in one `make signoff` from a clean checkout of commit
+93e4207, on the final database with extracted parasitics. The SRAM timing views are typical only, so the paths
 through the SRAMs and the SRAM share of power and IR drop are estimates. Six
 flow banks were built, the count in the accepted range (6 to 10) that comes
 nearest the planned instance count (`runs/synth-1.rst`).
@@ -51,22 +53,20 @@ failing test.
 
 ## Sign-off status
 
-The block is not signed off. The parts of `make signoff` (the flow to GDS,
-`make views`, `signoff run signoff/frs.toml`, `make ir-map` and
-`make own-checks`) were run one after another on the build of `route-1`; one
-`make signoff` from a clean checkout has not been run end to end. Signoff
-reached a verdict in both modes at SS, TT and FF (`runs/signoff.csv` holds its
-recorded figures), and passed
-routing, DRC, LVS, antennas, the grid, power, equivalence, the RTL match,
-crossings, constraints and exceptions. The misses stand in `signoff/pending`
-with their figures: hold by 2 to 3 ps on two endpoints, the clock pin slew at
-TT, 90 port and buffer slews at SS, the VSS drop in one row, and the clock
-skew target (an own check). A gate-level bench run that failed in `route-1`
-came from the bench's own check, which the bench now meets (gatesim passed on
-both netlists after the change). The
-ECO stage repairs setup by SLVT swaps only, because hold buffers added to the
-routed database stopped the router (DRT-1231). The hand-off views are built by
-`make views` from that database and are not signed off either.
+The block is not signed off. One `make signoff` from a clean checkout of
+commit 93e4207 (an empty build folder and an empty `HOME`) ran every stage
+from synthesis to GDS, the hand-off views, `signoff run signoff/frs.toml`, the
+IR map and the project's own checks in 3 h 20 min (`route-2`). Signoff reached
+a verdict in both modes at SS, TT and FF and passed 26 checks. Two stayed open:
+the clock pin slew at TT on one register and the slew on two pins at SS. IR
+drop and slack failed only on their pending rows, which that run made stale:
+both checks passed, and the rows were removed. The misses stand in `signoff/pending` with their
+figures, together with the clock skew target (an own check), at 115.5 ps
+against 80 ps. The ECO stage repairs setup by SLVT swaps and hold by moving
+cells one threshold voltage up, both of which keep every wire; cells are not
+added to the routed database, because added hold buffers stopped the router
+(DRT-1231) in `route-1`. The hand-off views are built by `make views` from the
+final database and are not signed off either.
 
 The level is flat, so its sign-off timing, which `signoff` runs on the whole
 layout, is also its flat timing. There is no partition whose views would have
