@@ -74,3 +74,12 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - 0 (router and DRC deck)
      - 15,420 (placed cells)
+   * - ``cts-2``
+     - trial on route-2's placement, not routed
+     - clock tree and repair, two variants of clock-gate balancing
+     - +0.4 (placement parasitics, variant G)
+     - 0
+     - +9.9
+     - not run
+     - not run
+     - not recorded
