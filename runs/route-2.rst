@@ -104,8 +104,16 @@ IR drop and slack failed only on their pending rows, which this run made
 stale; the rows were removed. Every other check passed: lock, rebuilt, size,
 placement, structure, design, grid, bench, crossings, coverage, equivalence,
 LVS, parasitics, corners, macros, power, gatesim, routing, RTL match,
-exceptions, constraints, SDC, mutants, DRC, goals and record. A second whole
-run with the new pending list is recorded in the run table.
+exceptions, constraints, SDC, mutants, DRC, goals and record.
+
+A second whole run on the same build with the new pending list (commit
+5e92b00, ``signoff run signoff/frs.toml --record -j 8``, about 33 minutes) wrote
+``runs/signoff.csv`` and ended open, with the same figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN frs (not signed off): 27 passed; open: clocks, electrical;
+   not applicable: frozen, antenna, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +186,10 @@ Open and noticed
   tree builder put them.
 * Port and buffer slew: two one-load nets from BUFx3 placement repair buffers
   at the west edge, 329.5 and 327.7 ps at their far ends at SS; the buffers'
-  own output slew is 140 ps, so the rest is the wire.
+  own output slew is 140 ps, so the rest is the wire. In a timing session on
+  this run's final database with signoff's SS parasitics, swapping the two
+  buffers to BUFx3 SLVT (the same layout) gave 317.4 and 315.8 ps. The ECO
+  does not make that swap yet; it was not run in the flow.
 * Skew: the branch means of the clock gates, timed on the clock-tree trial's
   database with placement parasitics at TT, lay between 34 ps before and
   32 ps after the registers' mean. The pass-through east gate's branch is

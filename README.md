@@ -60,7 +60,9 @@ IR map and the project's own checks in 3 h 20 min (`route-2`). Signoff reached
 a verdict in both modes at SS, TT and FF and passed 26 checks. Two stayed open:
 the clock pin slew at TT on one register and the slew on two pins at SS. IR
 drop and slack failed only on their pending rows, which that run made stale:
-both checks passed, and the rows were removed. The misses stand in `signoff/pending` with their
+both checks passed, and the rows were removed. A second whole signoff run on
+the same build with the new list ended `SIGNOFF OPEN` with 27 checks passed
+and the same two open (`runs/signoff.csv` holds its recorded figures). The misses stand in `signoff/pending` with their
 figures, together with the clock skew target (an own check), at 115.5 ps
 against 80 ps. The ECO stage repairs setup by SLVT swaps and hold by moving
 cells one threshold voltage up, both of which keep every wire; cells are not
