@@ -1,8 +1,9 @@
 DESIGN  := frs
 THREADS ?= $(or $(NUM_CORES),8)
 
-# Detailed routing is most of a run and its memory does not grow with the thread count.
-ROUTE_THREADS ?= 12
+# Detailed routing is most of a run. Its peak memory was 38 to 40 GB on 8 threads and 43.6 GB on
+# 12, so 8 fits a 48 GB machine without swap.
+ROUTE_THREADS ?= 8
 BUILD   ?= build/$(DESIGN)
 
 FLOW_HOME  ?= /opt/orfs/flow
@@ -71,14 +72,15 @@ eco_label       = routing
 final_label     = finishing
 
 # A stage reruns only when the content of its inputs changes: the stamp is rewritten, and so
-# gets a new date, only when the digest of those inputs differs from the one it holds.
+# gets a new date, only when the digest of those inputs differs from the one it holds. Paths in
+# it are relative to the checkout, so a checkout elsewhere keeps its stages.
 $(BUILD)/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $($*_inputs) $(sort $(wildcard flow/lib/*.tcl)); \
 	   awk -v RS= -v skip="$(filter-out $($*_label),$(config_labels))" \
 	     '{ split($$0, line, "\n"); label = line[1]; sub(/^# /, "", label); split(label, word, " "); \
 	        if (index(" " skip " ", " " word[1] " ") == 0) print }' $(CONFIG) | sha256sum; \
-	   $(foreach v,$(DESIGN_VARIABLES),echo '$(v)=$($(v))';) } > $@.new
+	   $(foreach v,$(DESIGN_VARIABLES),echo '$(v)=$($(v))';) } | sed 's|$(ROOT)/||g' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 # each stage hashes the database of the one before, so that one is brought up to date first

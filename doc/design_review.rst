@@ -66,7 +66,7 @@ plan after the first fixes, and their fixes are now part of the design.
      - high
      - The array is centred, with its outer rows and columns within 25 um of
        every edge.
-     - static IR on the first placed grid (runs/), signoff's drop check on the
+     - static IR on the first placed grid (run records), signoff's drop check on the
        routed grid
    * - R7
      - The clear after a core reset erases a copy-map write that the ring
@@ -156,4 +156,4 @@ plan after the first fixes, and their fixes are now part of the design.
      - bench run ``core_reset``, ``model/ring_handshake.m``
 
 The derivations behind R4, R6 and the margins of D1 and D2 are given in
-the design specification (``specification.rst``).
+the design specification.

@@ -14,7 +14,7 @@ The block is implemented flat in ASAP7 at 1.0 GHz as one level, ``frs``. It
 accepts one descriptor per cycle, which is 1,000 million descriptors a second
 against the 595 million minimum-size packets a second of four 100GbE ports.
 What is seen at the ports and registers is defined in the interface
-specification (``interface.rst``). This document describes how the
+specification. This document describes how the
 implementation produces it.
 
 Clocks, resets and modes
@@ -361,7 +361,7 @@ east data registers (bits 575:0) are loaded only with a valid word, clock gated
 by the west valid register, so ``pt_out`` changes only with a valid word. The
 west column is not gated: a gate enabled straight from ``pt_in[576]`` needs the
 valid about 65 ps ahead of the data, since the gate's clock arrives ahead of
-its registers spread along the edge (runs/cts-1.rst), while both enter with the
+its registers spread along the edge (run cts-1), while both enter with the
 same input delay. The path between the
 two columns crosses the whole outline in one cycle and is buffered only in the
 channels and the spine.
@@ -466,7 +466,7 @@ Most of the cell area is flip-flops (the scan flop ``SDFHx1`` is 1.35 by
 0.5 um2 of cells per register, or about 10,250 um2 of standard cells. The first
 synthesis at six banks counted 23,388 flip-flops and 12,085 um2 of cells, and
 13,790 um2 once the scan flops were swapped in, which is 0.59 um2 per register
-(runs/synth-1).
+(run synth-1).
 
 .. list-table::
    :header-rows: 1
@@ -511,19 +511,19 @@ where A_cells is the synthesized cell area with every register counted as a
 scan flop. With the estimates above, A_core is (10,250 + 19,918) / 0.52 =
 58,015 um2, W is 295.0 um and H is 196.7 um.
 
-The first synthesis fixed the outline (runs/synth-1). With 13,790 um2 of cells
+The first synthesis fixed the outline (run synth-1). With 13,790 um2 of cells
 in the scan netlist and 19,911 um2 of SRAM, A_core is 64,811 um2. The core is
 311.742 by 207.9 um, a whole number of sites and rows, and with a margin of
 1.08 um on every side the die is 313.902 by 210.06 um. The SRAM area of
-runs/synth-1 is 7 um2 below the LEF total in the table above, which changes the
+run synth-1 is 7 um2 below the LEF total in the table above, which changes the
 core by 13 um2 and leaves the outline as it is.
 
 At six banks the placed design holds 95,914 instances (86,694 cells, 9,209
-taps and end caps and 11 SRAMs, runs/place-1), about 96,000 against an early
+taps and end caps and 11 SRAMs, run place-1), about 96,000 against an early
 estimate of 50,000. The estimate was low because every ASAP7 flip-flop has only
 a QN output, so about 16,500 inverters come with the flops, and the queue read
 multiplexers and the key compares add about 19,000 NAND2 and OA211 cells
-(runs/synth-1). One flow bank costs about 8,300 cells. At eight banks the
+(run synth-1). One flow bank costs about 8,300 cells. At eight banks the
 placed design would pass the ceiling of 100,000 cells in the specification's
 limits, and six is the count in the accepted range that comes nearest the
 estimate.
@@ -558,18 +558,18 @@ highest channel density and 3.24 um is the pin keep-out on each side. The factor
 1.10 covers the repair buffers, hold buffers and clock tree that are added
 after the floorplan. The result is rounded down to the 0.054 um site and
 widened by one site, and is never less than 20 um. With about 1,280 um2 per bank
-unit (runs/synth-1) this is 1.10 x 3,840 / 102.1 + 6.48 = 47.9 um. The script
-gave 47.95 um for the netlist of runs/place-1, where the flow channels were
+unit (run synth-1) this is 1.10 x 3,840 / 102.1 + 6.48 = 47.9 um. The script
+gave 47.95 um for the netlist of run place-1, where the flow channels were
 filled to 40.2% and 39.0% of their free row area.
 
 Each bank has 523 signal pins along its 84 um edge, one every 0.16 um or one in
 3.3 M4 tracks (0.048 um pitch). Every data bit crosses into the channel. The
-trial global route of runs/place-1 had no overflow on M2 to M7.
+trial global route of run place-1 had no overflow on M2 to M7.
 
 .. list-table::
    :header-rows: 1
 
-   * - East-west span (runs/place-1)
+   * - East-west span (run place-1)
      - From x (um)
      - Width (um)
    * - core margin
@@ -632,7 +632,7 @@ and the east column is R0, so they face a channel of their own. Its width comes
 from the same formula with the area of the four dedup bank units, a column
 height of 2 x 42 + 2.16 = 86.16 um and a floor of 16.2 um. The units are larger
 than first estimated (about 700 um2 each against 500 um2), and the script gave
-66.53 um for runs/place-1, where the dedup channel was filled to 58.0%. The
+66.53 um for run place-1, where the dedup channel was filled to 58.0%. The
 copy-map table is placed R0 16.2 um east of the dedup banks at the same height,
 with its pins facing the merge logic in the gap. The dedup banks, their channel
 and the copy-map take 124.5 um of the 129.9 um south spine, centred in it.
@@ -710,7 +710,7 @@ strips of equal flop count from west to east. The 15 chains on ``clk`` hold
 about 1,550 flops each.
 
 Only the cells that the slow corner needs are SLVT, within the specification's
-32% of cells (3.3% in runs/place-1).
+32% of cells (3.3% in run place-1).
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -844,11 +844,11 @@ copies of the views (under build/) without any internal energy
 Timing, pin capacitance and leakage stay as the kit gives them. Figures for
 power and drop rest on this estimate for the SRAM share and are marked as
 estimates. In route-1 the virus run drew 53.7 mW at TT, 21.3 mW of it in the
-SRAMs, and the drop was 0.86% on VDD and 3.57% on VSS (runs/route-1.rst).
+SRAMs, and the drop was 0.86% on VDD and 3.57% on VSS (run route-1).
 
 Hand-off
 ~~~~~~~~
 
 The views for the top level are the GDS, the LEF abstract, Liberty per corner,
 the netlist, SPEF, SDC, the pin order and the IR map. They are described in
-the integration notes (``integration.rst``).
+the integration notes.

@@ -84,8 +84,10 @@ The project needs these installed tools:
 * Icarus Verilog, for the scan shift and four-state reset simulations
 * rumur, for `make model` only (Debian package `rumur`)
 
-Detailed routing holds about 44 GB on 12 threads. On a 48 GB machine give it
-swap space, or lower `ROUTE_THREADS`.
+Detailed routing is the memory peak of `make signoff`. It runs on
+`ROUTE_THREADS`, 8 by default, which held 38 to 40 GB in an earlier stopped
+route and fits a 48 GB machine without swap; 12 threads held 43.6 GB in
+`route-2`.
 
 ## Use
 
