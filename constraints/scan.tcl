@@ -20,15 +20,7 @@ set_output_delay {*}$ring_clock -max [expr {0.4 * $ring_period}] $ring_scan_out
 set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
 # scan_en comes from the tester's distribution and settles well ahead of the edge.
-# signoff holds it by case analysis in each mode; the flow times it, with most of
-# the cycle left for its buffer tree to every scan flop and clock gate.
+# signoff holds it by case analysis in each mode; the flow times it at the functional
+# period, which leaves its buffer tree to every scan flop and clock gate about 770 ps.
 set_input_delay {*}$core_clock -max [expr {0.2 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-
-# the flow alone times scan_en at the functional period. The test program changes it
-# only while both clocks run at the 10 ns shift period, and signoff holds it constant
-# in each mode, so the flow gives its buffer tree a second cycle.
-if {![info exists ::env(SIGNOFF_MODE)] && $core_period < 10000} {
-  set_multicycle_path 2 -setup -from [get_ports scan_en]
-  set_multicycle_path 1 -hold -from [get_ports scan_en]
-}

@@ -703,8 +703,22 @@ BUFx12 beside the pin, fed from the net that clocks the nearest clock gate of
 its unit, so that the pin's 25 fF and its wire stay off that net. The tree
 builder makes no sink clusters for a gated clock of fewer than about 200
 registers, so a leaf buffer that drives only registers is moved to the centre
-of its registers after the tree is built. Skew is held within 80 ps, and
-registers on port paths lie within 30 ps of the mean arrival. ``ring_clk`` drives only the
+of its registers after the tree is built. A register on a net that also drives
+tree buffers is moved behind a BUFx8 of its own at the registers' centre.
+
+The branches are then balanced at the slow corner with placement parasitics
+against the mean arrival of all registers. A clock gate whose registers arrive
+more than 15 ps early drives its branch through BUFx4 delay steps, in up to
+three rounds, and a leaf buffer whose registers arrive more than 15 ps early is
+then followed by a BUFx4 delay step, in up to two rounds. No branch is moved
+nearer the root, because in clock-tree trials a gate moved up a level came out
+later and many leaves moved up loaded the upper nets and delayed the whole
+tree. Skew is held within 80 ps, and registers on port paths
+lie within 30 ps of the mean arrival.
+
+Long wires are cut at 100 um by repair after the tree, against the 173 um
+that repair would allow from the placement estimate, because routed slew at
+the slow corner came out about twice that estimate on long one-load nets. ``ring_clk`` drives only the
 ring node at the south of the spine. Scan chains are stitched by placement in
 strips of equal flop count from west to east. The 15 chains on ``clk`` hold
 about 1,550 flops each.

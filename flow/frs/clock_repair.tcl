@@ -51,15 +51,75 @@ foreach name $::sram_clocks {
   utl::info FLW 953 "$name on [$net getName], the clock of [$source getName], through its own buffer"
 }
 
+# Registers off branch nets. A register on a net that also drives tree buffers sees the branch's
+# whole wire, up to 120 um in the hash stages, and its clock pin saw 144.59 ps of slew at the
+# typical corner (route-2). Such registers get a leaf buffer of their own, placed at their centre.
+proc is_clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match clkbuf_* [$inst getName]] && [string match BUF* $master]}
+}
+
+set block [ord::get_db_block]
+set split 0
+foreach inst [$block getInsts] {
+  if {[is_clock_buffer $inst]} {
+    set out [[$inst findITerm Y] getNet]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    set out [[$inst findITerm GCLK] getNet]
+  } else {
+    continue
+  }
+  if {$out eq "NULL"} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* $master] || [string match HB* $master] || [string match ICG* $master]} {
+      set load [[$iterm getInst] getName]
+      if {![string match *_clkbuf $load] && ![string match clkload* $load]} {
+        incr buffers
+      }
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set name "[$out getName]_registers"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "clkbuf_$name"]
+  set leaf [odb::dbNet_create $block $name]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $out
+  [$buffer findITerm Y] connect $leaf
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  $buffer setLocation [expr {round($sum_x / [llength $registers])}] [expr {round($sum_y / [llength $registers])}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 956 "[llength $registers] registers of [$out getName] behind their own buffer"
+  incr split
+}
+utl::info FLW 957 "$split branch nets with registers split"
+
 # Leaf drivers to their sinks. For a gated clock of fewer than about 200 registers the tree
 # builder makes no sink clusters, and the last buffer of its H-tree can stand 50 to 80 um from
 # the registers it drives, whose clock pins then saw up to 92 ps of slew at the typical corner
 # (route-1). A buffer that drives only sinks moves to their centre; the longer wire then lies
 # ahead of it, on a net that drives a few buffer inputs only.
-proc is_clock_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[string match clkbuf_* [$inst getName]] && [string match BUF* $master]}
-}
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![is_clock_buffer $inst]} {
@@ -111,10 +171,13 @@ set ::clock_tree_built 1
 source $::env(FRS_SDC)
 estimate_parasitics -placement
 
-# Registers on port paths must see the clock within 30 ps of the registers' mean arrival. The
-# pass-through registers sit behind two clock gates whose branches are shallower than the rest of
-# the tree, so each gate drives its branch through delay cells until its registers arrive within
-# 15 ps of the mean; the SDC is then read again, since its port delays count from that mean.
+# Branch balance. The tree builder balances gated branches coarsely against the rest of the tree
+# (123 ps of spread at SS after the tree in route-2, against 80). Each clock gate, and then each
+# leaf buffer, is compared with the registers' mean arrival, and where its registers arrive more
+# than 15 ps early it drives them through a BUFx4 delay step (HB4xp67 steps overshot by up to
+# 51 ps). Nothing is moved nearer the root: a gate taken one level up came out later on a trial,
+# and hundreds of leaves moved up loaded the upper nets and raised the mean by 20 ps a round. The
+# SDC is then read again, since port delays count from that mean.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -123,10 +186,10 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# register clock pins below a clock gate, through the tree's buffers
-proc branch_registers {gate} {
+# register clock pins below a net, through the tree's buffers
+proc registers_below {net} {
   set found {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
+  set nets [list $net]
   while {[llength $nets] > 0} {
     set next {}
     foreach net $nets {
@@ -149,22 +212,99 @@ proc branch_registers {gate} {
   return $found
 }
 
-set mean [mean_arrival [all_registers -clock clk -edge_triggered -clock_pins]]
+proc register_clock_pins {} {
+  set pins {}
+  foreach inst [instances_of SDFH*] {
+    lappend pins [get_pins "[$inst getName]/CLK"]
+  }
+  return $pins
+}
+
+# Each branch is {instance output}: the gate or buffer and the pin that drives its registers.
+# Returns the number of branches delayed.
+proc balance {branches step mean} {
+  set offsets {}
+  foreach branch $branches {
+    lassign $branch inst output
+    set registers [registers_below [[$inst findITerm $output] getNet]]
+    if {[llength $registers] > 0} {
+      lappend offsets [list $branch [expr {[mean_arrival $registers] - $mean}]]
+    }
+  }
+
+  # every branch is timed before any is changed, so that timing is updated once a round
+  set changed 0
+  foreach pair $offsets {
+    lassign $pair branch offset
+    lassign $branch inst output
+    if {$offset < -15.0} {
+      set block [ord::get_db_block]
+      set net [[$inst findITerm $output] getNet]
+      set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm $output]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "[$inst getName]_delay$step"]
+      set delayed [odb::dbNet_create $block "[$inst getName]_delayed$step"]
+      $delayed setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      incr changed
+    }
+  }
+  utl::info FLW 958 [format "round %d: %d of %d branches changed against a mean of %.1f ps" \
+    $step $changed [llength $offsets] $mean]
+  return $changed
+}
+
+set gates {}
 foreach gate [instances_of ICG*] {
-  if {[string first "u_passthrough." [$gate getName]] != 0} {
+  lappend gates [list $gate GCLK]
+}
+for {set step 0} {$step < 3 && [balance $gates $step [mean_arrival [register_clock_pins]]] > 0} {incr step} {
+  estimate_parasitics -placement
+}
+
+set leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_clock_buffer $inst] || [set net [[$inst findITerm Y] getNet]] eq "NULL"} {
     continue
   }
-  set branch [branch_registers $gate]
-  for {set step 0} {$step < 3 && $mean - [mean_arrival $branch] > 15.0} {incr step} {
-    insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell HB4xp67_ASAP7_75t_L \
-      -buffer_name "[$gate getName]_delay$step" -net_name "[$gate getName]_delayed$step"
-    estimate_parasitics -placement
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![string match SDFH* $master] && ![string match clkload* [[$iterm getInst] getName]]} {
+      set leaf 0
+      break
+    }
   }
-  utl::info FLW 954 [format "%s: registers at %.1f ps against a mean of %.1f ps after %d delay cells" \
-    [$gate getName] [mean_arrival $branch] $mean $step]
+  if {$leaf} {
+    lappend leaves [list $inst Y]
+  }
+}
+set mean [mean_arrival [register_clock_pins]]
+for {set step 0} {$step < 2 && [balance $leaves $step $mean] > 0} {incr step} {
+  estimate_parasitics -placement
+}
+set mean [mean_arrival [register_clock_pins]]
+foreach gate [instances_of ICG*] {
+  set registers [registers_below [[$gate findITerm GCLK] getNet]]
+  if {[llength $registers] > 0} {
+    utl::info FLW 954 [format "%s: registers at %.1f ps against a mean of %.1f ps" \
+      [$gate getName] [mean_arrival $registers] $mean]
+  }
 }
 source $::env(FRS_SDC)
 estimate_parasitics -placement
+
+# Routed slew at SS came out about twice the placement estimate on long one-load nets: a BUFx3
+# beside a west pass-through register drove 125 um to its inverter, estimated at 158 ps and
+# extracted at 329.5 ps against 320 (route-2). Wires are cut at 100 um instead of the 173 um
+# that repair would allow.
+repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement
