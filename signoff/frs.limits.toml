@@ -82,3 +82,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# outline at RTL freeze: 52% starting utilization at about 3:2, 313.902 x 210.06 um
+[[goal]]
+figure = "die_area_um2"
+min = 65900
+max = 65980
