@@ -13,6 +13,13 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 utl::info FLW 961 [format "before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
+# Setup is repaired in the functional mode as signoff times it, with scan_en held at 0. Left free,
+# scan_en's own paths fill the worst paths (route-3: ring node and clock-gate SE pins, whose
+# buffers are SLVT already) and the functional ones behind them are never reached. signoff holds
+# scan_en constant in both modes, and the shift mode runs at 10 ns.
+set_case_analysis 0 [get_ports scan_en]
+utl::info FLW 966 [format "functional setup %.1f ps" [sta::worst_slack -max]]
+
 # Setup is repaired by moving the cells of failing paths to SLVT, which keeps every cell's layout
 # and so every wire. Cells added into the routed database (hold buffers) made the router stop
 # twice on a scan flop's SE pin left without an access point (DRT-1231), and repair_timing's own
@@ -37,6 +44,9 @@ for {set pass 0} {$pass < 5 && [sta::worst_slack -max] < 0} {incr pass} {
   }
   utl::info FLW 963 [format "pass %d: %d cells to SLVT, setup %.1f ps" $pass [dict size $cells] [sta::worst_slack -max]]
 }
+
+# hold is judged with scan_en free again, so that the shift paths into SI pins are seen too
+unset_case_analysis [get_ports scan_en]
 
 # Hold is repaired the same way, the other way round: a cell of a failing hold path moves one
 # threshold voltage up (SLVT to LVT, LVT to RVT), which slows it and keeps its layout. A cell is
@@ -102,6 +112,10 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 962 "$swapped SLVT cells after the repair"
-utl::info FLW 964 [format "after: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+set setup_free [sta::worst_slack -max]
+set_case_analysis 0 [get_ports scan_en]
+utl::info FLW 964 [format "after: functional setup %.1f ps, setup with scan_en free %.1f ps, hold %.1f ps" \
+  [sta::worst_slack -max] $setup_free [sta::worst_slack -min]]
+unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -group_path_count 5 -digits 1
 write_db $::env(OUTPUT_DB)
