@@ -370,8 +370,24 @@ queued lookups. This bounds the time settings: ``FLOW_TIMEOUT`` is at most 2,047
 and ``DEDUP_WINDOW`` at most 32,767, so that an entry is always marked before its
 age can wrap. The registers are 11 and 15 bits wide for this reason.
 
-The value of ``AGED_OUT`` at a given moment depends on when scans pass and is
-not exact. All other counters are exact.
+A scan visits the rows of its bank in order, from row 0 after each clear, two
+rows in every seven scan ticks. A scan tick is a flow tick for a flow bank and
+every sixteenth dedup tick for a dedup bank, counted from the end of the last
+clear. Visit n (from 1) is owed from scan tick m(n), which is 7(n - 1)/2 + 3 for
+odd n and 7(n - 2)/2 + 7 for even n. In a bank whose port is free, the visit
+takes the port in the first cycle of that tick, reads its row in the next cycle
+and writes it back two cycles after the read. A visit that finds the port busy
+waits for a cycle without a lookup, and one that is 16 visits behind is issued
+ahead of queued lookups. When a lookup read takes the write cycle of a visit
+that has an entry to age or clear, the write is dropped and the visit is
+repeated at the next free cycle of the port. A lookup can therefore delay the
+ageing of an entry but never skip it.
+
+The value of ``AGED_OUT`` at a given moment depends on when scans pass, within
+two bounds. It includes every entry that a lookup aged and every entry whose age
+has exceeded ``FLOW_TIMEOUT`` + 256 by more than 1,040 ticks (one visit in 1,024
+ticks, and 16 ticks for the count). It includes no other entry whose age is
+``FLOW_TIMEOUT`` + 256 or less. All other counters are exact.
 
 Dedup filter
 ------------
@@ -531,6 +547,29 @@ configuration, and every descriptor accepted after the flush on empty tables
 and the new configuration. A flush waits for ``dec_ready``: decisions still
 buffered for output hold it back only when the reorder buffer cannot release.
 
+Latency and rate
+----------------
+
+A descriptor whose flow bank, dedup bank and copy-map port are otherwise idle,
+accepted while ``dec_ready`` is high and no decision waits for output, has its
+decision on ``dec_data`` with ``dec_valid`` high 13 cycles after the cycle in
+which it was accepted. This holds through every flow bank and every dedup bank.
+When the front end and its bank queue are empty, a lookup reads its bank seven
+cycles after acceptance.
+
+A stream of descriptors that all fall in one bank, offered in every cycle to an
+idle block with ``dec_ready`` high, first fills that bank's queue. The bank
+takes one request every two cycles and the hold rises only when its queue is
+within one entry of full, so ``desc_ready`` first falls after the stream has
+been accepted in 23 consecutive cycles for a flow bank (8-entry queue) and in 27
+for a dedup bank (10 entries).
+
+From then on the stream is accepted at one descriptor every two cycles, less the
+cycles that the bank's scan takes once it is behind its schedule: one for each
+visit, two when the visit has an entry to age or clear. With a visit owed every
+56 cycles, as at ``FLOW_PRESCALE`` 15 for a flow bank and at ``DEDUP_PRESCALE`` 0
+for a dedup bank, this is at least 27 descriptors in 56 cycles (0.48 a cycle).
+
 Ring
 ----
 
@@ -642,8 +681,8 @@ Meeting requests
      - the lookup goes first unless the scan is behind its schedule; no decision
        depends on the order
    * - a scan write and a lookup read in one cycle
-     - the lookup read goes ahead and the scan write is dropped; the row is
-       scanned again by the bank's next scan access
+     - the lookup read goes ahead and the scan write is dropped; the visit is
+       repeated at the next free cycle of the port (see Ageing)
    * - a ring copy-map write and a decision release on the copy-map port
      - order free, as above
    * - a ring register write and traffic
@@ -662,3 +701,46 @@ Meeting requests
        dropped; a request in the node's first cycle out of reset is passed on
        unchanged, and one after that is served, or passed on while the node
        still sees the acknowledge of an access that the reset dropped
+
+Changes that no port observes
+-----------------------------
+
+The changes below leave every port and register unchanged in every state that
+the block can reach after its first reset. The mutant check of signoff can draw
+them, and no test can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Why no port sees it
+   * - ``frs_control``
+     - the copy-map clear enable taken as ``!core_ready`` alone, without
+       ``clear``
+     - From the first reset edge on, ``clear`` or ``core_ready`` is always
+       high, so the two differ only before the first reset. That reset's clear
+       then writes every copy-map row.
+   * - ``frs_bank_age``, flow bank read stage
+     - a bit of the upper end of the age window forced high
+     - The window then also takes stamps up to 128 ticks ahead of the
+       descriptor's flow time, which only an entry 3,968 or more ticks old
+       has. The scan ages every entry by 3,327 ticks.
+   * - ``frs_bank_queue``, flow bank
+     - ``used`` kept through a reset or a clear
+     - During a reset or a clear the bank's port takes a request from a
+       non-empty queue in every cycle, so the queue is empty before the clear
+       ends. A flush clear starts with every queue empty.
+   * - ``frs_bank_decision``, dedup bank
+     - the forwarded clear decision forced low
+     - A scan reads a row from the forwarding register only right behind a
+       lookup of that row, which either wrote its own entry or found a
+       duplicate recorded within ``DEDUP_WINDOW`` of its own time. The
+       forwarded entry is never old enough to clear.
+   * - ``frs_regs``
+     - the access registers loaded in every cycle except the one that captures
+       the request
+     - The ring node holds address, data and write flag from the cycle in which
+       it raises the request until the core has served it, and the core sees
+       the request two ``clk`` edges after it rises. Both forms hold the same
+       values in the cycle that serves the access.

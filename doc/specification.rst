@@ -384,20 +384,27 @@ and asserts that no queue overflows.
      - uniform flows with repeats, ageing on, prints ``FIGURE rate_permille`` over
        at least 20,000 cycles
    * - ``latency``
-     - spaced descriptors, prints ``FIGURE latency_cycles`` handshake to handshake
+     - spaced descriptors, prints ``FIGURE latency_cycles`` handshake to handshake,
+       13 cycles through every flow bank and every dedup bank
    * - ``virus``
      - new flow every cycle, random keys and signatures, every table busy,
        random pass-through data, activity for power
    * - ``same_flow``
-     - one flow and one signature at full rate, scan against lookup on one row
+     - one flow and one signature at full rate, scan against lookup on one row, a
+       stream into each dedup bank (27 accepted before ``desc_ready`` falls, then
+       at least 0.48 a cycle)
    * - ``backpressure``
-     - random and directed ``dec_ready`` drops, a full reorder buffer
+     - random and directed ``dec_ready`` drops, a full reorder buffer, a stream
+       into each flow bank (23 accepted before ``desc_ready`` falls, then at least
+       0.48 a cycle)
    * - ``ageing``
      - expiry at ``FLOW_TIMEOUT`` + 1 ticks, equal decisions under two scan loads,
        a descriptor waiting behind a full reorder buffer, a bank busy for more than
-       a time wrap
+       a time wrap, scan writes dropped by lookups with ``AGED_OUT`` read against
+       its bounds
    * - ``dedup``
-     - window, same tap, dedup time wrap, catch rate against repeat delay
+     - window, same tap, dedup time wrap, catch rate against repeat delay, scan
+       visits whose write a lookup takes
    * - ``flush``
      - configuration switch in mid-traffic
    * - ``core_reset``

@@ -64,6 +64,7 @@ package frs_model_pkg;
     longint aged_total;
     int flow_bank;
     int flow_row;
+    int dedup_bank;
   } prediction_t;
 
   typedef struct {
@@ -168,7 +169,6 @@ package frs_model_pkg;
     longint aged_lookups;
     longint aged_flushed_low;
     longint aged_flushed_high;
-    longint bank_accepted [FLOW_BANKS];
 
     function new();
       reset();
@@ -219,8 +219,6 @@ package frs_model_pkg;
       aged_lookups = 0;
       aged_flushed_low = 0;
       aged_flushed_high = 0;
-      foreach (bank_accepted[bank])
-        bank_accepted[bank] = 0;
     endfunction
 
     function void start(longint cycle);
@@ -236,40 +234,32 @@ package frs_model_pkg;
       return (cycle - start_cycle) / (longint'(dedup_prescale) + 1);
     endfunction
 
-    // entries that a scan must have aged by now, and entries that it may have aged
-    // valid entries older than age_over, or older than idle_age_over in a bank without lookups since they went stale
-    function longint count_stale(longint now_cycle, longint age_over, longint idle_age_over);
+    // valid entries older than age_over
+    function longint count_stale(longint now_cycle, longint age_over);
       longint now_time;
       longint count;
-      longint age;
-      longint stale_cycle;
       now_time = flow_time(now_cycle);
       count = 0;
       for (int bank = 0; bank < FLOW_BANKS; bank++)
         for (int row = 0; row < ROWS; row++)
           for (int way = 0; way < 2; way++)
-            if (flow_table[bank][row][way].valid) begin
-              age = now_time - flow_table[bank][row][way].last_seen;
-              stale_cycle = start_cycle + (flow_table[bank][row][way].last_seen + flow_timeout + 257)
-                            * (longint'(flow_prescale) + 1);
-              if (age > age_over || (age > idle_age_over && bank_accepted[bank] < stale_cycle - 300))
-                count++;
-            end
+            if (flow_table[bank][row][way].valid && now_time - flow_table[bank][row][way].last_seen > age_over)
+              count++;
       return count;
     endfunction
 
-    // one scan pass after an entry goes stale in a bank without lookups, two otherwise, because a scan write
-    // dropped for a lookup leaves the row to the next pass
+    // entries that a scan must have aged by now: one visit of every row in 1,024 ticks, also when a
+    // lookup took the write slot of the visit
     function longint aged_must(longint now_cycle);
       if (!started)
         return 0;
-      return count_stale(now_cycle, longint'(flow_timeout) + 256 + 2048 + 16, longint'(flow_timeout) + 256 + 1024 + 16);
+      return count_stale(now_cycle, longint'(flow_timeout) + 256 + 1024 + 16);
     endfunction
 
     function longint aged_may(longint now_cycle);
       if (!started)
         return 0;
-      return count_stale(now_cycle, longint'(flow_timeout) + 256, longint'(flow_timeout) + 256);
+      return count_stale(now_cycle, longint'(flow_timeout) + 256);
     endfunction
 
     function void flush_start(bit [1:0] next_configuration);
@@ -339,7 +329,6 @@ package frs_model_pkg;
       dedup_row = dindex[7:0];
       now_flow = flow_time(cycle);
       now_dedup = dedup_time(cycle);
-      bank_accepted[bank] = cycle;
 
       // dedup filter, on absolute time because the scan clears stale entries before the wrap
       duplicate = dedup_table[dedup_bank][dedup_row].valid
@@ -433,6 +422,7 @@ package frs_model_pkg;
       result.aged_total = aged_lookups;
       result.flow_bank = bank;
       result.flow_row = row;
+      result.dedup_bank = dedup_bank;
       return result;
     endfunction
 

@@ -66,6 +66,7 @@ module frs_tb;
     bit [175:0] data;
     longint not_before;
     int tag;
+    bit exact;
   } send_t;
 
   typedef struct {
@@ -87,6 +88,14 @@ module frs_tb;
     clk_half = period_ns / 2.0;
     clk = 0;
     forever #(clk_half) clk = ~clk;
+  end
+
+  // From a random start the reset synchronizer's output is itself random for two edges, so no check guarded by
+  // the synchronized reset can tell those edges apart. rst_n is low from time 0, so the third edge is in reset.
+  initial begin
+    $assertoff;
+    repeat (3) @(posedge clk);
+    $asserton;
   end
 
   // ring clock drifts against clk by a few ps each cycle
@@ -125,6 +134,10 @@ module frs_tb;
   bit flush_writing;
   int max_latency;
   int last_latency;
+  int flow_bank_latency [FLOW_BANKS];
+  int dedup_bank_latency [4];
+  bit accept_logging;
+  longint accept_log [$];
 
   int enable_state;
   longint enable_off_at;
@@ -192,6 +205,10 @@ module frs_tb;
     last_latency = int'(now - head.prediction.accepted);
     if (last_latency > max_latency)
       max_latency = last_latency;
+    if (last_latency < flow_bank_latency[head.prediction.flow_bank])
+      flow_bank_latency[head.prediction.flow_bank] = last_latency;
+    if (last_latency < dedup_bank_latency[head.prediction.dedup_bank])
+      dedup_bank_latency[head.prediction.dedup_bank] = last_latency;
     if (head.tag >= 100)
       tag_decision[head.tag] = dec_data;
   endtask
@@ -320,6 +337,8 @@ module frs_tb;
         item.prediction = model.accept(desc_data, cycle);
         item.tag = desc_queue[0].tag;
         expected.push_back(item);
+        if (accept_logging)
+          accept_log.push_back(cycle);
         if (accepted_total == 0 || first_accept_cycle < 0)
           first_accept_cycle = cycle;
         accepted_total++;
@@ -331,6 +350,8 @@ module frs_tb;
         if (desc_queue[0].not_before > 0) begin
           timed_sends++;
           if (cycle != desc_queue[0].not_before) begin
+            if (desc_queue[0].exact)
+              fail($sformatf("bench error: descriptor for cycle %0d accepted late", desc_queue[0].not_before));
             timed_late++;
             if (verbose)
               $display("timed descriptor accepted at %0d, wanted %0d", cycle, desc_queue[0].not_before);
@@ -795,6 +816,7 @@ module frs_tb;
     item.data = desc;
     item.not_before = not_before;
     item.tag = tag;
+    item.exact = 0;
     desc_queue.push_back(item);
   endtask
 
@@ -950,6 +972,12 @@ module frs_tb;
     $display("FIGURE latency_cycles %0d", max_latency);
     if (max_latency > 14)
       fail($sformatf("latency %0d cycles, more than 14", max_latency));
+    foreach (flow_bank_latency[bank])
+      if (flow_bank_latency[bank] != 13)
+        fail($sformatf("shortest latency through flow bank %0d is %0d cycles, not 13", bank, flow_bank_latency[bank]));
+    foreach (dedup_bank_latency[bank])
+      if (dedup_bank_latency[bank] != 13)
+        fail($sformatf("shortest latency through dedup bank %0d is %0d cycles, not 13", bank, dedup_bank_latency[bank]));
     final_checks();
   endtask
 
@@ -1038,12 +1066,16 @@ module frs_tb;
 
     // each dedup bank loaded long enough for its scan to fall behind and be issued ahead of lookups
     for (int dedup_bank = 0; dedup_bank < 4; dedup_bank++) begin
+      accept_log.delete();
+      accept_logging = 1;
       for (int i = 0; i < 1500; i++) begin
         key = stim.random_key(600);
         signature = stim.signature_for_slot(key, 256 * dedup_bank + $urandom_range(255));
         send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), signature, 2'($urandom)));
       end
       wait_drained();
+      accept_logging = 0;
+      check_stream($sformatf("dedup bank %0d", dedup_bank), 27, 1000);
     end
 
     // scan_slot_collision: lookups racing the scan on the rows of one bank and on a fixed set of dedup entries,
@@ -1063,6 +1095,21 @@ module frs_tb;
     end
     wait_cycles(1500);
     final_checks();
+  endtask
+
+  // a stream into one bank from an idle block: accepted in its first cycles without a gap, then at least 0.48 a
+  // cycle over its last descriptors (the scan visits a row every 56 cycles in both runs that send streams)
+  task automatic check_stream(input string bank, input int gapless, input int last);
+    int run;
+    longint span;
+    run = 1;
+    while (run < accept_log.size() && accept_log[run] == accept_log[run - 1] + 1)
+      run++;
+    if (run != gapless)
+      fail($sformatf("stream into %s accepted in %0d cycles before desc_ready fell, not %0d", bank, run, gapless));
+    span = accept_log[accept_log.size() - 1] - accept_log[accept_log.size() - 1 - last];
+    if (span * 48 > longint'(last) * 100)
+      fail($sformatf("stream into %s: %0d descriptors accepted in %0d cycles, fewer than 0.48 a cycle", bank, last, span));
   endtask
 
   task automatic test_backpressure();
@@ -1120,6 +1167,17 @@ module frs_tb;
     send_traffic(1500, 300, 40);
     wait_drained();
     ready_permille = 1000;
+
+    // bank_stream: each flow bank alone, from an idle block, long enough for its scan to fall behind
+    for (int bank = 0; bank < FLOW_BANKS; bank++) begin
+      accept_log.delete();
+      accept_logging = 1;
+      for (int i = 0; i < 1000; i++)
+        send(stim.make_desc(stim.key_at(bank, -1, 600), stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
+      wait_drained();
+      accept_logging = 0;
+      check_stream($sformatf("flow bank %0d", bank), 23, 500);
+    end
     final_checks();
   endtask
 
@@ -1137,6 +1195,7 @@ module frs_tb;
       first = stim.key_at(bank, row, 600);
       second = stim.key_at(bank, row, 600);
       item.tag = 0;
+      item.exact = 0;
       for (int step = 0; step < 6; step++) begin
         item.data = stim.make_desc(step % 2 ? second : first, stim.pick_rule(), 4'($urandom), $urandom, 2'(step));
         case (step)
@@ -1182,6 +1241,47 @@ module frs_tb;
       end
   endtask
 
+  // scan_drop: entries in 64 rows of every flow bank go stale while lookups of four other flows of each bank
+  // take the write cycles of some scan visits. AGED_OUT is read when every valid entry is either too young for
+  // the scan or past FLOW_TIMEOUT + 256 by more than 1,040 ticks, so its count is exact.
+  task automatic scan_drop();
+    bit used_row [FLOW_BANKS][256];
+    bit [103:0] flows [$];
+    bit [103:0] key;
+    int key_row;
+    longint last_seen;
+    longint traffic_until;
+    bit [31:0] value;
+    foreach (used_row[bank, row])
+      used_row[bank][row] = 0;
+    for (int i = 0; i < 68; i++)
+      for (int bank = 0; bank < FLOW_BANKS; bank++) begin
+        do begin
+          key = stim.key_at(bank, -1, 600);
+          key_row = stim.row_of(key);
+        end while (used_row[bank][key_row]);
+        used_row[bank][key_row] = 1;
+        if (i < 64)
+          send(stim.make_desc(key, stim.pick_rule(), 4'h0, $urandom, 0));
+        else
+          flows.push_back(key);
+      end
+    wait_sent();
+    last_seen = flow_now();
+    traffic_until = flow_tick_cycle(last_seen + model.flow_timeout + 257 + 1000);
+    while (cycle < traffic_until) begin
+      send(stim.make_desc(flows[$urandom_range(flows.size() - 1)], stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
+      while (desc_queue.size() >= 2)
+        @(posedge clk);
+    end
+    foreach (flows[i])
+      send(stim.make_desc(flows[i], stim.pick_rule(), 4'($urandom), $urandom, 2'($urandom)));
+    wait_drained();
+    while (flow_now() <= last_seen + model.flow_timeout + 256 + 1024 + 16)
+      @(posedge clk);
+    read_register(ADDR_AGED_OUT, value);
+  endtask
+
   task automatic test_ageing();
     bit [103:0] key;
     bit [103:0] other;
@@ -1214,6 +1314,7 @@ module frs_tb;
 
     expiry_sweep();
     forward_expiry_sweep();
+    scan_drop();
 
     // the other way ages: with a new flow, then with a hit
     base = flow_now() + 20;
@@ -1337,6 +1438,19 @@ module frs_tb;
     return model.start_cycle + tick * (longint'(model.dedup_prescale) + 1);
   endfunction
 
+  // cycle in which an idle dedup bank's scan takes its port for visit n (from 1) after the time bases start
+  function automatic longint dedup_visit_cycle(longint n);
+    return dedup_tick_cycle(16 * ((n - 1) / 2 * 7 + ((n - 1) % 2 == 1 ? 7 : 3)));
+  endfunction
+
+  // the scan visits of one dedup row from shortly before its entry can be cleared until the wrap
+  function automatic void dedup_row_visits(input int row, input longint recorded, output longint visits [$]);
+    visits.delete();
+    for (longint n = row + 1; dedup_visit_cycle(n) < dedup_tick_cycle(recorded + 65536); n += 256)
+      if (dedup_visit_cycle(n) >= dedup_tick_cycle(recorded + model.dedup_window + 200))
+        visits.push_back(dedup_visit_cycle(n));
+  endfunction
+
   task automatic test_dedup();
     bit [103:0] keys [8];
     bit [31:0] signatures [8];
@@ -1349,6 +1463,13 @@ module frs_tb;
     bit [175:0] desc;
     bit [175:0] stream [$];
     int distances [4] = '{128, 512, 1024, 2048};
+    bit [103:0] slot_keys [4];
+    bit [31:0] slot_signatures [4];
+    int slot_rows [4];
+    longint visits [$];
+    send_t schedule [$];
+    send_t item;
+    int row;
     watchdog_cycles = 110000;
     pt_permille = 300;
     background_permille = 150;
@@ -1369,6 +1490,23 @@ module frs_tb;
     end
     base = model.dedup_time(cycle) + 30;
 
+    // scan_slot_drop: one entry in each dedup bank on a row whose scan visits, from when the entry can be cleared
+    // until the wrap, all fall in the idle stretch after the catch-rate traffic
+    for (int b = 0; b < 4; b++) begin
+      bit clash;
+      do begin
+        slot_rows[b] = $urandom_range(255);
+        dedup_row_visits(slot_rows[b], base + 32 + b, visits);
+        clash = (256 * b + slot_rows[b]) inside {protected_slots};
+        for (int other = 0; other < b; other++)
+          clash |= slot_rows[other] == slot_rows[b];
+      end while (clash || visits.size() == 0 || visits[0] < dedup_tick_cycle(base + 18000)
+                 || visits[visits.size() - 1] > dedup_tick_cycle(base + 65400));
+      slot_keys[b] = stim.random_key(600);
+      slot_signatures[b] = stim.signature_for_slot(slot_keys[b], 256 * b + slot_rows[b]);
+      protected_slots.push_back(256 * b + slot_rows[b]);
+    end
+
     // window edges, same tap, a duplicate leaves the entry unchanged
     send(stim.make_desc(keys[0], stim.pick_rule(), 0, signatures[0], 0), dedup_tick_cycle(base));
     send(stim.make_desc(keys[1], stim.pick_rule(), 0, signatures[1], 0), dedup_tick_cycle(base + 1));
@@ -1388,6 +1526,8 @@ module frs_tb;
     send(stim.make_desc(keys[7] ^ 104'h1, stim.pick_rule(), 0, signatures[7], 1), dedup_tick_cycle(base + 22));
     for (int i = 0; i < 8; i++)
       send(stim.make_desc(wrap_keys[i], stim.pick_rule(), 0, wrap_signatures[i], 0), dedup_tick_cycle(base + 24 + i));
+    for (int b = 0; b < 4; b++)
+      send(stim.make_desc(slot_keys[b], stim.pick_rule(), 0, slot_signatures[b], 0), dedup_tick_cycle(base + 32 + b));
     send(stim.make_desc(keys[7], stim.pick_rule(), 0, signatures[7], 0), dedup_tick_cycle(base + 21 + 8000));
     send(stim.make_desc(keys[0], stim.pick_rule(), 0, signatures[0], 1), dedup_tick_cycle(base + 8192));
     send(stim.make_desc(keys[1], stim.pick_rule(), 0, signatures[1], 2), dedup_tick_cycle(base + 1 + 8193));
@@ -1423,12 +1563,37 @@ module frs_tb;
                distances[d]);
     end
 
+    // a lookup of another row of the bank, accepted four cycles before each of those visits takes the port,
+    // reads in the visit's write cycle
+    for (int b = 0; b < 4; b++) begin
+      dedup_row_visits(slot_rows[b], base + 32 + b, visits);
+      foreach (visits[i]) begin
+        bit [103:0] key;
+        do
+          row = $urandom_range(255);
+        while (row == slot_rows[b] || (256 * b + row) inside {protected_slots});
+        key = stim.random_key(600);
+        item.data = stim.make_desc(key, stim.pick_rule(), 0, stim.signature_for_slot(key, 256 * b + row), 2'($urandom));
+        item.not_before = visits[i] - 4;
+        item.tag = 0;
+        item.exact = 1;
+        schedule.push_back(item);
+      end
+    end
+    schedule.sort() with (item.not_before);
+    if (schedule[0].not_before < cycle + 20)
+      fail("bench error: the catch-rate traffic ran into the scan visits of the scan_slot_drop rows");
+    foreach (schedule[i])
+      desc_queue.push_back(schedule[i]);
+
     // repeats after a full wrap of the dedup time, in every dedup bank
     send(stim.make_desc(keys[5], stim.pick_rule(), 0, signatures[5], 2), dedup_tick_cycle(base + 8 + 65536));
     send(stim.make_desc(keys[4], stim.pick_rule(), 0, signatures[4], 1), dedup_tick_cycle(base + 7 + 65536 + 5));
     for (int i = 0; i < 8; i++)
       send(stim.make_desc(wrap_keys[i], stim.pick_rule(), 0, wrap_signatures[i], 1),
            dedup_tick_cycle(base + 24 + 2 * i + 65536));
+    for (int b = 0; b < 4; b++)
+      send(stim.make_desc(slot_keys[b], stim.pick_rule(), 0, slot_signatures[b], 1), dedup_tick_cycle(base + 32 + b + 65536 + 40));
     wait_drained();
     final_checks();
   endtask
@@ -2061,6 +2226,11 @@ module frs_tb;
     flush_writing = 0;
     max_latency = 0;
     last_latency = 0;
+    foreach (flow_bank_latency[bank])
+      flow_bank_latency[bank] = 1000000;
+    foreach (dedup_bank_latency[bank])
+      dedup_bank_latency[bank] = 1000000;
+    accept_logging = 0;
     enable_state = ENABLE_OFF;
     enable_off_at = 0;
     quiet_from = 0;
