@@ -173,8 +173,9 @@ channels: $(BUILD)/place/$(DESIGN).odb
 
 picture: $(BUILD)/$(STAGE)/$(DESIGN).png
 
-$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/frs/picture.tcl
-	PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit -db $< flow/frs/picture.tcl
+$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/frs/picture.tcl flow/shrink_png.py
+	PICTURE=$(@D)/full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit -db $< flow/frs/picture.tcl
+	$(PYTHON_EXE) flow/shrink_png.py $(@D)/full.png $@
 
 # SRAM views for power, without the internal energy that the specification's estimate covers
 SRAM_LIBS = $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)

@@ -83,3 +83,12 @@ give the tool lines, the diagnosis and the change that followed.
      - not run
      - not run
      - not recorded
+   * - ``cts-3``
+     - trials on this flow's placement (8cd2a29), not routed
+     - clock tree and repair, four versions of branch balance
+     - +0.4 (placement parasitics, trial E1)
+     - 0
+     - +9.7
+     - not run
+     - not run
+     - not recorded
