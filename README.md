@@ -10,7 +10,12 @@ own 100 MHz clock reaches the registers. The block `frs` is implemented flat in
 ASAP7 for 1.0 GHz at the slow corner, with 11 SRAM macros (six flow banks, four
 dedup banks and the copy-map).
 
-![Routed design, run route-2](runs/route-2.png)
+| Placement and clock tree, `route-3` | Static IR drop, `route-2` |
+|---|---|
+| ![Macros, cells, pass-through columns and pins after the clock tree of route-3, without wires](runs/route-3-cts.png) | ![IR drop map of route-2 at the power-virus power](runs/route-2-ir.png) |
+
+The picture is drawn by `make picture STAGE=cts` without wires and vias, so
+that the supply straps do not cover the cells.
 
 ## Targets and results
 
@@ -32,7 +37,7 @@ dedup banks and the copy-map).
 | routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 DRC violations, LVS clean | signoff routing, drc, lvs, `route-2` |
 | scan | 16 chains, shift at 100 MHz | all 16 chains shift intact on the final netlist | `make scan-sim`, `route-2` |
 | line and branch coverage | 90% | 99.7% and 99.3% | signoff coverage, `route-2` and CI |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | signoff mutants, `route-2` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (default draw); 27 of 30, 17 of 20 (`--seed 2`) | signoff mutants at commit 47a8dff |
 
 `route-2` is recorded in `runs/route-2.rst`, the run before it in
 `runs/route-1.rst`. Every figure of the table comes from signoff or from the
@@ -70,6 +75,25 @@ added to the routed database, because added hold buffers stopped the router
 (DRT-1231) in `route-1`. The hand-off views are built by `make views` from the
 final database and are not signed off either.
 
+The flow has changed since `route-2`, and `route-3`, one `make signoff` from
+a clean checkout of commit 3cbfd97, had reached detailed routing when this
+section was written (`runs/route-3.rst`). Its changes are judged at the clock
+tree in `runs/cts-3.rst`: every clock gate and leaf buffer whose registers
+arrive more than 15 ps early is balanced by BUFx4 delay steps (estimated
+spread 62.7 ps at SS), a register on a branch net gets its own leaf buffer,
+and long wires are cut at 100 um. `scan_en` is timed at the functional period
+without a multicycle path. The flow's own timing of it does not close at the
+ring node's scan flops (-1.3 ps at global route), where the one-cycle bound
+between the clocks leaves its tree 285 ps, and it cost the clock stage's
+repair the functional paths behind it; the ECO stage therefore repairs setup
+with `scan_en` held at 0, as signoff times the functional mode.
+
+Mutants 107 and 108 of the `--seed 2` draw survive. Both change the scan's
+count of visits owed after a dropped write, which a port sees only as a scan
+issued a little sooner or one visit late under a sustained single-bank load;
+no bench run catches them yet. The five changes that no port observes are
+listed in the interface specification.
+
 The level is flat, so its sign-off timing, which `signoff` runs on the whole
 layout, is also its flat timing. There is no partition whose views would have
 to be timed against the top.
@@ -99,6 +123,7 @@ route and fits a 48 GB machine without swap; 12 threads held 43.6 GB in
 | `make views` | hand-off views of the final database in `build/frs/views/` |
 | `make own-checks` | scan shift simulation, four-state reset simulation, and the targets that `signoff` does not measure |
 | `make timing STAGE=cts` | the flow's timing report of a saved stage |
+| `make picture STAGE=cts` | layout picture of a saved stage, without wires and vias, in `build/frs/STAGE/frs.png` |
 | `make model` | the Murphi models of the ring handshake and the flow bank pipeline |
 
 ## Contents
