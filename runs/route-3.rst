@@ -31,8 +31,8 @@ Stages
        buffers
    * - global route and repair
      - 32 min 56 s
-     - overflow 0 on every layer, setup -1.3 ps on five ``scan_en`` endpoints,
-       480 hold buffers
+     - overflow 0 on every layer, 480 hold buffers; after them, functional setup
+       -3.5 ps and ``scan_en`` setup -1.6 ps (global-route parasitics)
 
 scan_en at the functional period
 --------------------------------
@@ -70,8 +70,10 @@ between ``clk`` and ``ring_clk`` that ``constraints/async.tcl`` sets for the
 synchronized handshake, which leaves 285 ps after setup for five SLVT buffer
 levels. The clock stage's repair spent its passes on these endpoints and left
 functional paths behind them: ``u_merge.count[0]`` stood at -22.1 ps. Global
-route's repair brought every functional path to zero or better and left five
-ring node ``SE`` endpoints at -1.3 ps.
+route's repair ended at -1.3 ps on five ring node ``SE`` endpoints. Timed on its
+database after the hold buffers, with global-route parasitics, the ring node's
+``SE`` pins were at -1.6 ps and the worst functional path at -3.5 ps
+(``u_merge.out_word[3][1]``), with five functional endpoints below zero.
 
 signoff holds ``scan_en`` constant in both modes, so none of these paths is a
 sign-off path. The ECO stage now repairs setup with ``scan_en`` held at 0, as

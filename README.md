@@ -83,7 +83,7 @@ arrive more than 15 ps early is balanced by BUFx4 delay steps (estimated
 spread 62.7 ps at SS), a register on a branch net gets its own leaf buffer,
 and long wires are cut at 100 um. `scan_en` is timed at the functional period
 without a multicycle path. The flow's own timing of it does not close at the
-ring node's scan flops (-1.3 ps at global route), where the one-cycle bound
+ring node's scan flops (-1.6 ps at global route), where the one-cycle bound
 between the clocks leaves its tree 285 ps, and it cost the clock stage's
 repair the functional paths behind it; the ECO stage therefore repairs setup
 with `scan_en` held at 0, as signoff times the functional mode.
