@@ -94,7 +94,7 @@ give the tool lines, the diagnosis and the change that followed.
      - not recorded
    * - ``route-3``
      - 3cbfd97, ``make signoff`` from a clean checkout, ECO stage from 6edfa2f
-     - detailed route (in progress when recorded); global route with repair
+     - stopped in detailed route (second pass); global route with repair
      - -3.5 (global route, functional; ``scan_en`` -1.6)
      - not recorded
      - +7.7 (clock tree)

@@ -8,7 +8,10 @@ at 100 um after the tree, and ``scan_en`` timed at the functional period
 without the flow's multicycle path. While detailed routing ran, the checkout
 was brought to commit 6edfa2f, whose only change is ``flow/frs/eco.tcl``; the
 ECO stage and every stage after it read that file, and no earlier stage's
-inputs changed.
+inputs changed. The run was stopped in detailed routing, which on 8 threads
+did not fit in the time left; it has no routed database and no signoff
+verdict. route-2's first pass on 12 threads had 37,899 violations, so this
+route was not harder, only slower.
 
 Stages
 ------
@@ -33,6 +36,11 @@ Stages
      - 32 min 56 s
      - overflow 0 on every layer, 480 hold buffers; after them, functional setup
        -3.5 ps and ``scan_en`` setup -1.6 ps (global-route parasitics)
+   * - detailed route, 8 threads
+     - stopped after 2 h 40 min
+     - first pass 1 h 37 min with 24,894 violations, peak 38.8 GB; the second
+       pass had reached 30% (28,133 violations, 40.05 GB) after 37 min and
+       gained no more in the next 25 min
 
 scan_en at the functional period
 --------------------------------
@@ -85,3 +93,41 @@ endpoints, which are SLVT already.
 The ring node's ``SE`` pins would be timed against ``ring_clk`` with an input
 delay of their own, and the ``clk`` launch into them cut with a written
 reason; that has not been run.
+
+Global route database
+---------------------
+
+Timed at SS with global-route parasitics after the hold buffers, with the
+derates removed, as ``make targets`` times the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-3, global route
+     - Limit
+   * - clock skew of ``clk``
+     - 94.6 ps (432.2 to 526.8 ps, 5th to 95th percentile 438.8 to 498.7 ps)
+     - 80 ps
+   * - earliest, latest register
+     - ``u_merge.map_wdata[23]``, ``g_flow_bank[0].u_bank.u_issue.q[75]``
+     -
+   * - worst clock pin slew at SS
+     - 61.3 ps (``u_ingress.input_data[20]``); the limit applies at TT
+     - 60 ps at TT
+   * - slew at route-2's two misses (``_118526_/A``, ``_118529_/A``)
+     - 80.3 and 80.5 ps
+     - 320 ps
+   * - slew over 320 ps
+     - 795 ``SE`` pins, up to 437.3 ps
+     - none
+
+The spread grew from the clock stage's balance (62.7 ps on the cts-3
+placement) to 94.6 ps, with the flow bank 0 issue branch latest; the balance
+is judged on placement parasitics, and this run's own clock-stage figure was
+not measured. The slew misses are new and all on ``scan_en``: global route's
+setup repair removed 41 buffers from its tree, and one BUFx5 that drove 42
+``SE`` pins (135.6 ps) after the clock stage drove 89 (437.3 ps) after it.
+Setup repair of ``scan_en`` at the functional period thus undoes its tree.
+``SKIP_BUFFER_REMOVAL`` or the ring node's own ``scan_en`` constraint are the
+candidates for the next run; neither has been run.

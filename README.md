@@ -75,10 +75,11 @@ added to the routed database, because added hold buffers stopped the router
 (DRT-1231) in `route-1`. The hand-off views are built by `make views` from the
 final database and are not signed off either.
 
-The flow has changed since `route-2`, and `route-3`, one `make signoff` from
-a clean checkout of commit 3cbfd97, had reached detailed routing when this
-section was written (`runs/route-3.rst`). Its changes are judged at the clock
-tree in `runs/cts-3.rst`: every clock gate and leaf buffer whose registers
+The flow has changed since `route-2`. `route-3`, one `make signoff` from a
+clean checkout of commit 3cbfd97, was stopped in its second detailed-route
+pass for lack of time, so it has no routed database and no signoff verdict
+(`runs/route-3.rst`). Its changes are judged at the clock tree in
+`runs/cts-3.rst`: every clock gate and leaf buffer whose registers
 arrive more than 15 ps early is balanced by BUFx4 delay steps (estimated
 spread 62.7 ps at SS), a register on a branch net gets its own leaf buffer,
 and long wires are cut at 100 um. `scan_en` is timed at the functional period
@@ -86,7 +87,11 @@ without a multicycle path. The flow's own timing of it does not close at the
 ring node's scan flops (-1.6 ps at global route), where the one-cycle bound
 between the clocks leaves its tree 285 ps, and it cost the clock stage's
 repair the functional paths behind it; the ECO stage therefore repairs setup
-with `scan_en` held at 0, as signoff times the functional mode.
+with `scan_en` held at 0, as signoff times the functional mode. On `route-3`'s
+global-route database (SS, global-route parasitics) route-2's two slew misses
+are at 80 ps and the worst clock pin at 61.3 ps at SS, but the skew is
+94.6 ps, and 795 `SE` pins are over 320 ps because global route's setup repair
+removed buffers from the `scan_en` tree.
 
 Mutants 107 and 108 of the `--seed 2` draw survive. Both change the scan's
 count of visits owed after a dropped write, which a port sees only as a scan
@@ -109,9 +114,11 @@ The project needs these installed tools:
 * rumur, for `make model` only (Debian package `rumur`)
 
 Detailed routing is the memory peak of `make signoff`. It runs on
-`ROUTE_THREADS`, 8 by default, which held 38 to 40 GB in an earlier stopped
-route and fits a 48 GB machine without swap; 12 threads held 43.6 GB in
-`route-2`.
+`ROUTE_THREADS`, 8 by default, which fits a 48 GB machine without swap:
+`route-3` held 38.8 GB in its first pass and 40.05 GB in its second on
+8 threads, where 12 threads held 43.6 GB in `route-2`. On 8 threads the first
+pass took 1 h 37 min, and the whole of `make signoff` is expected to take well
+over 4 hours.
 
 ## Use
 
