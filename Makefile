@@ -21,7 +21,7 @@ CONFIG    := flow/config.mk
 FLOW_BANKS ?= 6
 FRS_RTL    ?= $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 FRS_SDC    ?= $(ROOT)/constraints/func.sdc
-DESIGN_VARIABLES = FLOW_BANKS FRS_RTL FRS_SDC DONT_USE
+DESIGN_VARIABLES = FLOW_BANKS FRS_RTL FRS_SDC DONT_USE ROUTE_REPAIR
 
 # The platform overwrites DONT_USE_CELLS unless it comes from the command line. Its weak *xp*
 # cells stay barred except the HB delay cells, which hold repair needs; DFFHQx4 has no scan twin.
@@ -130,9 +130,14 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 	$(ORFS) do-cts
 	$(call keep,4_cts)
 
+# Global route's setup repair may not remove buffers: on route-3's tree it took 41 from the
+# scan_en tree and left 795 SE pins over the 320 ps slew limit, which a trial without removal
+# avoided (functional setup -3.5 -> -1.1 ps with global-route parasitics). The floorplan's repair
+# reads the same setting, so it is given to this stage alone.
+ROUTE_REPAIR = SKIP_BUFFER_REMOVAL=1
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call seed,cts,4_cts)
-	$(subst NUM_CORES=$(THREADS),NUM_CORES=$(ROUTE_THREADS),$(ORFS)) do-route
+	$(subst NUM_CORES=$(THREADS),NUM_CORES=$(ROUTE_THREADS),$(ORFS)) $(ROUTE_REPAIR) do-route
 	$(call keep,5_route)
 
 # setup and hold repair on the extracted layout, with incremental routing of the touched nets

@@ -129,5 +129,29 @@ not measured. The slew misses are new and all on ``scan_en``: global route's
 setup repair removed 41 buffers from its tree, and one BUFx5 that drove 42
 ``SE`` pins (135.6 ps) after the clock stage drove 89 (437.3 ps) after it.
 Setup repair of ``scan_en`` at the functional period thus undoes its tree.
-``SKIP_BUFFER_REMOVAL`` or the ring node's own ``scan_en`` constraint are the
-candidates for the next run; neither has been run.
+
+Global route was then run again on this run's clock-tree database with
+``SKIP_BUFFER_REMOVAL = 1`` (trial, 6 threads, not routed further) and timed
+the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-3
+     - without buffer removal
+   * - slew over 320 ps at SS
+     - 795 ``SE`` pins, up to 437.3 ps
+     - none
+   * - functional setup (``scan_en`` held at 0)
+     - -3.5 ps
+     - -1.1 ps
+   * - ``scan_en`` setup
+     - -1.6 ps (ring node)
+     - -6.0 ps (flow bank 1 queue ``SE``), -1.0 ps at the ring node
+   * - skew, worst clock pin slew at SS
+     - 94.6 ps, 61.3 ps
+     - 94.6 ps, 61.3 ps
+
+The route stage now runs with ``SKIP_BUFFER_REMOVAL = 1``. The ring node's
+own ``scan_en`` constraint has not been tried.
