@@ -91,7 +91,9 @@ with `scan_en` held at 0, as signoff times the functional mode. On `route-3`'s
 global-route database (SS, global-route parasitics) route-2's two slew misses
 are at 80 ps and the worst clock pin at 61.3 ps at SS, but the skew is
 94.6 ps, and 795 `SE` pins are over 320 ps because global route's setup repair
-removed buffers from the `scan_en` tree.
+removed buffers from the `scan_en` tree. The route stage now keeps them; a
+global-route trial on the same database then left no pin over 320 ps and
+functional setup at -1.1 ps.
 
 Mutants 107 and 108 of the `--seed 2` draw survive. Both change the scan's
 count of visits owed after a dropped write, which a port sees only as a scan
