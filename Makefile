@@ -35,7 +35,7 @@ ORFS = mkdir -p $(BUILD_DIR) && flock $(BUILD_DIR)/.lock env -u MAKEFLAGS -u MFL
 
 STAGES = synth floorplan place cts route eco final
 
-.PHONY: all $(STAGES) signoff sram-views ir-map timing channels picture clean FORCE
+.PHONY: all $(STAGES) signoff sram-views ir-map timing clock-arrivals channels picture clean FORCE
 all: place
 
 synth:     $(BUILD)/synth/$(DESIGN).odb
@@ -171,6 +171,13 @@ timing: $(BUILD)/$(STAGE)/$(DESIGN).odb
 	VARS_TCL=$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/vars.tcl STAGE_DIR=$(BUILD_DIR)/$(STAGE) \
 	  openroad -no_init -exit -threads $(THREADS) flow/frs/timing.tcl 2>&1 | tee $(BUILD)/$(STAGE)/timing.log
 
+# clock arrival of every clk register at SS, with its leaf buffer and clock gate
+clock-arrivals: $(BUILD)/$(STAGE)/$(DESIGN).odb
+	env DATABASE=$< SDC=$(BUILD)/$(STAGE)/$(DESIGN).sdc OUTPUT=$(BUILD)/$(STAGE)/clock_arrivals.csv \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FRS_FLOW=$(ROOT)/flow $(if $(SPEF),SPEF=$(SPEF)) \
+	  openroad -no_init -exit -threads $(THREADS) flow/frs/clock_arrivals.tcl
+	$(PYTHON_EXE) flow/clock_branches.py $(BUILD)/$(STAGE)/clock_arrivals.csv
+
 # reports on the placed database
 channels: $(BUILD)/place/$(DESIGN).odb
 	openroad -no_init -exit -threads $(THREADS) -db $< flow/frs/channels.tcl \
@@ -207,8 +214,9 @@ clean:
 
 FORCE:
 
-# hand-off views of the final database
+# hand-off views of the final database, and their read-back
 include flow/views.mk
+include tests/views/readback.mk
 
 # scan shift and four-state reset simulations, and the targets that signoff does not measure
 include tests/checks.mk

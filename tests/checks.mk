@@ -38,7 +38,8 @@ targets:
 	  { tail -n 5 $(CHECKS_BUILD)/targets/targets.log; exit 1; }
 
 # each check must reject its bad case with the message named here
-checks-fail: scan-sim-rejects reset-sim-rejects targets-rejects ir-map-rejects sram-views-rejects
+checks-fail: scan-sim-rejects reset-sim-rejects targets-rejects ir-map-rejects sram-views-rejects \
+	views-lef-rejects views-flat-rejects views-model-rejects
 
 define rejects
 	@mkdir -p $(CHECKS_BUILD)/cases
