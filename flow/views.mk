@@ -17,7 +17,8 @@ views_cells = $(foreach vt,$(views_vt), \
 	$(views_nldm)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .v .lef .sdc _shift.sdc _pins.csv \
-	_ss.spef _tt.spef _ff.spef _ss.lib _tt.lib _ff.lib)
+	_ss.spef _tt.spef _ff.spef _ss.lib _tt.lib _ff.lib \
+	_clocks_ss.csv _clocks_tt.csv _clocks_ff.csv)
 
 .PHONY: views
 views: $(VIEW_FILES)
@@ -71,3 +72,13 @@ $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN)_ss.spef flow/views/sdc.tcl $(views_ti
 # the shift mode's SDC, with scan_en held high
 $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_ss.spef flow/views/sdc.tcl $(views_timing_inputs) $(call views_cells,SS)
 	$(call views_timing,sdc,SS,ss,constraints/shift.sdc)
+
+# clock insertion at the registers, the SRAMs and the port registers, one corner a session
+$(VIEWS)/$(DESIGN)_clocks_ss.csv: $(VIEWS)/$(DESIGN)_ss.spef flow/views/clocks.tcl $(views_timing_inputs) $(call views_cells,SS)
+	$(call views_timing,clocks,SS,ss,constraints/handoff.sdc)
+
+$(VIEWS)/$(DESIGN)_clocks_tt.csv: $(VIEWS)/$(DESIGN)_tt.spef flow/views/clocks.tcl $(views_timing_inputs) $(call views_cells,TT)
+	$(call views_timing,clocks,TT,tt,constraints/handoff.sdc)
+
+$(VIEWS)/$(DESIGN)_clocks_ff.csv: $(VIEWS)/$(DESIGN)_ff.spef flow/views/clocks.tcl $(views_timing_inputs) $(call views_cells,FF)
+	$(call views_timing,clocks,FF,ff,constraints/handoff.sdc)
