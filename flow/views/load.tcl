@@ -25,5 +25,8 @@ foreach macro [dict keys $macros] {
 
 read_spef $::env(SPEF)
 
-set ::clock_tree_built 1
+# port budgets at the mean clock arrival, unless the caller asked for the ideal edge
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 1
+}
 source $::env(SDC)

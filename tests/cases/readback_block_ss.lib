@@ -1,5 +1,5 @@
 library (frs_ss) {
-  comment                        : "write_timing_model of readback_block.v with readback_block.spef and readback_block.sdc at SS, pt_in[0] setup raised by 40 ps";
+  comment                        : "flow/views/liberty.tcl on readback_block.v with readback_block.spef and readback_block.sdc at SS, pt_in[0] setup raised by 40 ps";
   delay_model                    : table_lookup;
   simulation                     : false;
   capacitive_load_unit (1,fF);
@@ -100,6 +100,102 @@ library (frs_ss) {
         }
       }
     }
+    pin("dec_ready") {
+      direction : input;
+      capacitance : 0.5065;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("-25.17055");
+        }
+        fall_constraint(scalar) {
+          values("-7.68854");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("47.67239");
+        }
+        fall_constraint(scalar) {
+          values("32.67695");
+        }
+      }
+    }
+    pin("dec_valid") {
+      direction : output;
+      capacitance : 0.0000;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29101,367.50798");
+        }
+        rise_transition(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("28.06620,39.05330,58.86950,97.13389,175.03098,333.94901,656.41394");
+        }
+        cell_fall(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("67.13039,75.44291,88.50770,107.54200,138.74599,195.83002,307.60703");
+        }
+        fall_transition(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("30.59690,40.09430,54.96900,81.63860,134.00398,242.05199,465.08997");
+        }
+      }
+    }
+    pin("desc_ready") {
+      direction : output;
+      capacitance : 0.0000;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29101,367.50798");
+        }
+        rise_transition(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("28.06620,39.05330,58.86950,97.13389,175.03098,333.94901,656.41394");
+        }
+        cell_fall(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("67.13039,75.44291,88.50770,107.54200,138.74599,195.83002,307.60703");
+        }
+        fall_transition(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("30.59690,40.09430,54.96900,81.63860,134.00398,242.05199,465.08997");
+        }
+      }
+    }
+    pin("desc_valid") {
+      direction : input;
+      capacitance : 0.4475;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("-29.51025");
+        }
+        fall_constraint(scalar) {
+          values("-9.69667");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("52.47507");
+        }
+        fall_constraint(scalar) {
+          values("34.98035");
+        }
+      }
+    }
     pin("ring_clk") {
       direction : input;
       clock : true;
@@ -125,208 +221,6 @@ library (frs_ss) {
         }
       }
     }
-    pin("desc_valid") {
-      direction : input;
-      capacitance : 0.4475;
-      timing() {
-        related_pin : "clk";
-        timing_type : hold_rising;
-        rise_constraint(scalar) {
-          values("-30.66019");
-        }
-        fall_constraint(scalar) {
-          values("-10.94007");
-        }
-      }
-      timing() {
-        related_pin : "clk";
-        timing_type : setup_rising;
-        rise_constraint(scalar) {
-          values("51.31058");
-        }
-        fall_constraint(scalar) {
-          values("33.72437");
-        }
-      }
-    }
-    bus("desc_data") {
-      bus_type : desc_data;
-      direction : input;
-      capacitance : 0.0000;
-    pin("desc_data[1]") {
-      direction : input;
-      capacitance : 0.5788;
-      timing() {
-        related_pin : "clk";
-        timing_type : hold_rising;
-        rise_constraint(scalar) {
-          values("10.01975");
-        }
-        fall_constraint(scalar) {
-          values("-13.50431");
-        }
-      }
-      timing() {
-        related_pin : "clk";
-        timing_type : setup_rising;
-        rise_constraint(scalar) {
-          values("12.68573");
-        }
-        fall_constraint(scalar) {
-          values("34.46014");
-        }
-      }
-    }
-    pin("desc_data[0]") {
-      direction : input;
-      capacitance : 0.4904;
-      timing() {
-        related_pin : "clk";
-        timing_type : hold_rising;
-        rise_constraint(scalar) {
-          values("-30.10630");
-        }
-        fall_constraint(scalar) {
-          values("-9.62538");
-        }
-      }
-      timing() {
-        related_pin : "clk";
-        timing_type : setup_rising;
-        rise_constraint(scalar) {
-          values("50.75684");
-        }
-        fall_constraint(scalar) {
-          values("32.40940");
-        }
-      }
-    }
-    }
-    pin("desc_ready") {
-      direction : output;
-      capacitance : 0.0000;
-      timing() {
-        related_pin : "clk";
-        timing_type : rising_edge;
-        cell_rise(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29102,367.50800");
-        }
-        rise_transition(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("28.06620,39.05330,58.86950,97.13390,175.03099,333.94904,656.41400");
-        }
-        cell_fall(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.13039,75.44291,88.50770,107.54200,138.74599,195.83002,307.60703");
-        }
-        fall_transition(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("30.59690,40.09430,54.96900,81.63860,134.00398,242.05199,465.08997");
-        }
-      }
-    }
-    pin("dec_ready") {
-      direction : input;
-      capacitance : 0.5065;
-      timing() {
-        related_pin : "clk";
-        timing_type : hold_rising;
-        rise_constraint(scalar) {
-          values("-26.11487");
-        }
-        fall_constraint(scalar) {
-          values("-8.82890");
-        }
-      }
-      timing() {
-        related_pin : "clk";
-        timing_type : setup_rising;
-        rise_constraint(scalar) {
-          values("46.71450");
-        }
-        fall_constraint(scalar) {
-          values("31.52418");
-        }
-      }
-    }
-    pin("dec_valid") {
-      direction : output;
-      capacitance : 0.0000;
-      timing() {
-        related_pin : "clk";
-        timing_type : rising_edge;
-        cell_rise(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29102,367.50800");
-        }
-        rise_transition(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("28.06620,39.05330,58.86950,97.13390,175.03099,333.94904,656.41400");
-        }
-        cell_fall(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.13039,75.44291,88.50770,107.54200,138.74599,195.83002,307.60703");
-        }
-        fall_transition(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("30.59690,40.09430,54.96900,81.63860,134.00398,242.05199,465.08997");
-        }
-      }
-    }
-    bus("dec_data") {
-      bus_type : dec_data;
-      direction : output;
-      capacitance : 0.0000;
-    pin("dec_data[1]") {
-      direction : output;
-      capacitance : 0.0000;
-      timing() {
-        related_pin : "clk";
-        timing_type : rising_edge;
-        cell_rise(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29102,367.50800");
-        }
-        rise_transition(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("28.06620,39.05330,58.86950,97.13390,175.03099,333.94904,656.41400");
-        }
-        cell_fall(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.13039,75.44291,88.50770,107.54200,138.74599,195.83002,307.60703");
-        }
-        fall_transition(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("30.59690,40.09430,54.96900,81.63860,134.00398,242.05199,465.08997");
-        }
-      }
-    }
-    pin("dec_data[0]") {
-      direction : output;
-      capacitance : 0.0000;
-      timing() {
-        related_pin : "clk";
-        timing_type : rising_edge;
-        cell_rise(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29102,367.50800");
-        }
-        rise_transition(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("28.06620,39.05330,58.86950,97.13390,175.03099,333.94904,656.41400");
-        }
-        cell_fall(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.13039,75.44291,88.50770,107.54200,138.74599,195.83002,307.60703");
-        }
-        fall_transition(template_1) {
-          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("30.59690,40.09430,54.96900,81.63860,134.00398,242.05199,465.08997");
-        }
-      }
-    }
-    }
     pin("ring_in_valid") {
       direction : input;
       capacitance : 0.5247;
@@ -351,35 +245,6 @@ library (frs_ss) {
         }
       }
     }
-    bus("ring_in_data") {
-      bus_type : ring_in_data;
-      direction : input;
-      capacitance : 0.0000;
-    pin("ring_in_data[0]") {
-      direction : input;
-      capacitance : 0.5065;
-      timing() {
-        related_pin : "ring_clk";
-        timing_type : hold_rising;
-        rise_constraint(scalar) {
-          values("-26.11487");
-        }
-        fall_constraint(scalar) {
-          values("-8.82890");
-        }
-      }
-      timing() {
-        related_pin : "ring_clk";
-        timing_type : setup_rising;
-        rise_constraint(scalar) {
-          values("46.71450");
-        }
-        fall_constraint(scalar) {
-          values("31.52418");
-        }
-      }
-    }
-    }
     pin("ring_out_valid") {
       direction : output;
       capacitance : 0.0000;
@@ -388,11 +253,11 @@ library (frs_ss) {
         timing_type : rising_edge;
         cell_rise(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29102,367.50800");
+          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29101,367.50798");
         }
         rise_transition(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("28.06620,39.05330,58.86950,97.13390,175.03099,333.94904,656.41400");
+          values("28.06620,39.05330,58.86950,97.13389,175.03098,333.94901,656.41394");
         }
         cell_fall(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
@@ -404,23 +269,23 @@ library (frs_ss) {
         }
       }
     }
-    bus("ring_out_data") {
-      bus_type : ring_out_data;
+    bus("dec_data") {
+      bus_type : dec_data;
       direction : output;
       capacitance : 0.0000;
-    pin("ring_out_data[0]") {
+    pin("dec_data[1]") {
       direction : output;
       capacitance : 0.0000;
       timing() {
-        related_pin : "ring_clk";
+        related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29102,367.50800");
+          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29101,367.50798");
         }
         rise_transition(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("28.06620,39.05330,58.86950,97.13390,175.03099,333.94904,656.41400");
+          values("28.06620,39.05330,58.86950,97.13389,175.03098,333.94901,656.41394");
         }
         cell_fall(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
@@ -429,6 +294,83 @@ library (frs_ss) {
         fall_transition(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
           values("30.59690,40.09430,54.96900,81.63860,134.00398,242.05199,465.08997");
+        }
+      }
+    }
+    pin("dec_data[0]") {
+      direction : output;
+      capacitance : 0.0000;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29101,367.50798");
+        }
+        rise_transition(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("28.06620,39.05330,58.86950,97.13389,175.03098,333.94901,656.41394");
+        }
+        cell_fall(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("67.13039,75.44291,88.50770,107.54200,138.74599,195.83002,307.60703");
+        }
+        fall_transition(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("30.59690,40.09430,54.96900,81.63860,134.00398,242.05199,465.08997");
+        }
+      }
+    }
+    }
+    bus("desc_data") {
+      bus_type : desc_data;
+      direction : input;
+      capacitance : 0.0000;
+    pin("desc_data[1]") {
+      direction : input;
+      capacitance : 0.5788;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("10.25760");
+        }
+        fall_constraint(scalar) {
+          values("-13.18306");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("12.94296");
+        }
+        fall_constraint(scalar) {
+          values("34.80541");
+        }
+      }
+    }
+    pin("desc_data[0]") {
+      direction : input;
+      capacitance : 0.4904;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("-28.98405");
+        }
+        fall_constraint(scalar) {
+          values("-8.44771");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("51.89371");
+        }
+        fall_constraint(scalar) {
+          values("33.59965");
         }
       }
     }
@@ -444,20 +386,20 @@ library (frs_ss) {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(scalar) {
-          values("-26.11487");
+          values("-25.17055");
         }
         fall_constraint(scalar) {
-          values("-8.82890");
+          values("-7.68854");
         }
       }
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(scalar) {
-          values("46.71450");
+          values("47.67235");
         }
         fall_constraint(scalar) {
-          values("31.52418");
+          values("32.67692");
         }
       }
     }
@@ -468,21 +410,21 @@ library (frs_ss) {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(scalar) {
-          values("-32.81804");
+          values("-31.64020");
         }
         fall_constraint(scalar) {
-          values("-14.12829");
+          values("-12.78001");
         }
       }
-      /* written as 53.57828 and 37.22259 */
+      /* written as 54.77054 and 38.58419 */
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;
         rise_constraint(scalar) {
-          values("93.57828");
+          values("94.77054");
         }
         fall_constraint(scalar) {
-          values("77.22259");
+          values("78.58419");
         }
       }
     }
@@ -499,11 +441,11 @@ library (frs_ss) {
         timing_type : rising_edge;
         cell_rise(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29102,367.50800");
+          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29101,367.50798");
         }
         rise_transition(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("28.06620,39.05330,58.86950,97.13390,175.03099,333.94904,656.41400");
+          values("28.06620,39.05330,58.86950,97.13389,175.03098,333.94901,656.41394");
         }
         cell_fall(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
@@ -523,11 +465,69 @@ library (frs_ss) {
         timing_type : rising_edge;
         cell_rise(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29102,367.50800");
+          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29101,367.50798");
         }
         rise_transition(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
-          values("28.06620,39.05330,58.86950,97.13390,175.03099,333.94904,656.41400");
+          values("28.06620,39.05330,58.86950,97.13389,175.03098,333.94901,656.41394");
+        }
+        cell_fall(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("67.13039,75.44291,88.50770,107.54200,138.74599,195.83002,307.60703");
+        }
+        fall_transition(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("30.59690,40.09430,54.96900,81.63860,134.00398,242.05199,465.08997");
+        }
+      }
+    }
+    }
+    bus("ring_in_data") {
+      bus_type : ring_in_data;
+      direction : input;
+      capacitance : 0.0000;
+    pin("ring_in_data[0]") {
+      direction : input;
+      capacitance : 0.5065;
+      timing() {
+        related_pin : "ring_clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("-25.17055");
+        }
+        fall_constraint(scalar) {
+          values("-7.68854");
+        }
+      }
+      timing() {
+        related_pin : "ring_clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("47.67202");
+        }
+        fall_constraint(scalar) {
+          values("32.67701");
+        }
+      }
+    }
+    }
+    bus("ring_out_data") {
+      bus_type : ring_out_data;
+      direction : output;
+      capacitance : 0.0000;
+    pin("ring_out_data[0]") {
+      direction : output;
+      capacitance : 0.0000;
+      timing() {
+        related_pin : "ring_clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("67.08650,74.73289,87.23911,108.35400,146.35001,220.29101,367.50798");
+        }
+        rise_transition(template_1) {
+          index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");
+          values("28.06620,39.05330,58.86950,97.13389,175.03098,333.94901,656.41394");
         }
         cell_fall(template_1) {
           index_1("0.72000,  1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000");

@@ -19,8 +19,13 @@ set_output_delay -clock clk -min 0 [get_ports desc_ready]
 set_input_delay -clock clk -max 400 [get_ports dec_ready]
 set_input_delay -clock clk -min 0 [get_ports dec_ready]
 
-set_input_delay -clock ring_clk -max 4000 [get_ports ring_in_*]
-set_input_delay -clock ring_clk -min 0 [get_ports ring_in_*]
+set_input_delay -clock ring_clk -max 4000 [get_ports ring_in_data*]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_in_data*]
+
+# ring_in_valid is timed like a reset pin: a max delay and no hold check
+set_max_delay -ignore_clock_latency 1000 -from [get_ports ring_in_valid]
+set_false_path -hold -from [get_ports ring_in_valid]
+
 set_output_delay -clock ring_clk -max 4000 [get_ports ring_out_*]
 set_output_delay -clock ring_clk -min 0 [get_ports ring_out_*]
 

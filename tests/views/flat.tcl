@@ -20,13 +20,45 @@ read_step "$corner SDC not read cleanly" {
 }
 verdict 1 "$corner netlist, SPEF and SDC read with [llength [get_cells *]] instances"
 
+# check_timing also lists endpoints whose setup is bounded by a max delay. Only an endpoint
+# without any setup check fails, and one whose hold path an exception removes is named in the log.
 set unconstrained {}
+set hold_removed {}
+set hold_unchecked {}
 foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
-  set unconstrained [concat $unconstrained [lrange $error 1 end]]
+  foreach name [lrange $error 1 end] {
+    set endpoint [sta::find_pin $name]
+    if {$endpoint eq "NULL"} {
+      lappend unconstrained $name
+      continue
+    }
+    # each search frees the paths of the one before
+    set setup [find_timing_paths -to $endpoint -path_delay max]
+    if {![llength $setup] || [[lindex $setup 0] is_unconstrained]} {
+      lappend unconstrained $name
+      continue
+    }
+    set hold [find_timing_paths -to $endpoint -path_delay min -unconstrained]
+    if {![llength $hold]} {
+      lappend hold_removed $name
+    } elseif {[[lindex $hold 0] is_unconstrained]} {
+      lappend hold_unchecked $name
+    }
+  }
 }
 verdict [expr {![llength $unconstrained]}] "$corner unconstrained endpoints: [llength $unconstrained]"
 foreach pin [lrange $unconstrained 0 9] {
   puts "      $pin"
+}
+puts "      $corner endpoints with their hold check removed by an exception: [llength $hold_removed]"
+foreach pin $hold_removed {
+  puts "      $pin"
+}
+if {[llength $hold_unchecked]} {
+  puts "      $corner endpoints with a setup check but no hold check: [llength $hold_unchecked]"
+  foreach pin $hold_unchecked {
+    puts "      $pin"
+  }
 }
 
 puts [format "      %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \

@@ -52,7 +52,8 @@ if {$side eq "block"} {
 
 # Port budgets count from the clock edge at the clk pin on both sides, because the model has no
 # registers for a mean arrival to refer to. The SDC then leaves the clocks ideal, so they are
-# propagated after it.
+# propagated after it. Its derates reach the model's clock-to-output arcs, as a top's would, while
+# the model's setup and hold arcs were written with the block's own.
 set ::clock_tree_built 0
 read_step "SDC not read cleanly" {
   source $::env(READ_SDC)

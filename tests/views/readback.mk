@@ -54,4 +54,4 @@ views-flat-rejects:
 
 views-model-rejects:
 	@mkdir -p $(CHECKS_BUILD)/cases/readback
-	$(call rejects,views-model,^FAIL  pt_in setup slack differs by -3,$(call readback_ports,tests/cases/readback_block.v,tests/cases/readback_block.spef,tests/cases/readback_block_ss.lib,tests/cases/readback_block.sdc,$(CHECKS_BUILD)/cases/readback))
+	$(call rejects,views-model,^FAIL  pt_in setup slack differs by -40.00,$(call readback_ports,tests/cases/readback_block.v,tests/cases/readback_block.spef,tests/cases/readback_block_ss.lib,tests/cases/readback_block.sdc,$(CHECKS_BUILD)/cases/readback))
