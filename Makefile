@@ -194,11 +194,12 @@ SRAM_LIBS = $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_256x32,$(FL
 sram-views:
 	$(PYTHON_EXE) flow/sram_power_views.py $(BUILD)/views/sram $(SRAM_LIBS)
 
-# every stage, the hand-off views, signoff and the project's own checks; each part runs even when
+# every stage, the hand-off views and their read-back, signoff and the project's own checks; each part runs even when
 # one before it failed, and the target fails if any did
 signoff: final sram-views
 	status=0; \
 	$(MAKE) -k views || status=1; \
+	$(MAKE) views-read || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log; \
 	tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) ir-map || status=1; \

@@ -122,8 +122,8 @@ side therefore connect bit for bit with straight horizontal wires. Bits 511:0
 are data, 575:512 sideband and 576 valid. The layer and position of every pin
 are in the pin order file and the LEF abstract.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -141,14 +141,88 @@ Clocks and resets
      - 0
      - 1
 
+Both clocks enter on the south edge. The block's constraints assume that each
+pin is driven by the last buffer of the top's tree (a BUFx8 at the edge) and
+that the top's jitter and its own skew between copies fit in the uncertainty of
+30 ps for setup and 8 ps for hold. The top must deliver ``clk`` to the eight
+copies balanced against their insertion delays below, because the port budgets
+count from each copy's mean register arrival. ``ring_clk`` is asynchronous to
+``clk`` and must run whenever ``clk`` runs, during a core reset as well.
+
+The insertion delay is the arrival of the rising edge at the register clock
+pins, measured from the clock pin of the block without derates on the release
+database with its extracted parasitics (``frs_clocks_ss.csv``, ``_tt`` and
+``_ff``, written with the views).
+
+@@INSERTION_TABLE@@
+
+The SRAM clock pins are clocked by their own buffers from the gate nets of
+their units and are not part of the register figures. Registers on port
+paths are within @@PORT_WINDOW@@ of the mean at SS, against the 30 ps that the
+port budgets assume. The spread over all ``clk`` registers at SS is
+@@SKEW@@, which misses the specification's 80 ps (see Known limits).
+
+Resets and power-up
+-------------------
+
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous, and each may be
 asserted alone. The block synchronizes each in its own domain and resets
 synchronously, so both clocks must run while a reset is asserted and a reset
 pulse must span at least one rising edge of its own clock. ``ring_clk`` must
 also run while the core is in reset, because the ring node keeps passing
-messages for other slices and refuses those for this slice. After a core reset
-``desc_ready`` stays low until software has written ``CONTROL.enable``. The
-pass-through has no reset and needs only ``clk``.
+messages for other slices and refuses those for this slice. The pass-through
+has no reset and needs only ``clk``.
+
+After power-up the top should use this sequence:
+
+#. Hold ``rst_n`` and ``ring_rst_n`` low, with ``scan_en`` low, while the
+   supplies settle and both clocks start.
+#. Release ``ring_rst_n``, then ``rst_n``. Either order works, but the ring
+   node refuses accesses for this slice (opcode 3) until the core has left
+   reset and cleared its tables.
+#. Wait for the clear, 256 ``clk`` cycles after the core leaves reset. An
+   access refused in that time is simply retried.
+#. Write the copy-map rows over the ring, then set ``CONTROL.enable``.
+   ``desc_ready`` rises only after that.
+
+Scan
+----
+
+The block has 16 scan chains of muxed scan flops. ``scan_en`` selects shift in
+every scan flop and opens every clock gate. Chains 0 to 14 shift on ``clk``
+and chain 15 on ``ring_clk``, both at 100 MHz in the ``shift`` mode. The
+flops of ASAP7 have only an inverted output, so a chain inverts the data at
+each register. Patterns must be computed from the chain order in the flow's
+scan chain list (``build/frs/place/scan_chains.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 14
+     - ``clk``
+     - 1,560 or 1,561 (23,404 in all)
+   * - 15
+     - ``ring_clk``
+     - 136
+
+``scan_en`` must be held low in function, and signoff times the ``func``
+mode with it held at 0. The flow times it at the functional period from an
+input delay of 200 ps, so that the top may switch it within one ``clk`` cycle
+of the shift. @@SCAN_EN@@
+
+Ring
+----
+
+The ring enters on the south edge (``ring_in_valid``, ``ring_in_data``) and
+leaves beside it (``ring_out_valid``, ``ring_out_data``), both on
+``ring_clk`` with 4 ns budgets. ``ring_out`` is driven straight from the ring
+node's registers, so the next slice's node can be placed up to one slice width
+away. Messages are defined in the interface specification. The node passes
+a message for another slice on in the next ``ring_clk`` cycle, and answers an
+access to this slice after the core has served it across the clock crossing.
 
 Power and IR drop
 -----------------
@@ -175,6 +249,21 @@ straps must be taken from the block's share, and the block's limit is then
 tightened in its sign-off configuration. The SRAM share of the block's power is
 an estimate, as derived in the design specification, and so is every drop
 figure that rests on it.
+
+The supply pins are the M9 straps, VDD and VSS, in the LEF abstract. On the
+power-virus run at TT the block draws @@POWER@@, so eight copies draw
+@@POWER8@@ before the top's own logic. The drop at that power is
+@@IR@@ of the supply, against the 2.4% limit.
+
+Routing over the block
+----------------------
+
+Inside the block, signals use M1 to M7 and the supply uses M1 and M2 rails and
+straps up to M9. The abstract covers M1 to M7 over the whole outline, so the
+top may route over the block only on M8 and M9, between the block's M8 straps
+and its M9 supply pins. The pass-through pins are on M6 on the west and east
+edges (one every fifth M6 track), and the other ports on M5 on the north and
+south edges. Each is reached from outside the outline.
 
 Hand-off views
 --------------
@@ -212,6 +301,11 @@ and ``make signoff`` adds the IR map after its sign-off run.
    * - pin order
      - ``frs_pins.csv``
      - each pin with its direction, edge, layer and position
+   * - clock insertion
+     - ``frs_clocks_ss.csv``, ``frs_clocks_tt.csv``, ``frs_clocks_ff.csv``
+     - earliest, mean and latest arrival of ``clk`` and ``ring_clk`` at the
+       registers and SRAM clock pins, and the port registers' largest offset
+       from the mean, without derates
    * - IR map
      - ``ir_map.png``, ``ir_map.csv``, ``ir_worst.csv``
      - static drop of VDD and VSS over the block at the power-virus power, in
@@ -226,3 +320,17 @@ would hide hold misses at the top. The SDC used for the Liberty views sets no
 driving cell, so the views carry the block's own input timing and the top
 supplies the real drivers. The Liberty views include the SDC's derates and time
 the scan paths as well, because ``scan_en`` is left free as in the flow.
+
+Reading the views back
+----------------------
+
+``make views-read`` reads the views of the build folder as the top reads them,
+each in a fresh session with only the kit's files beside them, and writes its
+logs and tables into ``build/frs/views/readback/``.
+
+@@READBACK@@
+
+Known limits
+------------
+
+@@LIMITS@@
