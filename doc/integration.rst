@@ -150,17 +150,36 @@ count from each copy's mean register arrival. ``ring_clk`` is asynchronous to
 ``clk`` and must run whenever ``clk`` runs, during a core reset as well.
 
 The insertion delay is the arrival of the rising edge at the register clock
-pins, measured from the clock pin of the block without derates on the release
-database with its extracted parasitics (``frs_clocks_ss.csv``, ``_tt`` and
-``_ff``, written with the views).
+pins, measured from the clock pin of the block without derates. The views
+give it at SS, TT and FF on the final database with its extracted parasitics
+(``frs_clocks_ss.csv``, ``frs_clocks_tt.csv`` and ``frs_clocks_ff.csv``).
+Those files have not yet been written from a release database. The figures
+measured so far are at SS only:
 
-@@INSERTION_TABLE@@
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Parasitics
+     - Earliest
+     - Mean
+     - Latest
+   * - route-2, final
+     - extracted
+     - 352.7 ps
+     -
+     - 468.3 ps
+   * - route-4, global route
+     - global route
+     - 432.2 ps
+     - 459.6 ps
+     - 526.8 ps
 
 The SRAM clock pins are clocked by their own buffers from the gate nets of
 their units and are not part of the register figures. Registers on port
-paths are within @@PORT_WINDOW@@ of the mean at SS, against the 30 ps that the
-port budgets assume. The spread over all ``clk`` registers at SS is
-@@SKEW@@, which misses the specification's 80 ps (see Known limits).
+paths were within the 30 ps window around the mean that the port budgets
+assume in route-2 (signoff's clocks check). The spread over all ``clk``
+registers at SS misses the specification's 80 ps (see Known limits).
 
 Resets and power-up
 -------------------
@@ -211,7 +230,10 @@ scan chain list (``build/frs/place/scan_chains.txt``).
 ``scan_en`` must be held low in function, and signoff times the ``func``
 mode with it held at 0. The flow times it at the functional period from an
 input delay of 200 ps, so that the top may switch it within one ``clk`` cycle
-of the shift. @@SCAN_EN@@
+of the shift. In route-3 that timing did not close: the ring node's scan
+flops fall under the one-cycle bound between ``clk`` and ``ring_clk`` that the
+handshake's constraint sets (-1.6 ps at global route), and the tree into the
+clock gates has about 417 ps.
 
 Ring
 ----
@@ -251,9 +273,10 @@ an estimate, as derived in the design specification, and so is every drop
 figure that rests on it.
 
 The supply pins are the M9 straps, VDD and VSS, in the LEF abstract. On the
-power-virus run at TT the block draws @@POWER@@, so eight copies draw
-@@POWER8@@ before the top's own logic. The drop at that power is
-@@IR@@ of the supply, against the 2.4% limit.
+power-virus run at TT the block drew 53.7 mW in route-2, 21.3 mW of it the
+SRAMs' estimate, so eight copies draw about 430 mW before the top's own logic.
+The drop at that power was 0.93% on VDD and 0.92% on VSS, against the 2.4%
+limit.
 
 Routing over the block
 ----------------------
@@ -318,8 +341,24 @@ Each Liberty file is written with only its own corner loaded, because a session
 with several corners gives the fast view the slow corner's clock-to-output and
 would hide hold misses at the top. The SDC used for the Liberty views sets no
 driving cell, so the views carry the block's own input timing and the top
-supplies the real drivers. The Liberty views include the SDC's derates and time
-the scan paths as well, because ``scan_en`` is left free as in the flow.
+supplies the real drivers. The scan paths are timed as well, because
+``scan_en`` is left free as in the flow.
+
+The models are written by OpenSTA's ``write_timing_model`` and then corrected
+where that command leaves the block's own timing out:
+
+* The SDC's port loads are applied only after the model is written. OpenSTA
+  keeps a port net's parasitics as first reduced, so a model written after
+  timing with the loads counted the boundary load into every input pin
+  capacitance and into every output arc a second time.
+* The command removes the derates while it works. The setup and hold arcs
+  hold the block's data and clock paths, where no derate at the top can
+  reach, so each arc is moved by what the derates take from its slack in the
+  block. The clock-to-output arcs stay underated for the top to derate.
+* An output's table is built from its driving cell alone and leaves out the
+  wire from the driver to the pin. Each output is timed again at twice its
+  boundary load, and its tables are bent linearly from the port's own wire to
+  that figure.
 
 Reading the views back
 ----------------------
@@ -328,9 +367,72 @@ Reading the views back
 each in a fresh session with only the kit's files beside them, and writes its
 logs and tables into ``build/frs/views/readback/``.
 
-@@READBACK@@
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Session
+     - What it checks
+   * - abstract
+     - OpenROAD with the kit's technology LEF and ``frs.lef`` only, the
+       abstract placed in an empty die
+     - a BLOCK of the outline's size; every pin of the pin order on its
+       layer, position and edge; pin count equal to the netlist's port bits;
+       ``pt_in[i]`` and ``pt_out[i]`` at one height, ascending from the south;
+       supply pins on M9 only; M1 to M7 covered over the whole outline
+   * - flat netlist
+     - OpenSTA, one session per corner, the kit's cell Liberty and the SRAM
+       views, ``frs.v``, the corner's SPEF and ``frs.sdc``
+     - every view read and linked without a warning, no endpoint without a
+       setup check, worst setup and hold slack reported
+   * - model against block
+     - OpenSTA at SS, the model ``frs_ss.lib`` in a wrapper against the flat
+       netlist with its SPEF, under the same port constraints without
+       driving cells
+     - worst setup and hold slack of each port group within 3 ps of the
+       block's own, and the pass-through's middle stage from the netlist
+
+Both sides of the model comparison count the port budgets from the clock's
+edge at the ``clk`` pin, since the model has no registers whose mean arrival
+the block's SDC could use, so its slacks are for comparison only and are not
+the block's sign-off figures.
+
+The views of a release database have not been read back yet. The read-back
+was run on development views written from route-3's clock-tree database with
+parasitics estimated from placement, with these results:
+
+* The abstract passed every item: 1,534 signal pins (577 on M6 on each of
+  the west and east edges, 178 on M5 on the north edge and 202 on M5 on the
+  south edge) and 31 M9 supply pins each for VDD and VSS.
+* The flat netlist passed at every corner with no unconstrained endpoint.
+  Two endpoints have their hold check removed by the written false path from
+  the asynchronous reset pins into their synchronizers' first stages
+  (``u_rst_sync.stage1`` and ``u_ring_rst_sync.stage1``), and are listed.
+* The model matched the block within 0.0 ps at every input group for setup
+  and hold, and within 1.2 ps at every output group for setup. Output hold
+  failed at all four output groups, the model being optimistic by 14.7 to
+  19.2 ps (see Known limits).
 
 Known limits
 ------------
 
-@@LIMITS@@
+The block is not signed off, and these limits stand:
+
+* The spread of ``clk`` arrivals over all registers at SS was 115.5 ps on
+  route-2's final database and is 94.6 ps on route-4's global-route database,
+  against the specification's 80 ps. Port registers are within the 30 ps
+  window, so the port budgets hold, but paths between distant units inside
+  the block carry the spread. It is timed in the block's own setup and hold
+  figures.
+* The SRAM views are typical only. The SRAM paths at SS and FF, the SRAM
+  share of the power and every IR figure that rests on it are estimates.
+* The Liberty models take one table per arc from the late analysis. At the
+  outputs their hold figures are optimistic by up to 19.2 ps at SS
+  against the block's own early timing, so the top should keep that margin
+  on hold paths from the block's outputs or time the block flat.
+* The models' setup and hold arcs carry the block's own derates, while their
+  clock-to-output arcs are written without derates and take the top's.
+* ``scan_en`` is timed by the flow at the functional period, and that timing
+  does not close (see Scan). signoff holds ``scan_en`` constant in
+  both modes, so the top must settle it before a shift starts and hold it
+  low in function.

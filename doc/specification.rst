@@ -720,8 +720,10 @@ three rounds, and a leaf buffer whose registers arrive more than 15 ps early is
 then followed by a BUFx4 delay step, in up to two rounds. No branch is moved
 nearer the root, because in clock-tree trials a gate moved up a level came out
 later and many leaves moved up loaded the upper nets and delayed the whole
-tree. Skew is held within 80 ps, and registers on port paths
-lie within 30 ps of the mean arrival.
+tree. Registers on port paths lie within 30 ps of the mean arrival. The
+specification's skew limit of 80 ps over all registers is not met: gate
+branches that the tree builder's own latency balancing makes late cannot be
+reached by delay steps, and they set the spread (run route-4).
 
 Long wires are cut at 100 um by repair after the tree, against the 173 um
 that repair would allow from the placement estimate, because routed slew at

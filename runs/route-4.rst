@@ -1,0 +1,125 @@
+route-4: the release run
+========================
+
+One ``make signoff THREADS=8`` from a clean checkout of commit 3a22857 in an
+empty build folder with an empty ``HOME``, routing on the default 8 threads,
+started at 18:42. The flow is route-3's with the route stage's buffer removal
+turned off (``SKIP_BUFFER_REMOVAL = 1`` for global route's repair) and
+route-3's pending rows for clock pin slew and slew removed, since their fixes
+are in the flow.
+
+The run had not finished when this record was written: detailed routing on 8
+threads took 1 h 33 min for its first pass and 1 h 46 min for its second, and
+its third pass was still running 5 h 15 min after the start. It has no routed
+database and no signoff verdict yet. Its figures up to global route follow.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 4 min
+     -
+   * - floorplan, placement
+     - 18 min
+     -
+   * - clock tree and repair
+     - 18 min
+     - 40, 25 and 16 gate branches and then 369 and 16 leaf branches given
+       BUFx4 delay steps, 1,244 long-wire buffers, 2,656 hold buffers;
+       setup -29.6 ps (``scan_en``), hold +7.7 ps
+   * - global route and repair
+     - 40 min (repair 18 min 46 s)
+     - overflow 0 on every layer (M2 28.8%, M3 32.2%, M4 22.4%, M5 10.5%,
+       M6 24.7%, M7 0.1%), 1,055,324 um of wire, 50 setup buffers, 480 hold
+       buffers; setup -4.2 ps with ``scan_en`` free
+   * - detailed route, 8 threads
+     - not finished (3 h 40 min when this record was written)
+     - first pass 1 h 33 min with 37,668 violations, peak 39.6 GB; second pass
+       1 h 46 min with 5,251 violations, peak 42.4 GB
+
+Every stage up to global route gave the same figures as route-3's, whose
+inputs differed only in the route stage's setting, so the flow repeats exactly
+at a fixed thread count.
+
+Clock skew
+----------
+
+The branches were read with ``make clock-arrivals`` (``flow/frs/clock_arrivals.tcl``
+and ``flow/clock_branches.py``) on the clock-tree database with placement
+parasitics and on the global-route database with global-route parasitics, at
+SS without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clock tree, placement parasitics
+     - global route
+   * - spread over 23,404 registers
+     - 68.6 ps (423.0 to 491.6 ps)
+     - 94.6 ps (432.2 to 526.8 ps)
+   * - 5th to 95th percentile
+     - 45.6 ps
+     - 59.9 ps
+   * - latest gate branches against the mean
+     - +44.8 ``g_flow_bank[0].u_bank.u_read``, +44.6 ``u_dispatch.g_flow[0]``,
+       +43.8 ``g_flow_bank[0].u_bank.u_issue``, +39.0 to +37.7 three
+       ``g_dedup_bank[1]`` queue entries
+     - +60.7 ``g_flow_bank[0].u_bank.u_issue``, +57.4, +57.0, +56.0, +54.9
+       and +53.4 for the same five
+   * - earliest gate branches
+     - -18.5 ``g_dedup_bank[2].u_bank.u_compare``
+     - -21.7 for the same gate; leaves down to -27.2
+
+The early side is held by the balance within about 20 ps of the mean. The
+spread is made by six late gate branches, flow bank 0's issue and read, the
+dispatch gate of flow bank 0, and three dedup bank 1 queue entries, which are
+late by about 45 ps already at the clock stage and by about 60 ps after global
+route. The balance only delays early branches, so it cannot reach them. Their
+clock path on the global-route database shows the cause: the tree builder's
+own latency balancing (``CTS-0033 Balancing latency for clock clk``, 38 delay
+buffers) put four of its BUFx8 delay buffers on the feed of flow bank 0's
+issue gate, which reaches the gate's clock pin at 380 ps, and the gated branch
+below it adds another 127 ps::
+
+    1186.9 ^ delaybuf_25_clk/A (BUFx8_ASAP7_75t_L)
+    1229.3 ^ delaybuf_25_clk/Y (BUFx8_ASAP7_75t_L)
+    1271.2 ^ delaybuf_23_clk/Y (BUFx8_ASAP7_75t_L)
+    1314.9 ^ delaybuf_24_clk/Y (BUFx8_ASAP7_75t_L)
+    1350.8 ^ clkbuf_leaf_0_clk/Y (BUFx8_ASAP7_75t_L)
+    1379.3 ^ delaybuf_21_clk/Y (BUFx8_ASAP7_75t_L)
+    1380.2 ^ g_flow_bank[0].u_bank.u_issue.u_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+    1451.8 ^ clkbuf_0_g_flow_bank[0].u_bank.u_issue.gated_clk/Y (BUFx8_ASAP7_75t_L)
+    1504.3 ^ clkbuf_4_4_0_g_flow_bank[0].u_bank.u_issue.gated_clk/Y (BUFx12_ASAP7_75t_L)
+    1507.4 ^ g_flow_bank[0].u_bank.u_issue.q[75]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The tree builder balances each gate's feed against its own estimate of the
+gated branch, which is made before the project's balance adds its delay steps
+and moves its leaves, so these feeds come out too long. Removing the tree
+builder's delay buffers from the feeds of late gates, or building the tree
+without its latency balancing and leaving all balance to the project's step,
+is the next change to try; neither has been run. The three attempts so far
+(gate branches balanced, then leaves balanced, and a north-spine region for
+the hash and ingress registers in the cts-3 trials) all left the spread over
+80 ps.
+
+Memory
+------
+
+The second pass of detailed routing reached 42.4 GB on 8 threads, about 5 GB
+under the machine's 47.2 GB, with no swap. route-3 had held 40.05 GB at the
+same point before it was stopped. No other job that needs memory was run
+beside it; the analyses above ran before detailed routing started.
+
+What was not run
+----------------
+
+The ECO and final stages, the hand-off views, signoff and the project's own
+checks have not run on this flow. The views' read-back and the clock insertion
+per corner were run only on development views (see the integration notes).

@@ -58,48 +58,54 @@ failing test.
 
 ## Sign-off status
 
-The block is not signed off. One `make signoff` from a clean checkout of
-commit 93e4207 (an empty build folder and an empty `HOME`) ran every stage
-from synthesis to GDS, the hand-off views, `signoff run signoff/frs.toml`, the
-IR map and the project's own checks in 3 h 20 min (`route-2`). Signoff reached
-a verdict in both modes at SS, TT and FF and passed 26 checks. Two stayed open:
-the clock pin slew at TT on one register and the slew on two pins at SS. IR
-drop and slack failed only on their pending rows, which that run made stale:
-both checks passed, and the rows were removed. A second whole signoff run on
-the same build with the new list ended `SIGNOFF OPEN` with 27 checks passed
-and the same two open (`runs/signoff.csv` holds its recorded figures). The misses stand in `signoff/pending` with their
-figures, together with the clock skew target (an own check), at 115.5 ps
-against 80 ps. The ECO stage repairs setup by SLVT swaps and hold by moving
-cells one threshold voltage up, both of which keep every wire; cells are not
-added to the routed database, because added hold buffers stopped the router
-(DRT-1231) in `route-1`. The hand-off views are built by `make views` from the
-final database and are not signed off either.
+The block is not signed off, and release 1.0 has not been made. The last
+complete run is `route-2`: one `make signoff` from a clean checkout of commit
+93e4207 ran every stage from synthesis to GDS, the hand-off views,
+`signoff run signoff/frs.toml`, the IR map and the project's own checks in
+3 h 20 min. A second whole signoff run on its build ended `SIGNOFF OPEN` with
+27 checks passed and the clock pin slew (one register) and slew (two pins)
+open; the clock skew (an own check) was 115.5 ps against 80 ps. The targets
+table gives its figures.
 
-The flow has changed since `route-2`. `route-3`, one `make signoff` from a
-clean checkout of commit 3cbfd97, was stopped in its second detailed-route
-pass for lack of time, so it has no routed database and no signoff verdict
-(`runs/route-3.rst`). Its changes are judged at the clock tree in
-`runs/cts-3.rst`: every clock gate and leaf buffer whose registers
-arrive more than 15 ps early is balanced by BUFx4 delay steps (estimated
-spread 62.7 ps at SS), a register on a branch net gets its own leaf buffer,
-and long wires are cut at 100 um. `scan_en` is timed at the functional period
-without a multicycle path. The flow's own timing of it does not close at the
-ring node's scan flops (-1.6 ps at global route), where the one-cycle bound
-between the clocks leaves its tree 285 ps, and it cost the clock stage's
-repair the functional paths behind it; the ECO stage therefore repairs setup
-with `scan_en` held at 0, as signoff times the functional mode. On `route-3`'s
-global-route database (SS, global-route parasitics) route-2's two slew misses
-are at 80 ps and the worst clock pin at 61.3 ps at SS, but the skew is
-94.6 ps, and 795 `SE` pins are over 320 ps because global route's setup repair
-removed buffers from the `scan_en` tree. The route stage now keeps them; a
-global-route trial on the same database then left no pin over 320 ps and
-functional setup at -1.1 ps.
+`route-4`, one `make signoff` from a clean checkout of commit 3a22857 on 8
+routing threads, is meant as the release run (`runs/route-4.rst`).
+It repeated route-3's stages exactly up to global route, with no overflow on
+any layer. Its detailed route on 8 threads took 1 h 33 min for the first pass
+and 1 h 46 min for the second, and was in its third pass when this was
+written, so it has no routed database or signoff verdict yet. Its fixes for
+route-2's clock pin slew and slew misses are in the flow but not yet measured
+on a routed database; route-3's global route showed both cleared.
+
+The clock skew stays open. Three changes have been made and measured against
+it: clock-gate branches balanced against the register mean by BUFx4 delay
+steps, leaf branches balanced the same way (both in the flow), and a
+north-spine region for the ingress and hash registers (a `cts-3` trial, not
+taken). `route-4`'s global-route database gives 94.6 ps, with six gate
+branches about 60 ps late: the tree builder's own latency balancing put up to
+four delay buffers on their feeds, and the project's balance only delays early
+branches. `signoff/pending` lists it with that figure.
+
+The ECO stage repairs setup by SLVT swaps with `scan_en` held at 0, as
+signoff times the functional mode, and hold by moving cells one threshold
+voltage up; both keep every wire. `scan_en` is timed by the flow at the
+functional period without a multicycle path and does not close there (-1.6 ps
+at the ring node's scan flops and 417 ps for the tree into the clock gates in
+`route-3`); signoff holds it constant in both modes.
 
 Mutants 107 and 108 of the `--seed 2` draw survive. Both change the scan's
 count of visits owed after a dropped write, which a port sees only as a scan
 issued a little sooner or one visit late under a sustained single-bank load;
 no bench run catches them yet. The five changes that no port observes are
 listed in the interface specification.
+
+`make views` writes the hand-off views and `make views-read` reads them back
+as the top would: the abstract with the kit's technology LEF alone, the
+netlist flat at SS, TT and FF, and the SS Liberty model against the netlist
+port group by port group. The read-back has so far run only on development
+views from route-3's clock-tree database. There the model matched the block
+within 1.2 ps except for hold at the outputs, where it is optimistic by up to
+19.2 ps because Liberty holds one table per arc. The integration notes give
+what was read, what each part gave and what has not been checked.
 
 The level is flat, so its sign-off timing, which `signoff` runs on the whole
 layout, is also its flat timing. There is no partition whose views would have
@@ -110,17 +116,18 @@ to be timed against the top.
 The project needs these installed tools:
 
 * `signoff`, the sign-off command that judges every check of `signoff/frs.toml`
-* OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD and Yosys
+* OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, OpenSTA and Yosys
 * Verilator, which `signoff` uses for the testbench
 * Icarus Verilog, for the scan shift and four-state reset simulations
 * rumur, for `make model` only (Debian package `rumur`)
 
 Detailed routing is the memory peak of `make signoff`. It runs on
-`ROUTE_THREADS`, 8 by default, which fits a 48 GB machine without swap:
-`route-3` held 38.8 GB in its first pass and 40.05 GB in its second on
-8 threads, where 12 threads held 43.6 GB in `route-2`. On 8 threads the first
-pass took 1 h 37 min, and the whole of `make signoff` is expected to take well
-over 4 hours.
+`ROUTE_THREADS`, 8 by default. On 8 threads `route-4` held 39.6 GB in its
+first pass and 42.4 GB in its second, which leaves about 5 GB of a 48 GB
+machine without swap; 12 threads held 43.6 GB in `route-2`, with swap. Nothing
+else that needs memory should run beside it. On 8 threads the first pass took
+1 h 33 min and the second 1 h 46 min, so the whole of `make signoff` takes
+about 7 hours.
 
 ## Use
 
@@ -128,10 +135,12 @@ over 4 hours.
 |---|---|
 | `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and supply check and its run on a bad input, and the project's own sign-off scripts on their bad inputs |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow to that stage; each stage's database under `build/frs/STAGE/`, redone only when its inputs' content changes |
-| `make signoff` | every stage, the hand-off views, `signoff run signoff/frs.toml`, the IR map and the project's own checks |
+| `make signoff` | every stage, the hand-off views and their read-back, `signoff run signoff/frs.toml`, the IR map and the project's own checks |
 | `make views` | hand-off views of the final database in `build/frs/views/` |
+| `make views-read` | the views read back as the top reads them: the abstract with the technology LEF alone, the netlist flat at SS, TT and FF, and the SS model against the netlist port by port |
 | `make own-checks` | scan shift simulation, four-state reset simulation, and the targets that `signoff` does not measure |
 | `make timing STAGE=cts` | the flow's timing report of a saved stage |
+| `make clock-arrivals STAGE=cts` | every `clk` register's clock arrival at SS with its leaf buffer and gate, and the branches ranked against the mean |
 | `make picture STAGE=cts` | layout picture of a saved stage, without wires and vias, in `build/frs/STAGE/frs.png` |
 | `make model` | the Murphi models of the ring handshake and the flow bank pipeline |
 
