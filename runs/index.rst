@@ -103,7 +103,7 @@ give the tool lines, the diagnosis and the change that followed.
      - not recorded
    * - ``route-4``
      - 3a22857, ``make signoff`` from a clean checkout
-     - detailed route (third pass) when recorded; global route with repair
+     - detailed route (fourth pass) when recorded; global route with repair
      - -4.2 (global route, ``scan_en`` free)
      - -13,019.6 (global route, ``scan_en`` free)
      - +7.7 (clock tree)

@@ -9,8 +9,9 @@ route-3's pending rows for clock pin slew and slew removed, since their fixes
 are in the flow.
 
 The run had not finished when this record was written: detailed routing on 8
-threads took 1 h 33 min for its first pass and 1 h 46 min for its second, and
-its third pass was still running 5 h 15 min after the start. It has no routed
+threads took 1 h 33 min for its first pass, 1 h 46 min for its second and
+1 h 12 min for its third, and its fourth pass was still running 6 h 20 min
+after the start. It has no routed
 database and no signoff verdict yet. Its figures up to global route follow.
 
 Stages
@@ -39,9 +40,10 @@ Stages
        M6 24.7%, M7 0.1%), 1,055,324 um of wire, 50 setup buffers, 480 hold
        buffers; setup -4.2 ps with ``scan_en`` free
    * - detailed route, 8 threads
-     - not finished (3 h 40 min when this record was written)
+     - not finished (4 h 55 min when this record was written)
      - first pass 1 h 33 min with 37,668 violations, peak 39.6 GB; second pass
-       1 h 46 min with 5,251 violations, peak 42.4 GB
+       1 h 46 min with 5,251 violations, peak 42.4 GB; third pass 1 h 12 min
+       with 3,654 violations
 
 Every stage up to global route gave the same figures as route-3's, whose
 inputs differed only in the route stage's setting, so the flow repeats exactly
