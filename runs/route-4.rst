@@ -40,10 +40,10 @@ Stages
        M6 24.7%, M7 0.1%), 1,055,324 um of wire, 50 setup buffers, 480 hold
        buffers; setup -4.2 ps with ``scan_en`` free
    * - detailed route, 8 threads
-     - not finished (4 h 55 min when this record was written)
-     - first pass 1 h 33 min with 37,668 violations, peak 39.6 GB; second pass
-       1 h 46 min with 5,251 violations, peak 42.4 GB; third pass 1 h 12 min
-       with 3,654 violations
+     - 5 h 18 min (20,079 s), 40 h 52 min of CPU
+     - 0 violations after 8 passes (37,668, 5,251, 3,654, 120, 4, 1, 1, 0);
+       first pass 1 h 33 min, second 1 h 46 min, third 1 h 12 min, the rest
+       47 min; peak 42.4 GB in the second pass
 
 Every stage up to global route gave the same figures as route-3's, whose
 inputs differed only in the route stage's setting, so the flow repeats exactly
@@ -123,5 +123,7 @@ What was not run
 ----------------
 
 The ECO and final stages, the hand-off views, signoff and the project's own
-checks have not run on this flow. The views' read-back and the clock insertion
+checks had not finished when this record was written. The saved stages are
+keyed by the content of their inputs, so ``make signoff`` in the same
+checkout goes on from the ECO stage. The views' read-back and the clock insertion
 per corner were run only on development views (see the integration notes).

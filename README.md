@@ -70,9 +70,9 @@ table gives its figures.
 `route-4`, one `make signoff` from a clean checkout of commit 3a22857 on 8
 routing threads, is meant as the release run (`runs/route-4.rst`).
 It repeated route-3's stages exactly up to global route, with no overflow on
-any layer. Its detailed route on 8 threads took 1 h 33 min for the first pass,
-1 h 46 min for the second and 1 h 12 min for the third, and was in its fourth
-pass when this was written, so it has no routed database or signoff verdict yet. Its fixes for
+any layer. Its detailed route on 8 threads took 5 h 18 min and ended with no
+violation after 8 passes. The run was in its ECO stage when this was written,
+so it has no signoff verdict yet. Its fixes for
 route-2's clock pin slew and slew misses are in the flow but not yet measured
 on a routed database; route-3's global route showed both cleared.
 
@@ -125,9 +125,9 @@ Detailed routing is the memory peak of `make signoff`. It runs on
 `ROUTE_THREADS`, 8 by default. On 8 threads `route-4` held 39.6 GB in its
 first pass and 42.4 GB in its second, which leaves about 5 GB of a 48 GB
 machine without swap; 12 threads held 43.6 GB in `route-2`, with swap. Nothing
-else that needs memory should run beside it. On 8 threads its first three
-passes took 4 h 31 min, so the whole of `make signoff` takes well over
-7 hours.
+else that needs memory should run beside it. On 8 threads detailed routing
+took 5 h 18 min in `route-4`, and the stages before it 1 h 21 min, so the
+whole of `make signoff` takes about 8 hours.
 
 ## Use
 
