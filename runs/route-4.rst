@@ -44,6 +44,11 @@ Stages
      - 0 violations after 8 passes (37,668, 5,251, 3,654, 120, 4, 1, 1, 0);
        first pass 1 h 33 min, second 1 h 46 min, third 1 h 12 min, the rest
        47 min; peak 42.4 GB in the second pass
+   * - ECO
+     - about 4 min
+     - extracted, functional: setup -18.5 ps and hold -3.7 ps before; setup
+       +1.8 ps after 66 cells to SLVT, hold +3.0 ps after 16 cells one
+       threshold up (8,412 SLVT cells in all)
 
 Every stage up to global route gave the same figures as route-3's, whose
 inputs differed only in the route stage's setting, so the flow repeats exactly
