@@ -169,11 +169,11 @@ measured so far are at SS only:
      - 352.7 ps
      -
      - 468.3 ps
-   * - route-4, global route
-     - global route
-     - 432.2 ps
-     - 459.6 ps
-     - 526.8 ps
+   * - route-4, final
+     - extracted
+     - 391.6 ps
+     - 426.9 ps
+     - 488.3 ps
 
 The SRAM clock pins are clocked by their own buffers from the gate nets of
 their units and are not part of the register figures. Registers on port
@@ -418,9 +418,9 @@ Known limits
 
 The block is not signed off, and these limits stand:
 
-* The spread of ``clk`` arrivals over all registers at SS was 115.5 ps on
-  route-2's final database and is 94.6 ps on route-4's global-route database,
-  against the specification's 80 ps. Port registers are within the 30 ps
+* The spread of ``clk`` arrivals over all registers at SS is 96.7 ps on
+  route-4's final database (115.5 ps in route-2), against the specification's
+  80 ps. Port registers are within the 30 ps
   window, so the port budgets hold, but paths between distant units inside
   the block carry the spread. It is timed in the block's own setup and hold
   figures.

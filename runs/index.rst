@@ -103,7 +103,7 @@ give the tool lines, the diagnosis and the change that followed.
      - not recorded
    * - ``route-4``
      - 3a22857, ``make signoff`` from a clean checkout
-     - routed, 0 violations after 8 passes; ECO running when recorded
+     - GDS; hand-off views running when recorded
      - -4.2 (global route, ``scan_en`` free)
      - -13,019.6 (global route, ``scan_en`` free)
      - +7.7 (clock tree)

@@ -83,7 +83,8 @@ The clock skew stays open. Three changes have been made and measured against
 it: clock-gate branches balanced against the register mean by BUFx4 delay
 steps, leaf branches balanced the same way (both in the flow), and a
 north-spine region for the ingress and hash registers (a `cts-3` trial, not
-taken). `route-4`'s global-route database gives 94.6 ps, with six gate
+taken). `route-4`'s final database gives 96.7 ps at SS with extracted
+parasitics (`make targets`; 5th to 95th percentile 62.3 ps), with six gate
 branches about 60 ps late: the tree builder's own latency balancing put up to
 four delay buffers on their feeds, and the project's balance only delays early
 branches. `signoff/pending` lists it with that figure.
