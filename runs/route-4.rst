@@ -8,11 +8,22 @@ turned off (``SKIP_BUFFER_REMOVAL = 1`` for global route's repair) and
 route-3's pending rows for clock pin slew and slew removed, since their fixes
 are in the flow.
 
-The run had not finished when this record was written: detailed routing on 8
-threads took 1 h 33 min for its first pass, 1 h 46 min for its second and
-1 h 12 min for its third, and its fourth pass was still running 6 h 20 min
-after the start. It has no routed
-database and no signoff verdict yet. Its figures up to global route follow.
+Detailed routing on 8 threads took 5 h 18 min and ended with no violation,
+and the routed database was saved at 01:39, 6 h 57 min after the start. The
+ECO stage ended with setup +1.8 ps and hold +3.0 ps on its own extraction.
+Setup at +1.8 ps is 8.6 ps less than route-2's +10.4 ps, because the ECO
+stops its SLVT swaps once setup is positive. The final stage wrote the GDS at
+01:54. On the final database with extracted parasitics, ``make targets``
+(run beside the run's own views) gave::
+
+    PASS  SLVT share 4.2% of 96543 cells, 2.9% of their area (at most 32%)
+    FAIL  clock skew of clk at SS 96.7 ps, the spread of arrivals at 23404 registers (at most 80)
+          insertion delay of clk at SS 391.6 to 488.3 ps, mean 426.9
+          earliest u_merge.out_word[3][63]$_DFFE_PP_/CLK, latest g_flow_bank[0].u_bank.u_issue.q[75]$_DFF_P_/CLK
+          5th to 95th percentile 403.9 to 466.2 ps, 62.3 ps apart
+
+The run was writing its hand-off views when this record was written, so it
+has no signoff verdict yet.
 
 Stages
 ------
@@ -127,8 +138,8 @@ beside it; the analyses above ran before detailed routing started.
 What was not run
 ----------------
 
-The ECO and final stages, the hand-off views, signoff and the project's own
-checks had not finished when this record was written. The saved stages are
-keyed by the content of their inputs, so ``make signoff`` in the same
-checkout goes on from the ECO stage. The views' read-back and the clock insertion
+The hand-off views, signoff, the IR map and the project's own checks had not
+finished when this record was written. The saved stages are keyed by the
+content of their inputs, so ``make signoff`` in the same checkout goes on
+from the views. The views' read-back and the clock insertion
 per corner were run only on development views (see the integration notes).
