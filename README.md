@@ -73,7 +73,7 @@ It repeated route-3's stages exactly up to global route, with no overflow on
 any layer. Its detailed route on 8 threads took 5 h 18 min and ended with no
 violation after 8 passes. Its ECO stage, on its own extraction, took
 functional setup from -18.5 to +1.8 ps with 66 SLVT cells and hold from -3.7
-to +3.0 ps. The run was in its final stage when this was written, so it has no
+to +3.0 ps. The run was writing its hand-off views when this was written, so it has no
 signoff verdict yet. The ECO repairs setup only to zero, so route-2's margin of
 +10.4 ps is not kept. Its fixes for
 route-2's clock pin slew and slew misses are in the flow but not yet measured
