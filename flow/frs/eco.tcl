@@ -24,9 +24,12 @@ utl::info FLW 966 [format "functional setup %.1f ps" [sta::worst_slack -max]]
 # and so every wire. Cells added into the routed database (hold buffers) made the router stop
 # twice on a scan flop's SE pin left without an access point (DRT-1231), and repair_timing's own
 # threshold-voltage move crashed on the extracted parasitics, so the swaps are made here.
-for {set pass 0} {$pass < 5 && [sta::worst_slack -max] < 0} {incr pass} {
+# The target keeps 10 ps of setup slack: repaired only to zero, route-4 ended at +1.8 ps, against
+# +10.4 ps in route-2, whose margin is to be kept (hold keeps 3 ps below for the same reason).
+set setup_target 10.0
+for {set pass 0} {$pass < 5 && [sta::worst_slack -max] < $setup_target} {incr pass} {
   set cells {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 100 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} {
