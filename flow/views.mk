@@ -17,7 +17,7 @@ views_cells = $(foreach vt,$(views_vt), \
 	$(views_nldm)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .v .lef .sdc _shift.sdc _pins.csv \
-	_ss.spef _tt.spef _ff.spef _ss.lib _tt.lib _ff.lib \
+	_ss.spef _tt.spef _ff.spef _ss.lib _tt.lib _ff.lib _ss_early.lib _tt_early.lib _ff_early.lib \
 	_clocks_ss.csv _clocks_tt.csv _clocks_ff.csv)
 
 .PHONY: views
@@ -49,12 +49,13 @@ $(views_spef) &: $(VIEWS_FROM)/$(DESIGN).odb flow/views/spef.tcl $(views_kit)/rc
 	$(call views_openroad,spef,OUTPUTS='$(views_spef)' RCX_RULES=$(views_kit)/rcx_patterns.rules,-db $<,$(views_spef))
 
 # Each corner's timing is read in a session of its own. With several corners loaded, the fast
-# model gets the slow clock-to-output, which hides hold misses at the top.
+# model gets the slow clock-to-output, which hides hold misses at the top. An early library
+# (fifth argument) is written in a session of its own too.
 views_timing_inputs = $(VIEWS_FROM)/$(DESIGN).odb flow/views/load.tcl constraints/handoff.sdc $(SDC_FILES)
 views_timing = $(call views_openroad,$(1), \
 	DATABASE=$(VIEWS_FROM)/$(DESIGN).odb LIBERTY='$(strip $(call views_cells,$(2)))' \
 	MACRO_LIBERTY_DIR=$(views_nldm) SPEF=$(VIEWS)/$(DESIGN)_$(3).spef SDC=$(4) \
-	LIBRARY=$(DESIGN)_$(3) OUTPUT=$@)
+	LIBRARY=$(DESIGN)_$(3)$(if $(5),_$(5) ANALYSIS=$(5)) OUTPUT=$@)
 
 $(VIEWS)/$(DESIGN)_ss.lib: $(VIEWS)/$(DESIGN)_ss.spef flow/views/liberty.tcl $(views_timing_inputs) $(call views_cells,SS)
 	$(call views_timing,liberty,SS,ss,constraints/handoff.sdc)
@@ -64,6 +65,16 @@ $(VIEWS)/$(DESIGN)_tt.lib: $(VIEWS)/$(DESIGN)_tt.spef flow/views/liberty.tcl $(v
 
 $(VIEWS)/$(DESIGN)_ff.lib: $(VIEWS)/$(DESIGN)_ff.spef flow/views/liberty.tcl $(views_timing_inputs) $(call views_cells,FF)
 	$(call views_timing,liberty,FF,ff,constraints/handoff.sdc)
+
+# early libraries, for the top's hold analysis (read_liberty -min beside the late one)
+$(VIEWS)/$(DESIGN)_ss_early.lib: $(VIEWS)/$(DESIGN)_ss.spef flow/views/liberty.tcl $(views_timing_inputs) $(call views_cells,SS)
+	$(call views_timing,liberty,SS,ss,constraints/handoff.sdc,early)
+
+$(VIEWS)/$(DESIGN)_tt_early.lib: $(VIEWS)/$(DESIGN)_tt.spef flow/views/liberty.tcl $(views_timing_inputs) $(call views_cells,TT)
+	$(call views_timing,liberty,TT,tt,constraints/handoff.sdc,early)
+
+$(VIEWS)/$(DESIGN)_ff_early.lib: $(VIEWS)/$(DESIGN)_ff.spef flow/views/liberty.tcl $(views_timing_inputs) $(call views_cells,FF)
+	$(call views_timing,liberty,FF,ff,constraints/handoff.sdc,early)
 
 # the functional SDC with its driving cells, at the slow corner
 $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN)_ss.spef flow/views/sdc.tcl $(views_timing_inputs) $(call views_cells,SS)

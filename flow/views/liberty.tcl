@@ -19,14 +19,15 @@ set_propagated_clock [all_clocks]
 set cell [[ord::get_db_block] getName]
 write_timing_model -library_name $::env(LIBRARY) -cell_name $cell $::env(OUTPUT)
 
-# model tables: {line pin clock check edge} of each check and
-# {pin capacitance table index_line values_line} of each output table
+# model tables: {line pin clock check edge} of each check,
+# {pin capacitance table index_line values_line} of each output table and the capacitance line of each pin
 set model [open $::env(OUTPUT)]
 set lines [split [read $model] "\n"]
 close $model
 set arcs {}
 set tables {}
 set pin_arcs {}
+set capacitance_lines {}
 set pin ""
 set clock ""
 set check ""
@@ -38,6 +39,9 @@ foreach line $lines {
     set check ""
     set table ""
   } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)} $line -> capacitance]} {
+    if {$pin ne "" && ![dict exists $capacitance_lines $pin]} {
+      dict set capacitance_lines $pin $number
+    }
   } elseif {[regexp {^\s*timing\(\)} $line]} {
     set clock ""
     set check ""
@@ -132,6 +136,43 @@ foreach arc $arcs {
 }
 utl::info FLW 991 "derates carried into $corrected of [llength $arcs] setup and hold arcs"
 
+# write_timing_model takes every figure from the late analysis, and a top that reads one model
+# times its hold paths with them. The block's early analysis is faster even without derates,
+# because the kit's pin capacitance ranges give lighter loads and sharper slews along the clock
+# and data paths. The early library (ANALYSIS=early), which a top reads with read_liberty -min,
+# takes its input pin capacitances and output tables from the early analysis. Its setup and
+# hold arcs are the late library's, and a top takes its hold checks from this one.
+set analysis [expr {[info exists ::env(ANALYSIS)] ? $::env(ANALYSIS) : "late"}]
+if {$analysis ni {late early}} {
+  utl::error FLW 997 "ANALYSIS is $analysis, late or early is expected"
+}
+set properties [dict get {
+  late {cell_rise arrival_max_rise cell_fall arrival_max_fall rise_transition slew_max_rise fall_transition slew_max_fall}
+  early {cell_rise arrival_min_rise cell_fall arrival_min_fall rise_transition slew_min_rise fall_transition slew_min_fall}
+} $analysis]
+
+# input pin capacitances, early
+if {$analysis eq "early"} {
+  set scene [sta::cmd_scene]
+  set lowered 0
+  set inputs 0
+  dict for {pin number} $capacitance_lines {
+    if {[get_property [get_ports $pin] direction] ne "input"} {
+      continue
+    }
+    incr inputs
+    set net [get_nets -quiet $pin]
+    if {$net eq ""} {
+      utl::warn FLW 998 "$pin has no net of its own name, its capacitance is left as written"
+      continue
+    }
+    set value [sta::capacitance_sta_ui [$net capacitance $scene min]]
+    lset lines $number [regsub {:\s*[-0-9.eE+]+\s*;} [lindex $lines $number] [format ": %.4f;" $value]]
+    incr lowered
+  }
+  utl::info FLW 999 "$lowered of $inputs input pin capacitances taken from the early analysis"
+}
+
 # piecewise linear in a table, straight on past its ends
 proc interpolate {loads values x} {
   set last [expr {[llength $loads] - 2}]
@@ -162,7 +203,9 @@ foreach call $boundary_loads {
 # of the wire from the driver to the pin once the top loads the pin. Each output is timed again
 # with twice the boundary's load, and its tables are bent linearly from the port's own wire,
 # where they are exact, to meet that figure. The read-back at the boundary's load then sees the
-# interpolation and not the figure it was bent to.
+# interpolation and not the figure it was bent to. An early library starts from the late
+# tables, which are off at the port's own wire as well, so its tables are first moved to the
+# early figure there.
 set probes {}
 foreach table $tables {
   set pin [lindex $table 0]
@@ -179,6 +222,18 @@ foreach table $tables {
   }
   dict set probes $pin 0
 }
+
+# the early library's figures at the port's own wire, before any load
+set wire_figures {}
+if {$analysis eq "early"} {
+  foreach table $tables {
+    lassign $table pin capacitance kind
+    if {[dict get $probes $pin] > 0} {
+      dict set wire_figures "$pin $kind" [get_property [sta::find_pin $pin] [dict get $properties $kind]]
+    }
+  }
+}
+
 dict for {pin load} $probes {
   if {$load > 0} {
     set_load $load [get_ports $pin]
@@ -188,6 +243,7 @@ read_spef $::env(SPEF)
 sta::worst_slack_cmd max
 
 set bent 0
+set largest_wire 0.0
 set largest 0.0
 foreach table $tables {
   lassign $table pin capacitance kind index number
@@ -195,25 +251,32 @@ foreach table $tables {
   if {$load <= 0} {
     continue
   }
-  set property [dict get {cell_rise arrival_max_rise cell_fall arrival_max_fall
-    rise_transition slew_max_rise fall_transition slew_max_fall} $kind]
+  set property [dict get $properties $kind]
   set figure [get_property [sta::find_pin $pin] $property]
-  if {![finite $figure]} {
+  set wire_figure [expr {[dict exists $wire_figures "$pin $kind"] ? [dict get $wire_figures "$pin $kind"] : ""}]
+  if {![finite $figure] || ($analysis eq "early" && ![finite $wire_figure])} {
     utl::warn FLW 995 "$pin has no $property, its $kind table is left as written"
     continue
   }
   set loads [table_values [lindex $lines $index]]
   set values [table_values [lindex $lines $number]]
+  set wire_shift 0.0
+  if {$analysis eq "early"} {
+    set wire_shift [expr {$wire_figure - [interpolate $loads $values $capacitance]}]
+  }
   set shift [expr {$figure - [interpolate $loads $values [expr {$capacitance + $load}]]}]
-  set values [lmap x $loads value $values {expr {$value + $shift * ($x - $capacitance) / $load}}]
+  set values [lmap x $loads value $values {
+    expr {$value + $wire_shift + ($shift - $wire_shift) * ($x - $capacitance) / $load}
+  }]
   lset lines $number [with_values [lindex $lines $number] $values]
   if {[string match cell_* $kind]} {
+    set largest_wire [expr {max($largest_wire, abs($wire_shift))}]
     set largest [expr {max($largest, abs($shift))}]
   }
   incr bent
 }
-utl::info FLW 993 [format "%d of %d output tables bent to their port wires, delays by up to %.1f ps at twice the boundary load" \
-  $bent [llength $tables] $largest]
+utl::info FLW 993 [format "%d of %d output tables bent to their port wires in the %s analysis, delays by up to %.1f ps at the port wire and %.1f ps at twice the boundary load" \
+  $bent [llength $tables] $analysis $largest_wire $largest]
 
 set model [open $::env(OUTPUT) w]
 puts -nonewline $model [join $lines "\n"]

@@ -1,5 +1,5 @@
-# usage: READ_SIDE=block READ_SPEF=... or READ_SIDE=model READ_MODEL=... READ_WRAPPER=... READ_BLOCK_FIGURES=...
-#   READ_TABLE=..., with READ_LIBERTY=... READ_NETLIST=... READ_SDC=... READ_DESIGN=... READ_FIGURES=...
+# usage: READ_SIDE=block READ_SPEF=... or READ_SIDE=model READ_MODEL=... READ_EARLY_MODEL=... READ_WRAPPER=...
+#   READ_BLOCK_FIGURES=... READ_TABLE=..., with READ_LIBERTY=... READ_NETLIST=... READ_SDC=... READ_DESIGN=... READ_FIGURES=...
 #   sta -no_init -exit ports.tcl
 source [file dirname [info script]]/read.tcl
 set part "ports"
@@ -11,9 +11,9 @@ if {$side eq "block"} {
   require READ_SPEF
   require_files [concat $::env(READ_LIBERTY) $::env(READ_NETLIST) $::env(READ_SPEF) $::env(READ_SDC)]
 } else {
-  require {READ_MODEL READ_WRAPPER READ_BLOCK_FIGURES READ_TABLE}
-  require_files [concat $::env(READ_LIBERTY) $::env(READ_NETLIST) $::env(READ_MODEL) $::env(READ_SDC) \
-    $::env(READ_BLOCK_FIGURES)]
+  require {READ_MODEL READ_EARLY_MODEL READ_WRAPPER READ_BLOCK_FIGURES READ_TABLE}
+  require_files [concat $::env(READ_LIBERTY) $::env(READ_NETLIST) $::env(READ_MODEL) $::env(READ_EARLY_MODEL) \
+    $::env(READ_SDC) $::env(READ_BLOCK_FIGURES)]
 }
 
 # table interpolation and rounding keep a faithful model within about 1 ps of the netlist
@@ -40,9 +40,13 @@ if {$side eq "block"} {
   puts $wrapper "endmodule"
   close $wrapper
 
+  # the late model for setup and the early one for hold, as a top reads them
   read_libraries $::env(READ_LIBERTY)
   read_step "model not read" {
-    read_liberty $::env(READ_MODEL)
+    read_liberty -max $::env(READ_MODEL)
+  }
+  read_step "early model not read or not matching the model" {
+    read_liberty -min $::env(READ_EARLY_MODEL)
   }
   read_step "model not linked in [file tail $::env(READ_WRAPPER)]" {
     read_verilog $::env(READ_WRAPPER)

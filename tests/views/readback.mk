@@ -16,23 +16,23 @@ readback_lef = env READ_TECH_LEF=$(readback_tech_lef) READ_LEF=$(1) READ_PINS=$(
 readback_flat = env READ_CORNER=$(1) READ_LIBERTY='$(call readback_liberty,$(1))' READ_NETLIST=$(2) \
 	READ_SPEF=$(3) READ_SDC=$(4) READ_DESIGN=$(DESIGN) sta -no_init -no_splash -exit tests/views/flat.tcl
 
-# model against block at SS, with netlist, SPEF, model, SDC and a folder for figures and tables
+# model against block at SS, with netlist, SPEF, model, early model, SDC and a folder for figures and tables
 readback_block = env READ_SIDE=block READ_LIBERTY='$(call readback_liberty,SS)' READ_NETLIST=$(1) \
-	READ_SPEF=$(2) READ_SDC=$(4) READ_DESIGN=$(DESIGN) READ_FIGURES=$(5)/ports_block.csv \
+	READ_SPEF=$(2) READ_SDC=$(5) READ_DESIGN=$(DESIGN) READ_FIGURES=$(6)/ports_block.csv \
 	sta -no_init -no_splash -exit tests/views/ports.tcl
 readback_model = env READ_SIDE=model READ_LIBERTY='$(call readback_liberty,SS)' READ_NETLIST=$(1) \
-	READ_MODEL=$(3) READ_SDC=$(4) READ_DESIGN=$(DESIGN) READ_FIGURES=$(5)/ports_model.csv \
-	READ_WRAPPER=$(5)/$(DESIGN)_top.v READ_BLOCK_FIGURES=$(5)/ports_block.csv READ_TABLE=$(5)/ports_ss.csv \
+	READ_MODEL=$(3) READ_EARLY_MODEL=$(4) READ_SDC=$(5) READ_DESIGN=$(DESIGN) READ_FIGURES=$(6)/ports_model.csv \
+	READ_WRAPPER=$(6)/$(DESIGN)_top.v READ_BLOCK_FIGURES=$(6)/ports_block.csv READ_TABLE=$(6)/ports_ss.csv \
 	sta -no_init -no_splash -exit tests/views/ports.tcl
-readback_ports = { $(call readback_step,ports block,$(call readback_block,$(1),$(2),$(3),$(4),$(5)),$(5)/ports_block.log) \
-	&& $(call readback_step,ports model,$(call readback_model,$(1),$(2),$(3),$(4),$(5)),$(5)/ports_model.log); }
+readback_ports = { $(call readback_step,ports block,$(call readback_block,$(1),$(2),$(3),$(4),$(5),$(6)),$(6)/ports_block.log) \
+	&& $(call readback_step,ports model,$(call readback_model,$(1),$(2),$(3),$(4),$(5),$(6)),$(6)/ports_model.log); }
 
 # A part passes only when its tool exits cleanly, prints its own PASS line and no FAIL line.
 readback_step = { $(2) > $(3) 2>&1; code=$$?; grep -E '^(PASS|FAIL|      |$(1) (PASS|FAIL)$$$$)' $(3); \
 	if [ $$code -eq 0 ] && grep -qx '$(1) PASS' $(3) && ! grep -q '^FAIL' $(3); then true; \
 	else grep -qx '$(1) FAIL' $(3) || { echo "FAIL  $(1) stopped without a verdict (exit $$code), see $(3)"; tail -n 5 $(3); }; false; fi; }
 
-.PHONY: views-read views-lef-rejects views-flat-rejects views-model-rejects
+.PHONY: views-read views-lef-rejects views-flat-rejects views-model-rejects views-early-rejects
 
 views-read:
 	@mkdir -p $(READBACK); status=0; \
@@ -42,10 +42,11 @@ views-read:
 	echo "== flat netlist at $(corner)"; \
 	$(call readback_step,flat $(corner),$(call readback_flat,$(corner),$(VIEWS)/$(DESIGN).v,$(VIEWS)/$(DESIGN)_$(call readback_lower,$(corner)).spef,$(VIEWS)/$(DESIGN).sdc),$(READBACK)/flat_$(call readback_lower,$(corner)).log) || status=1;) \
 	echo "== model against block at SS"; \
-	$(call readback_ports,$(VIEWS)/$(DESIGN).v,$(VIEWS)/$(DESIGN)_ss.spef,$(VIEWS)/$(DESIGN)_ss.lib,$(readback_sdc),$(READBACK)) || status=1; \
+	$(call readback_ports,$(VIEWS)/$(DESIGN).v,$(VIEWS)/$(DESIGN)_ss.spef,$(VIEWS)/$(DESIGN)_ss.lib,$(VIEWS)/$(DESIGN)_ss_early.lib,$(readback_sdc),$(READBACK)) || status=1; \
 	if [ $$status -eq 0 ]; then echo "views-read PASS"; else echo "views-read FAIL"; exit 1; fi
 
-# bad cases: a pin off its edge, outputs without a budget, a model with a doctored setup arc
+# bad cases: a pin off its edge, outputs without a budget, a model with a doctored setup arc and
+# an early model with a doctored clock-to-output arc
 views-lef-rejects:
 	$(call rejects,views-lef,desc_ready at .* does not touch the north edge,$(call readback_step,lef,$(call readback_lef,tests/cases/readback_off_edge.lef,tests/cases/readback_pins.csv,tests/cases/readback_block.v,30 20),$(CHECKS_BUILD)/cases/readback_lef.log))
 
@@ -54,4 +55,8 @@ views-flat-rejects:
 
 views-model-rejects:
 	@mkdir -p $(CHECKS_BUILD)/cases/readback
-	$(call rejects,views-model,^FAIL  pt_in setup slack differs by -40.00,$(call readback_ports,tests/cases/readback_block.v,tests/cases/readback_block.spef,tests/cases/readback_block_ss.lib,tests/cases/readback_block.sdc,$(CHECKS_BUILD)/cases/readback))
+	$(call rejects,views-model,^FAIL  pt_in setup slack differs by -40.00,$(call readback_ports,tests/cases/readback_block.v,tests/cases/readback_block.spef,tests/cases/readback_block_ss.lib,tests/cases/readback_block_ss_early.lib,tests/cases/readback_block.sdc,$(CHECKS_BUILD)/cases/readback))
+
+views-early-rejects:
+	@mkdir -p $(CHECKS_BUILD)/cases/readback_early
+	$(call rejects,views-early,^FAIL  desc_ready hold slack differs by +28.50,$(call readback_ports,tests/cases/readback_block.v,tests/cases/readback_block.spef,tests/cases/readback_block_ss_clean.lib,tests/cases/readback_optimistic_hold_ss_early.lib,tests/cases/readback_block.sdc,$(CHECKS_BUILD)/cases/readback_early))
