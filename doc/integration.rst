@@ -310,7 +310,11 @@ and ``make signoff`` adds the IR map after its sign-off run.
        obstructions
    * - Liberty
      - ``frs_ss.lib``, ``frs_tt.lib``, ``frs_ff.lib``
-     - one file per corner (SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C)
+     - late library, one file per corner (SS 0.63 V 100 C, TT 0.7 V 25 C,
+       FF 0.77 V 0 C), read with ``read_liberty -max``
+   * - Liberty, early
+     - ``frs_ss_early.lib``, ``frs_tt_early.lib``, ``frs_ff_early.lib``
+     - early library of each corner, read with ``read_liberty -min``
    * - netlist
      - ``frs.v``
      - final Verilog netlist with scan chains, without fill, tap and decap cells
@@ -339,7 +343,18 @@ and ``make signoff`` adds the IR map after its sign-off run.
 
 Each Liberty file is written with only its own corner loaded, because a session
 with several corners gives the fast view the slow corner's clock-to-output and
-would hide hold misses at the top. The SDC used for the Liberty views sets no
+would hide hold misses at the top. Each corner has two libraries with the same
+pins and arcs. The late library takes its figures from the block's late
+analysis. The early library takes its clock-to-output tables and input pin
+capacitances from the early analysis, which is faster even without derates,
+because the cells' pin capacitances are given as ranges and the early analysis
+takes the low end, so loads are lighter and slews sharper along the clock and
+data paths (11 to 13 ps of clock insertion and 3 to 4 ps of clock-to-output at
+SS). The top reads the early library with OpenSTA's ``read_liberty -min``
+beside the late one read with ``-max``. Its hold analysis and the model's hold
+checks then use the early library, and its setup analysis uses the late one.
+Read with the late library alone, the model's output hold was optimistic by
+13.5 to 21.2 ps at SS on route-4's views. The SDC used for the Liberty views sets no
 driving cell, so the views carry the block's own input timing and the top
 supplies the real drivers. The scan paths are timed as well, because
 ``scan_en`` is left free as in the flow.
@@ -386,7 +401,8 @@ logs and tables into ``build/frs/views/readback/``.
      - every view read and linked without a warning, no endpoint without a
        setup check, worst setup and hold slack reported
    * - model against block
-     - OpenSTA at SS, the model ``frs_ss.lib`` in a wrapper against the flat
+     - OpenSTA at SS, the model (``frs_ss.lib`` with ``-max`` and
+       ``frs_ss_early.lib`` with ``-min``) in a wrapper against the flat
        netlist with its SPEF, under the same port constraints without
        driving cells
      - worst setup and hold slack of each port group within 3 ps of the
@@ -426,10 +442,9 @@ The block is not signed off, and these limits stand:
   figures.
 * The SRAM views are typical only. The SRAM paths at SS and FF, the SRAM
   share of the power and every IR figure that rests on it are estimates.
-* The Liberty models take one table per arc from the late analysis. At the
-  outputs their hold figures are optimistic by up to 19.2 ps at SS
-  against the block's own early timing, so the top should keep that margin
-  on hold paths from the block's outputs or time the block flat.
+* The early libraries must be read with ``read_liberty -min``. A top that
+  reads only the late libraries sees hold at the block's outputs up to
+  21.2 ps better than the block's own early timing (route-4's views at SS).
 * The models' setup and hold arcs carry the block's own derates, while their
   clock-to-output arcs are written without derates and take the top's.
 * ``scan_en`` is timed by the flow at the functional period, and that timing

@@ -22,8 +22,40 @@ stops its SLVT swaps once setup is positive. The final stage wrote the GDS at
           earliest u_merge.out_word[3][63]$_DFFE_PP_/CLK, latest g_flow_bank[0].u_bank.u_issue.q[75]$_DFF_P_/CLK
           5th to 95th percentile 403.9 to 466.2 ps, 62.3 ps apart
 
-The run was writing its hand-off views when this record was written, so it
-has no signoff verdict yet.
+The session stopped the run while signoff was under way, with its views
+written. ``make signoff`` in the same checkout, started again the next day,
+went on from the sign-off run itself, since every stage and view was up to
+date by content, and ended::
+
+    SIGNOFF FAIL frs (not signed off): 26 passed; failed: slack, clocks, electrical, record;
+      not applicable: frozen, antenna, levels, faults
+    fail setup/func/SS: -0.005209 ns (at least 0), dec_ready to u_merge.out_word[1][61]$_DFFE_PP_/D;
+      23 of 49169 endpoints miss, by 0.07696 ns in all
+    fail port_skew/func/SS/clk: 0.054046 ns (at most 0.05), g_flow_bank[0].u_bank.u_read.q[46]$_DFF_P_/CLK
+      at 0.4738, mean 0.4198; 2 of 1776 port registers over
+    fail slew/func/SS: 42 pins over; worst _105787_/A 0.3345 ns (at most 0.32)
+    fail slew/func/FF: 50 pins over; worst _105787_/A 0.3611 ns (at most 0.32)
+    fail power_mw: 54.979, recorded as 53.714 (within 1.07)
+
+Each miss has its own cause:
+
+* Setup. The ECO's own timer read +1.8 ps and signoff -5.2 ps on the
+  ``dec_ready`` paths into the merge. The ECO repaired only to zero, so it left
+  nothing for the difference. route-5 repairs to +10 ps.
+* Port skew. The registers of flow bank 0's read branch are among the six late
+  gate branches of the skew analysis below, and two of them are port
+  registers, 54.0 ps after the mean against 50 ps.
+* Slew. Six nets from placement repair buffers (a BUFx10 with 104 AND2 loads
+  of flow bank 2's SRAM write data, and five like it with 53 to 122 loads)
+  reach 334.5 ps at SS and 361.1 ps at FF at their far pins. The driver's own
+  output slew is 96 ps, so the wire makes the rest. Global route had estimated
+  every pin under 320 ps.
+* Record. Power rose 2.4% against route-2's record (54.98 mW against 53.71 mW),
+  with 2,656 hold buffers and 1,244 long-wire buffers more than route-2 had.
+
+Drop on the power-virus run was 1.06% (7.4 mV) against 2.4%. Hold was +3.2 ps
+at FF and +8.4 ps at SS, and DRC and LVS were clean. The project's own checks
+gave the skew of 96.7 ps above, SLVT 4.2%, and passed every other item.
 
 Stages
 ------
@@ -138,8 +170,5 @@ beside it; the analyses above ran before detailed routing started.
 What was not run
 ----------------
 
-The hand-off views, signoff, the IR map and the project's own checks had not
-finished when this record was written. The saved stages are keyed by the
-content of their inputs, so ``make signoff`` in the same checkout goes on
-from the views. The views' read-back and the clock insertion
-per corner were run only on development views (see the integration notes).
+The view read-back was not part of ``make signoff`` at commit 3a22857, and the
+views of this run were not read back. route-5 reads back its own views.

@@ -24,9 +24,9 @@ utl::info FLW 966 [format "functional setup %.1f ps" [sta::worst_slack -max]]
 # and so every wire. Cells added into the routed database (hold buffers) made the router stop
 # twice on a scan flop's SE pin left without an access point (DRT-1231), and repair_timing's own
 # threshold-voltage move crashed on the extracted parasitics, so the swaps are made here.
-# The target keeps 10 ps of setup slack: repaired only to zero, route-4 ended at +1.8 ps, against
-# +10.4 ps in route-2, whose margin is to be kept (hold keeps 3 ps below for the same reason).
-set setup_target 10.0
+# This timer reads setup 5 to 7 ps better than signoff does (route-4: +1.8 against -5.2 ps,
+# route-5: +12.1 against +7.0 ps), so the swaps go on to 18 ps, for about 11 ps at signoff.
+set setup_target 18.0
 for {set pass 0} {$pass < 5 && [sta::worst_slack -max] < $setup_target} {incr pass} {
   set cells {}
   foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 100 -endpoint_path_count 1] {
@@ -75,8 +75,9 @@ proc setup_slack_after {cell} {
   }
   return $worst
 }
-# The target leaves 3 ps for the difference between this timer and sign-off's.
-set hold_target 3.0
+# The target leaves 5 ps for the difference between this timer and signoff's (route-5: +3.0 ps
+# here, +3.3 ps at FF in signoff; route-2 had +4.8 ps).
+set hold_target 5.0
 set hold_swaps 0
 for {set pass 0} {$pass < 5 && [sta::worst_slack -min] < $hold_target} {incr pass} {
   # the paths are read in full first: a slack query updates timing and frees them
