@@ -103,10 +103,19 @@ give the tool lines, the diagnosis and the change that followed.
      - not recorded
    * - ``route-4``
      - 3a22857, ``make signoff`` from a clean checkout
-     - GDS; hand-off views running when recorded
-     - -4.2 (global route, ``scan_en`` free)
-     - -13,019.6 (global route, ``scan_en`` free)
-     - +7.7 (clock tree)
+     - signoff, ``SIGNOFF FAIL``: setup, port skew, slew, record
+     - -5.2 (signoff, SS)
+     - -77.0 (signoff, SS)
+     - +3.2 (signoff, FF)
      - 0 on every layer
-     - 0 (router)
-     - not recorded
+     - 0 (router and DRC deck)
+     - 15,665 (placed cells)
+   * - ``route-5``
+     - 6fe66d3, ``make signoff`` from a clean checkout on route-4's routed stages
+     - signoff, ``SIGNOFF FAIL``: port skew, slew, record
+     - +7.0 (signoff, SS)
+     - 0
+     - +3.3 (signoff, FF)
+     - 0 on every layer
+     - 0 (router and DRC deck)
+     - 15,665 (placed cells)
