@@ -119,3 +119,12 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - 0 (router and DRC deck)
      - 15,665 (placed cells)
+   * - ``cts-4``
+     - trials on route-4's placement, not detailed-routed
+     - clock tree and repair, then global route and repair for trial late-2
+     - -1.1 (global route, ``scan_en`` free)
+     - not recorded
+     - +10.0 (global route repair)
+     - 0 on every layer
+     - not run
+     - not recorded

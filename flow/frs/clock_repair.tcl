@@ -260,6 +260,127 @@ proc balance {branches step mean} {
   return $changed
 }
 
+# Late branches. The tree builder's latency balancing (CTS-0033) puts BUFx8 delay buffers ahead of
+# branches that its own estimate calls early, and in route-4 six gate branches behind them came
+# out 45 to 60 ps late, which delay steps cannot undo. A late branch's pin is moved above its
+# nearest delay buffer, unless a register under that pin would then arrive over 20 ps early.
+# Taking the buffers out instead lowered the mean and left the undelayed branches late (cts-4).
+proc registers_under {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "CLK"} {
+          lappend found [get_pins "[$inst getName]/CLK"]
+        } elseif {([string match BUF* $master] || [string match HB* $master]) && $pin eq "A"} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        }
+      }
+    }
+    set nets [lsearch -all -inline -not -exact $next NULL]
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the pin just below the nearest delay buffer above a branch's input, as {pin buffer}
+proc below_delay_buffer {inst input} {
+  set pin [$inst findITerm $input]
+  while {[set net [$pin getNet]] ne "NULL" && [set driver [driver_of $net]] ne ""} {
+    if {[string match delaybuf_* [$driver getName]]} {
+      return [list $pin $driver]
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      break
+    }
+    set pin [$driver findITerm A]
+  }
+  return ""
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+proc pull_in_late {branches round mean} {
+  set moves {}
+  foreach branch $branches {
+    lassign $branch inst output input
+    set registers [registers_below [[$inst findITerm $output] getNet]]
+    if {[llength $registers] == 0 || [mean_arrival $registers] - $mean <= 15.0} {
+      continue
+    }
+    set found [below_delay_buffer $inst $input]
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found pin buffer
+    set key "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    if {[dict exists $moves $key]} {
+      continue
+    }
+    set gain [expr {[pin_arrival $buffer Y] - [pin_arrival $buffer A]}]
+    set under [registers_under [$pin getNet]]
+    set earliest 1e9
+    foreach register $under {
+      set earliest [expr {min($earliest, [get_property $register arrival_max_rise])}]
+    }
+    if {$earliest - $gain - $mean >= -20.0} {
+      dict set moves $key [list $pin $buffer]
+    }
+  }
+  dict for {key move} $moves {
+    lassign $move pin buffer
+    set above [[$buffer findITerm A] getNet]
+    $pin disconnect
+    $pin connect $above
+    set loads 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+  utl::info FLW 959 [format "round %d: %d late branches moved above a delay buffer, against a mean of %.1f ps" \
+    $round [dict size $moves] $mean]
+  return [dict size $moves]
+}
+
+set branches {}
+foreach gate [instances_of ICG*] {
+  lappend branches [list $gate GCLK CLK]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_clock_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+    lappend branches [list $inst Y A]
+  }
+}
+set mean [mean_arrival [register_clock_pins]]
+for {set round 0} {$round < 4 && [pull_in_late $branches $round $mean] > 0} {incr round} {
+  estimate_parasitics -placement
+}
+
 set gates {}
 foreach gate [instances_of ICG*] {
   lappend gates [list $gate GCLK]
