@@ -106,10 +106,10 @@ uncertainty (30 ps). A descriptor input, for example, leaves the block
      - 550 ps
 
 ``desc_ready``, ``dec_valid``, ``dec_data``, ``ring_out_*`` and ``pt_out`` are
-driven directly by registers. Registers on port paths lie within 30 ps of the
-block's mean clock arrival, and the Liberty views give the block's clock
-latency, so the top's tree can balance the ``clk`` pin of each copy against its
-neighbours. ``slice_id`` must be tied to a different value (0 to 7) in each
+driven directly by registers. Registers on port paths lie within 36.2 ps of
+the block's mean clock arrival at SS without derates (see Clocks), and the
+Liberty views give the block's clock latency, so the top's tree can balance the
+``clk`` pin of each copy against its neighbours. ``slice_id`` must be tied to a different value (0 to 7) in each
 copy.
 
 Pass-through pin order
@@ -152,34 +152,78 @@ count from each copy's mean register arrival. ``ring_clk`` is asynchronous to
 The insertion delay is the arrival of the rising edge at the register clock
 pins, measured from the clock pin of the block without derates. The views
 give it at SS, TT and FF on the final database with its extracted parasitics
-(``frs_clocks_ss.csv``, ``frs_clocks_tt.csv`` and ``frs_clocks_ff.csv``).
-Those files have not yet been written from a release database. The figures
-measured so far are at SS only:
+(``frs_clocks_ss.csv``, ``frs_clocks_tt.csv`` and ``frs_clocks_ff.csv``). For
+release 1.0 (route-6) they are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Database
-     - Parasitics
+   * - Corner
+     - Clock
+     - Sinks
      - Earliest
      - Mean
      - Latest
-   * - route-2, final
-     - extracted
-     - 352.7 ps
+     - Port registers from the mean
+   * - SS
+     - ``clk``
+     - 23,404 registers
+     - 358.2 ps
+     - 394.4 ps
+     - 456.5 ps
+     - 36.2 ps
+   * - TT
+     - ``clk``
+     - 23,404 registers
+     - 269.9 ps
+     - 293.3 ps
+     - 337.1 ps
+     - 23.4 ps
+   * - FF
+     - ``clk``
+     - 23,404 registers
+     - 213.1 ps
+     - 234.9 ps
+     - 269.7 ps
+     - 25.7 ps
+   * - SS
+     - ``clk``
+     - 11 SRAM clock pins
+     - 270.8 ps
+     - 328.6 ps
+     - 417.6 ps
      -
-     - 468.3 ps
-   * - route-4, final
-     - extracted
-     - 391.6 ps
-     - 426.9 ps
-     - 488.3 ps
+   * - SS
+     - ``ring_clk``
+     - 136 registers
+     - 128.2 ps
+     - 130.2 ps
+     - 132.7 ps
+     - 2.5 ps
+   * - TT
+     - ``ring_clk``
+     - 136 registers
+     - 93.7 ps
+     - 95.5 ps
+     - 98.1 ps
+     - 2.6 ps
+   * - FF
+     - ``ring_clk``
+     - 136 registers
+     - 74.1 ps
+     - 75.9 ps
+     - 78.5 ps
+     - 2.7 ps
 
-The SRAM clock pins are clocked by their own buffers from the gate nets of
-their units and are not part of the register figures. Registers on port
-paths were within the 30 ps window around the mean that the port budgets
-assume in route-2 (signoff's clocks check). The spread over all ``clk``
-registers at SS misses the specification's 80 ps (see Known limits).
+The top balances its ``clk`` tree to each copy's mean, since the port budgets
+count from it. The SRAM clock pins are clocked by their own buffers from the
+gate nets of their units and are not part of the register figures.
+
+The spread over all ``clk`` registers misses the specification's 80 ps, and
+two port registers of flow bank 0's read branch miss signoff's port skew limit
+of 50 ps (54.3 ps with signoff's derates, 36.2 ps without). Both are open in
+release 1.0 (see Known limits). Paths between the block's ports and the top
+carry that offset, and the block's own timing of its port paths includes it.
 
 Resets and power-up
 -------------------
@@ -229,11 +273,12 @@ scan chain list (``build/frs/place/scan_chains.txt``).
 
 ``scan_en`` must be held low in function, and signoff times the ``func``
 mode with it held at 0. The flow times it at the functional period from an
-input delay of 200 ps, so that the top may switch it within one ``clk`` cycle
-of the shift. In route-3 that timing did not close: the ring node's scan
-flops fall under the one-cycle bound between ``clk`` and ``ring_clk`` that the
-handshake's constraint sets (-1.6 ps at global route), and the tree into the
-clock gates has about 417 ps.
+input delay of 200 ps, without a multicycle path, so that the top may switch
+it within one ``clk`` cycle of the shift. In release 1.0 that timing closes in
+the flow's own ECO timing (+5.9 ps) and misses by 1.5 ps in OpenSTA on the
+views (a scan flop's SE pin in dedup bank 2). The top should therefore switch
+``scan_en`` at least one ``clk`` cycle before the first shift edge and after
+the last one.
 
 Ring
 ----
@@ -273,10 +318,11 @@ an estimate, as derived in the design specification, and so is every drop
 figure that rests on it.
 
 The supply pins are the M9 straps, VDD and VSS, in the LEF abstract. On the
-power-virus run at TT the block drew 53.7 mW in route-2, 21.3 mW of it the
-SRAMs' estimate, so eight copies draw about 430 mW before the top's own logic.
-The drop at that power was 0.93% on VDD and 0.92% on VSS, against the 2.4%
-limit.
+power-virus run at TT the block of release 1.0 draws 55.0 mW, 21.3 mW of it the
+SRAMs' estimate, so eight copies draw about 440 mW before the top's own logic.
+The drop at that power is 1.06% (7.38 mV) on VDD, worst at flow bank 0's SRAM
+clock buffer, and 0.84% (5.85 mV) on VSS, against the 2.4% limit. The IR map
+(``ir_map.png``, ``ir_map.csv``) shows both rails over the block.
 
 Routing over the block
 ----------------------
@@ -413,33 +459,116 @@ edge at the ``clk`` pin, since the model has no registers whose mean arrival
 the block's SDC could use, so its slacks are for comparison only and are not
 the block's sign-off figures.
 
-The views of a release database have not been read back yet. The read-back
-was run on development views written from route-3's clock-tree database with
-parasitics estimated from placement, with these results:
+The views of release 1.0 (route-6) were read back by ``make views-read``
+inside its ``make signoff``, with these results:
 
 * The abstract passed every item: 1,534 signal pins (577 on M6 on each of
   the west and east edges, 178 on M5 on the north edge and 202 on M5 on the
   south edge) and 31 M9 supply pins each for VDD and VSS.
-* The flat netlist passed at every corner with no unconstrained endpoint.
-  Two endpoints have their hold check removed by the written false path from
-  the asynchronous reset pins into their synchronizers' first stages
-  (``u_rst_sync.stage1`` and ``u_ring_rst_sync.stage1``), and are listed.
-* The model matched the block within 0.0 ps at every input group for setup
-  and hold, and within 1.2 ps at every output group for setup. Output hold
-  failed at all four output groups, the model being optimistic by 14.7 to
-  19.2 ps (see Known limits).
+* The flat netlist passed at every corner with no unconstrained endpoint. Two
+  endpoints have their hold check removed by the written false path from the
+  asynchronous reset pins into their synchronizers' first stages
+  (``u_rst_sync.stage1`` and ``u_ring_rst_sync.stage1``), and are listed. The
+  worst slacks under ``frs.sdc``, which leaves ``scan_en`` free and times it
+  at the functional period, were:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - Worst setup
+       - Worst hold
+     * - SS
+       - -1.5 ps (``scan_en`` into a scan flop's SE pin)
+       - 11.9 ps
+     * - TT
+       - 148.6 ps
+       - 10.3 ps
+     * - FF
+       - 217.4 ps
+       - 5.5 ps
+
+  With ``scan_en`` held at 0, as in function, the worst setup at SS is
+  +19.1 ps, at a clock gate's enable in flow bank 4.
+* The model matched the block within 1.5 ps at every port group. Slacks are
+  counted from the clock's edge at the ``clk`` pin and are for comparison
+  only:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Port group
+       - Setup, model
+       - Setup, block
+       - Hold, model
+       - Hold, block
+     * - ``desc_*`` in
+       - 518.01 ps
+       - 518.01 ps
+       - -365.94 ps
+       - -365.94 ps
+     * - ``dec_ready``
+       - 529.00 ps
+       - 529.00 ps
+       - -304.49 ps
+       - -304.49 ps
+     * - ``ring_in_*``
+       - 5,476.69 ps
+       - 5,476.68 ps
+       - -77.94 ps
+       - -77.94 ps
+     * - ``pt_in``
+       - 573.16 ps
+       - 573.16 ps
+       - -294.04 ps
+       - -294.04 ps
+     * - ``desc_ready``
+       - -350.37 ps
+       - -348.91 ps
+       - 750.66 ps
+       - 749.43 ps
+     * - ``dec_valid``, ``dec_data``
+       - -134.10 ps
+       - -134.80 ps
+       - 483.54 ps
+       - 484.01 ps
+     * - ``ring_out_*``
+       - 5,591.14 ps
+       - 5,590.93 ps
+       - 279.75 ps
+       - 279.78 ps
+     * - ``pt_out``
+       - -258.13 ps
+       - -258.17 ps
+       - 487.18 ps
+       - 486.42 ps
+
+  The pass-through's middle stage, between its two register columns, has
+  465.13 ps of setup and 44.39 ps of hold slack in the block. The negative
+  input hold and output setup figures come from counting the budgets from the
+  ideal edge, which leaves out the block's clock insertion of about 394 ps at
+  SS. In the block's own constraints, which count from the mean register
+  arrival, every port path meets setup and hold in signoff.
+
+Not checked: the GDS against the abstract, the TT and FF models against the
+block (the read-back compares the SS model only), and the shift mode's SDC.
 
 Known limits
 ------------
 
-The block is not signed off, and these limits stand:
+The block is not signed off. Release 1.0 has these open items and limits:
 
 * The spread of ``clk`` arrivals over all registers at SS is 96.7 ps on
-  route-4's final database (115.5 ps in route-2), against the specification's
-  80 ps. Port registers are within the 30 ps
-  window, so the port budgets hold, but paths between distant units inside
-  the block carry the spread. It is timed in the block's own setup and hold
-  figures.
+  the release database (``make targets``, extracted; 115.5 ps in route-2),
+  against the specification's 80 ps, and two port registers of flow bank 0's
+  read branch are 54.3 ps after the mean in signoff, against its 50 ps. The
+  top balances to the mean of the clocks view. Paths between distant units
+  inside the block carry the spread, and the block's own setup and hold
+  figures include it.
+* 42 pins at SS exceed the 320 ps slew limit, up to 334.5 ps (361.1 ps at
+  FF). They are the loads of six placement-repair nets on SRAM write-data
+  gates inside the block, and no port is among them. Timing includes the
+  slower edges.
 * The SRAM views are typical only. The SRAM paths at SS and FF, the SRAM
   share of the power and every IR figure that rests on it are estimates.
 * The early libraries must be read with ``read_liberty -min``. A top that
@@ -447,7 +576,7 @@ The block is not signed off, and these limits stand:
   21.2 ps better than the block's own early timing (route-4's views at SS).
 * The models' setup and hold arcs carry the block's own derates, while their
   clock-to-output arcs are written without derates and take the top's.
-* ``scan_en`` is timed by the flow at the functional period, and that timing
-  does not close (see Scan). signoff holds ``scan_en`` constant in
-  both modes, so the top must settle it before a shift starts and hold it
-  low in function.
+* ``scan_en`` timed at the functional period misses by 1.5 ps in the views'
+  flat timing (see Scan). signoff holds ``scan_en`` constant in both modes,
+  so the top must settle it before a shift starts and hold it low in
+  function.

@@ -128,3 +128,12 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - not run
      - not recorded
+   * - ``route-6``
+     - cdd2828 (release 1.0), ``make signoff`` from a clean checkout on route-4's routed stages
+     - signoff, ``SIGNOFF OPEN``: port skew and slew open; ``--release`` FAIL on both
+     - +19.1 (signoff, SS)
+     - 0
+     - +5.5 (signoff, FF)
+     - 0 on every layer
+     - 0 (router and DRC deck)
+     - 15,665 (placed cells)

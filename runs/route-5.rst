@@ -115,8 +115,11 @@ routing stopped after its first tenth::
 
 The flop stands at (126.5, 8.4) um, far from every new buffer, and its
 ``scan_en`` leaf net kept its wires, as route-1's ECO with hold buffers had
-seen. The step is not in the flow. Routing that net again from its guides
-was started as a second try after this record was written.
+seen. A second try on the same database, with that net's wires taken out
+too so that it was routed again from its guides, got past that point: the
+first pass reached 30% with 1,382 violations and no DRT-1231 after 20 min. It
+was stopped there to leave memory for the release run (about 29 GB on 6
+threads, with pin access alone taking 21 min). The step is not in the flow.
 
 The project's own checks
 ------------------------

@@ -10,44 +10,52 @@ own 100 MHz clock reaches the registers. The block `frs` is implemented flat in
 ASAP7 for 1.0 GHz at the slow corner, with 11 SRAM macros (six flow banks, four
 dedup banks and the copy-map).
 
-| Placement and clock tree, `route-3` | Static IR drop, `route-2` |
-|---|---|
-| ![Macros, cells, pass-through columns and pins after the clock tree of route-3, without wires](runs/route-3-cts.png) | ![IR drop map of route-2 at the power-virus power](runs/route-2-ir.png) |
+Release 1.0 is made from commit cdd2828 and its run `route-6`. **The block is
+not signed off**: its `make signoff` ends `SIGNOFF OPEN` with two signoff
+items of the open list below unmet, `signoff run --release` ends
+`SIGNOFF FAIL` on the same two, and the clock skew misses the project's own
+check. The chip top must allow for them, as the integration notes say.
 
-The picture is drawn by `make picture STAGE=cts` without wires and vias, so
-that the supply straps do not cover the cells.
+| Final layout, `route-6` | Static IR drop, `route-6` |
+|---|---|
+| ![Macros, placed cells, pass-through columns and pins of route-6's final database, without wires, vias and fill](runs/route-6.png) | ![IR drop map of route-6 at the power-virus power](runs/route-6-ir.png) |
+
+The layout picture is drawn by `make picture STAGE=final` without wires, vias
+and fill cells, so that the supply straps do not cover the placement.
 
 ## Targets and results
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 | signoff bench, `route-2` |
-| latency without contention | at most 14 cycles | 13 | signoff bench, `route-2` |
-| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +10.4 ps (func), +772.7 ps (shift) | signoff slack, `route-2` |
-| hold at SS and FF | 8 ps uncertainty | +9.5 ps at SS, +4.8 ps at FF (both modes) | signoff slack, `route-2` |
-| clock skew | 80 ps | 115.5 ps over 23,404 registers (5th to 95th percentile 68.5 ps): **missed** | `make targets`, `route-2` |
-| port registers near the mean clock | 30 ps | met | signoff clocks, `route-2` |
-| clock pin slew at TT | 60 ps (signoff, ASAP7) | 144.59 ps on 1 of 23,540 pins: **missed** | signoff clocks, `route-2` |
-| slew | 320 ps (SDC) | 329.5 and 327.7 ps on 2 pins at SS: **missed**; met at TT and FF | signoff electrical, `route-2` |
-| SLVT share | at most 32% of cells | 3.8% | `make targets`, `route-2` |
-| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 54.9% routed | `make targets`, signoff placement, `route-2` |
-| placed instances | about 50,000 planned, 100,000 ceiling | 94,556 with six flow banks | signoff placement, `route-2` |
-| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | VDD 0.93%, VSS 0.92% (estimate for the SRAM share) | signoff ir, `route-2` |
-| power at TT on the virus run | none | 53.7 mW, 21.3 mW of it in the SRAMs (estimate) | signoff power, `route-2` |
-| routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 DRC violations, LVS clean | signoff routing, drc, lvs, `route-2` |
-| scan | 16 chains, shift at 100 MHz | all 16 chains shift intact on the final netlist | `make scan-sim`, `route-2` |
-| line and branch coverage | 90% | 99.7% and 99.3% | signoff coverage, `route-2` and CI |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (default draw); 27 of 30, 17 of 20 (`--seed 2`) | signoff mutants at commit 47a8dff |
+Every figure comes from `route-6`, one `make signoff` in a clean checkout of
+commit cdd2828, on the final database with extracted parasitics
+(`runs/release-1.0.rst`).
 
-`route-2` is recorded in `runs/route-2.rst`, the run before it in
-`runs/route-1.rst`. Every figure of the table comes from signoff or from the
-project's own checks in one `make signoff` from a clean checkout of commit
-93e4207, on the final database with extracted parasitics. The SRAM timing views are typical only, so the paths
-through the SRAMs and the SRAM share of power and IR drop are estimates. Six
-flow banks were built, the count in the accepted range (6 to 10) that comes
-nearest the planned instance count (`runs/synth-1.rst`).
+| Target | Specification | Result |
+|---|---|---|
+| sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 (signoff bench) |
+| latency without contention | at most 14 cycles | 13 (signoff bench) |
+| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +19.1 ps (func), +730.7 ps (shift) |
+| hold at SS, TT and FF | 8 ps uncertainty | +11.9 ps at SS, +10.3 ps at TT, +5.5 ps at FF (both modes) |
+| clock skew | 80 ps | 96.7 ps over 23,404 registers (5th to 95th percentile 62.8 ps): **missed** (`make targets`) |
+| port registers near the mean clock | 50 ps (signoff) | 54.4 ps on 2 of 1,776 port registers: **missed** |
+| clock pin slew at TT | 60 ps (signoff, ASAP7) | 53.8 ps |
+| slew | 320 ps (library) | 42 pins over at SS, worst 334.5 ps (361.1 ps at FF): **missed** |
+| SLVT share | at most 32% of cells | 4.5% (`make targets`) |
+| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 55.3% routed |
+| placed instances | about 50,000 planned, 100,000 ceiling | 96,543 with six flow banks |
+| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | 1.06% (7.4 mV), estimate for the SRAM share |
+| power at TT on the virus run | none | 55.0 mW, 21.3 mW of it in the SRAMs (estimate) |
+| routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 DRC violations, LVS clean |
+| scan | 16 chains, shift at 100 MHz | all 16 chains shift intact on the final netlist (`make scan-sim`) |
+| line and branch coverage | 90% | 99.7% and 99.3% |
+| mutants | 26 of 30, 14 of 20 in control | 100% and 95% (default draw) |
+| hand-off views | read back as the top reads them | `make views-read` passed |
 
-## RTL freeze
+The SRAM timing views are typical only, so the paths through the SRAMs and the
+SRAM share of power and IR drop are estimates. Six flow banks were built, the
+count in the accepted range (6 to 10) that comes nearest the planned instance
+count (`runs/synth-1.rst`).
+
+## RTL freeze and release
 
 The RTL is frozen at commit 21d332e, the commit that takes every clock-gate
 enable from a register. The outline that 52% starting utilization gives at
@@ -56,45 +64,44 @@ east-west), with the core 1.08 um inside it. `signoff/frs.toml` holds the
 outline as goals. Later RTL changes need a reason from a report, a review or a
 failing test.
 
-## Sign-off status
+Release 1.0 is commit cdd2828. Its hand-off views are built by `make views`
+from the final database of `make signoff` and are not committed; the
+integration notes describe them, what the top must provide, and what the views'
+read-back gave. Later commits keep the release buildable: a checkout of
+cdd2828 rebuilds it with `make signoff`.
 
-The block is not signed off, and release 1.0 has not been made. The last
-complete run is `route-2`: one `make signoff` from a clean checkout of commit
-93e4207 ran every stage from synthesis to GDS, the hand-off views,
-`signoff run signoff/frs.toml`, the IR map and the project's own checks in
-3 h 20 min. A second whole signoff run on its build ended `SIGNOFF OPEN` with
-27 checks passed and the clock pin slew (one register) and slew (two pins)
-open; the clock skew (an own check) was 115.5 ps against 80 ps. The targets
-table gives its figures.
+## Closed and open
 
-`route-4`, one `make signoff` from a clean checkout of commit 3a22857 on 8
-routing threads, is meant as the release run (`runs/route-4.rst`).
-It repeated route-3's stages exactly up to global route, with no overflow on
-any layer. Its detailed route on 8 threads took 5 h 18 min and ended with no
-violation after 8 passes. Its ECO stage, on its own extraction, took
-functional setup from -18.5 to +1.8 ps with 66 SLVT cells and hold from -3.7
-to +3.0 ps. The run was writing its hand-off views when this was written, so it has no
-signoff verdict yet. The ECO repairs setup only to zero, so route-2's margin of
-+10.4 ps is not kept. Its fixes for
-route-2's clock pin slew and slew misses are in the flow but not yet measured
-on a routed database; route-3's global route showed both cleared.
+Closed in the release run: setup and hold in both modes at SS, TT and FF,
+clock pin slew (route-2's one register at 144.59 ps is now at most 53.8 ps at
+TT), static IR drop, DRC, LVS, equivalence, the testbench, coverage, mutants
+and gate-level simulation, the scan chains and the reset simulation. The
+`scan_en` tree is timed by the flow at the functional period without a
+multicycle path. It closes in the ECO's own timing (+5.9 ps) and misses by
+1.5 ps in OpenSTA on the hand-off views, while signoff holds `scan_en`
+constant in both modes.
 
-The clock skew stays open. Three changes have been made and measured against
-it: clock-gate branches balanced against the register mean by BUFx4 delay
-steps, leaf branches balanced the same way (both in the flow), and a
-north-spine region for the ingress and hash registers (a `cts-3` trial, not
-taken). `route-4`'s final database gives 96.7 ps at SS with extracted
-parasitics (`make targets`; 5th to 95th percentile 62.3 ps), with six gate
-branches about 60 ps late: the tree builder's own latency balancing put up to
-four delay buffers on their feeds, and the project's balance only delays early
-branches. `signoff/pending` lists it with that figure.
+Open, each in `signoff/pending` with its cause:
 
-The ECO stage repairs setup by SLVT swaps with `scan_en` held at 0, as
-signoff times the functional mode, and hold by moving cells one threshold
-voltage up; both keep every wire. `scan_en` is timed by the flow at the
-functional period without a multicycle path and does not close there (-1.6 ps
-at the ring node's scan flops and 417 ps for the tree into the clock gates in
-`route-3`); signoff holds it constant in both modes.
+* Port skew. Two port registers of flow bank 0's read branch arrive
+  54.4 ps after the register mean at SS, against 50 ps.
+* Slew. Six placement-repair nets with 53 to 122 loads on SRAM write-data
+  gates reach 334.5 ps at their far pins at SS against 320 ps. Their routed
+  wires are about 1.3 times global route's estimate.
+* Clock skew (the project's own check). The spread of `clk` arrivals is
+  96.7 ps at SS against the specification's 80 ps.
+
+Port skew and clock skew have one cause: the tree builder's latency balancing
+put BUFx8 delay buffers on the feeds of six gate branches that then arrived
+about 60 ps late, and the project's balance only delays early branches. Three
+changes before it (gate balance, leaf balance, a north-spine region) missed.
+A fourth, after the release, moves late branches above those delay buffers in
+the clock stage and gave 58.6 ps at global route on the release's placement
+(`runs/cts-4.rst`); it has not been detailed-routed. A slew repair on the
+routed database that splits the six nets behind new buffers stopped the
+incremental router at DRT-1231 on an untouched `scan_en` pin; with that net's
+wires taken out as well, a second try got past that point but was stopped
+before it ended, and the step is not in the flow (`runs/route-5.rst`).
 
 Mutants 107 and 108 of the `--seed 2` draw survive. Both change the scan's
 count of visits owed after a dropped write, which a port sees only as a scan
@@ -102,14 +109,8 @@ issued a little sooner or one visit late under a sustained single-bank load;
 no bench run catches them yet. The five changes that no port observes are
 listed in the interface specification.
 
-`make views` writes the hand-off views and `make views-read` reads them back
-as the top would: the abstract with the kit's technology LEF alone, the
-netlist flat at SS, TT and FF, and the SS Liberty model against the netlist
-port group by port group. The read-back has so far run only on development
-views from route-3's clock-tree database. There the model matched the block
-within 1.2 ps except for hold at the outputs, where it is optimistic by up to
-19.2 ps because Liberty holds one table per arc. The integration notes give
-what was read, what each part gave and what has not been checked.
+The main branch after cdd2828 has the fourth clock-stage change, so its
+`make signoff` rebuilds from the clock stage and differs from the release.
 
 The level is flat, so its sign-off timing, which `signoff` runs on the whole
 layout, is also its flat timing. There is no partition whose views would have
@@ -131,7 +132,8 @@ first pass and 42.4 GB in its second, which leaves about 5 GB of a 48 GB
 machine without swap; 12 threads held 43.6 GB in `route-2`, with swap. Nothing
 else that needs memory should run beside it. On 8 threads detailed routing
 took 5 h 18 min in `route-4`, and the stages before it 1 h 21 min, so the
-whole of `make signoff` takes about 8 hours.
+whole of `make signoff` takes about 8 hours. Stages are kept under content
+stamps, so a run stopped after detailed routing goes on from its ECO stage.
 
 ## Use
 
