@@ -395,7 +395,7 @@ analysis. The early library takes its clock-to-output tables and input pin
 capacitances from the early analysis, which is faster even without derates,
 because the cells' pin capacitances are given as ranges and the early analysis
 takes the low end, so loads are lighter and slews sharper along the clock and
-data paths (11 to 13 ps of clock insertion and 3 to 4 ps of clock-to-output at
+data paths (8 to 13 ps of clock insertion and 3 to 4 ps of clock-to-output at
 SS). The top reads the early library with OpenSTA's ``read_liberty -min``
 beside the late one read with ``-max``. Its hold analysis and the model's hold
 checks then use the early library, and its setup analysis uses the late one.

@@ -143,7 +143,7 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow to that stage; each stage's database under `build/frs/STAGE/`, redone only when its inputs' content changes |
 | `make signoff` | every stage, the hand-off views and their read-back, `signoff run signoff/frs.toml`, the IR map and the project's own checks |
 | `make views` | hand-off views of the final database in `build/frs/views/` |
-| `make views-read` | the views read back as the top reads them: the abstract with the technology LEF alone, the netlist flat at SS, TT and FF, and the SS model against the netlist port by port |
+| `make views-read` | the views read back as the top reads them: the abstract with the technology LEF alone, the netlist flat at SS, TT and FF, and the SS model (late and early libraries) against the netlist port by port |
 | `make own-checks` | scan shift simulation, four-state reset simulation, and the targets that `signoff` does not measure |
 | `make timing STAGE=cts` | the flow's timing report of a saved stage |
 | `make clock-arrivals STAGE=cts` | every `clk` register's clock arrival at SS with its leaf buffer and gate, and the branches ranked against the mean |
