@@ -382,7 +382,8 @@ and ``make signoff`` adds the IR map after its sign-off run.
    * - IR map
      - ``ir_map.png``, ``ir_map.csv``, ``ir_worst.csv``
      - static drop of VDD and VSS over the block at the power-virus power, in
-       2 um tiles, and the worst pins of each net
+       2 um tiles, and the worst pins of each net; an estimate, since the
+       SRAMs' share of the power is (the files themselves do not say so)
    * - bump list
      - ``signoff/bumps.toml`` and ``build/frs/floorplan/bumps.csv``
      - assumed bump feed points and bump positions with their nets
