@@ -119,7 +119,14 @@ seen. A second try on the same database, with that net's wires taken out
 too so that it was routed again from its guides, got past that point: the
 first pass reached 30% with 1,382 violations and no DRT-1231 after 20 min. It
 was stopped there to leave memory for the release run (about 29 GB on 6
-threads, with pin access alone taking 21 min). The step is not in the flow.
+threads, with pin access alone taking 21 min). Run again to its end on 8
+threads, it stopped at 50% of the first pass on another untouched ``scan_en``
+pin::
+
+    [ERROR DRT-1231] Pin g_dedup_bank\[3\].u_bank.u_port.u_read_hold.q\[19\]$_DFF_P_/SE does not have access point
+
+Each retry costs about an hour on this design, so taking out nets one error
+at a time is not a workable ECO here. The step is not in the flow.
 
 The project's own checks
 ------------------------

@@ -100,8 +100,8 @@ the clock stage and gave 58.6 ps at global route on the release's placement
 (`runs/cts-4.rst`); it has not been detailed-routed. A slew repair on the
 routed database that splits the six nets behind new buffers stopped the
 incremental router at DRT-1231 on an untouched `scan_en` pin; with that net's
-wires taken out as well, a second try got past that point but was stopped
-before it ended, and the step is not in the flow (`runs/route-5.rst`).
+wires taken out as well, a second try stopped at the same error on another
+untouched `scan_en` pin, and the step is not in the flow (`runs/route-5.rst`).
 
 Mutants 107 and 108 of the `--seed 2` draw survive. Both change the scan's
 count of visits owed after a dropped write, which a port sees only as a scan
