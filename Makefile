@@ -53,7 +53,7 @@ floorplan_inputs = $(BUILD)/synth/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).sdc \
 	flow/frs/setup.tcl flow/frs/scan.tcl flow/frs/pins.tcl flow/frs/floorplan.tcl flow/frs/pass_through.tcl \
 	flow/frs/pdn.tcl flow/frs/bumps.tcl
 place_inputs     = $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN).sdc \
-	flow/frs/setup.tcl flow/frs/stitch.tcl flow/frs/supplies.tcl
+	flow/frs/setup.tcl flow/frs/stitch.tcl flow/frs/resize.tcl flow/frs/supplies.tcl
 cts_inputs       = $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).sdc $(SDC_FILES) \
 	flow/frs/setup.tcl flow/frs/clock.tcl flow/frs/clock_repair.tcl
 route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/supplies.tcl
