@@ -53,7 +53,7 @@ floorplan_inputs = $(BUILD)/synth/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).sdc \
 	flow/frs/setup.tcl flow/frs/scan.tcl flow/frs/pins.tcl flow/frs/floorplan.tcl flow/frs/pass_through.tcl \
 	flow/frs/pdn.tcl flow/frs/bumps.tcl
 place_inputs     = $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN).sdc \
-	flow/frs/setup.tcl flow/frs/stitch.tcl flow/frs/resize.tcl flow/frs/supplies.tcl
+	flow/frs/setup.tcl flow/frs/stitch.tcl flow/frs/supplies.tcl
 cts_inputs       = $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).sdc $(SDC_FILES) \
 	flow/frs/setup.tcl flow/frs/clock.tcl flow/frs/clock_repair.tcl
 route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/supplies.tcl
@@ -134,7 +134,12 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 # scan_en tree and left 795 SE pins over the 320 ps slew limit, which a trial without removal
 # avoided (functional setup -3.5 -> -1.1 ps with global-route parasitics). The floorplan's repair
 # reads the same setting, so it is given to this stage alone.
-ROUTE_REPAIR = SKIP_BUFFER_REMOVAL=1
+# Its design repair aims 30% under the slew limit instead of the 20% of the earlier stages: in
+# route-4 to route-6 the only slew misses (42 pins, worst 334.5 ps at SS and 361.1 ps at FF) were
+# the far pins of six nets with 53 to 122 loads whose routed wires ran about 1.3 times global
+# route's estimate, and a pin estimated at 224 ps stays under 320 ps at that ratio. Global route's
+# parasitics are the last estimate before the wires exist, so the margin is taken here.
+ROUTE_REPAIR = SKIP_BUFFER_REMOVAL=1 SLEW_MARGIN=30
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call seed,cts,4_cts)
 	$(subst NUM_CORES=$(THREADS),NUM_CORES=$(ROUTE_THREADS),$(ORFS)) $(ROUTE_REPAIR) do-route

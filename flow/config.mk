@@ -68,7 +68,6 @@ export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FRS_FLOW)/frs/stitch.tcl
-export PRE_RESIZE_TCL       = $(FRS_FLOW)/frs/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FRS_FLOW)/frs/supplies.tcl
 
 # clock tree
