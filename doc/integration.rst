@@ -380,10 +380,11 @@ and ``make signoff`` adds the IR map after its sign-off run.
        registers and SRAM clock pins, and the port registers' largest offset
        from the mean, without derates
    * - IR map
-     - ``ir_map.png``, ``ir_map.csv``, ``ir_worst.csv``
+     - ``ir_map.png``, ``ir_map.csv``, ``ir_worst.csv``, ``ir_map.txt``
      - static drop of VDD and VSS over the block at the power-virus power, in
        2 um tiles, and the worst pins of each net; an estimate, since the
-       SRAMs' share of the power is (the files themselves do not say so)
+       SRAMs' share of the power is, which ``ir_map.txt`` states beside the
+       figures
    * - bump list
      - ``signoff/bumps.toml`` and ``build/frs/floorplan/bumps.csv``
      - assumed bump feed points and bump positions with their nets

@@ -5,8 +5,9 @@ usage: ir_map.py IR_DIR SUPPLY_VOLTS OUTPUT_DIR
 
 IR_DIR holds signoff's VDD.voltage.csv and VSS.voltage.csv (instance, terminal, layer, x, y,
 voltage). Writes ir_map.png (VDD drop above, VSS rise below, 2 um tiles, worst pin in each tile,
-white at no drop and dark red at the worst tile of either net), ir_map.csv (the tiles) and
-ir_worst.csv (the twenty worst pins of each net).
+white at no drop and dark red at the worst tile of either net), ir_map.csv (the tiles),
+ir_worst.csv (the twenty worst pins of each net) and ir_map.txt, which says what the figures
+rest on.
 """
 import csv
 import struct
@@ -96,6 +97,15 @@ def main():
     image = numpy.concatenate([colour(grids["VDD"], worst), gap, colour(grids["VSS"], worst)])
     image = image.repeat(SCALE, axis=0).repeat(SCALE, axis=1)
     write_png(output / "ir_map.png", image)
+
+    (output / "ir_map.txt").write_text(
+        "Static IR drop of the block, from signoff's per-pin voltages in " + str(folder) + ".\n"
+        "ir_map.png: VDD drop above, VSS rise below, " + f"{TILE_UM:g}" + " um tiles, the worst pin in each tile,\n"
+        "white at no drop and dark red at " + f"{worst * 1000:.3f}" + " mV, the worst tile of either net.\n"
+        "ir_map.csv: the tiles. ir_worst.csv: the twenty worst pins of each net.\n"
+        "These figures are an estimate: the SRAM macros' share of the power comes from the\n"
+        "project's SRAM power views, which are derived in the design specification, not from\n"
+        "characterised memories, and every drop here rests on that share.\n")
 
     with open(output / "ir_map.csv", "w", newline="") as stream:
         writer = csv.writer(stream, lineterminator="\n")

@@ -16,16 +16,20 @@ readback_lef = env READ_TECH_LEF=$(readback_tech_lef) READ_LEF=$(1) READ_PINS=$(
 readback_flat = env READ_CORNER=$(1) READ_LIBERTY='$(call readback_liberty,$(1))' READ_NETLIST=$(2) \
 	READ_SPEF=$(3) READ_SDC=$(4) READ_DESIGN=$(DESIGN) sta -no_init -no_splash -exit tests/views/flat.tcl
 
-# model against block at SS, with netlist, SPEF, model, early model, SDC and a folder for figures and tables
-readback_block = env READ_SIDE=block READ_LIBERTY='$(call readback_liberty,SS)' READ_NETLIST=$(1) \
-	READ_SPEF=$(2) READ_SDC=$(5) READ_DESIGN=$(DESIGN) READ_FIGURES=$(6)/ports_block.csv \
+# model against block at one corner, with netlist, SPEF, model, early model, SDC, a folder for
+# figures and tables, and the corner (SS when left out)
+readback_block = env READ_SIDE=block READ_LIBERTY='$(call readback_liberty,$(or $(7),SS))' READ_NETLIST=$(1) \
+	READ_SPEF=$(2) READ_SDC=$(5) READ_DESIGN=$(DESIGN) \
+	READ_FIGURES=$(6)/ports_block_$(call readback_lower,$(or $(7),SS)).csv \
 	sta -no_init -no_splash -exit tests/views/ports.tcl
-readback_model = env READ_SIDE=model READ_LIBERTY='$(call readback_liberty,SS)' READ_NETLIST=$(1) \
-	READ_MODEL=$(3) READ_EARLY_MODEL=$(4) READ_SDC=$(5) READ_DESIGN=$(DESIGN) READ_FIGURES=$(6)/ports_model.csv \
-	READ_WRAPPER=$(6)/$(DESIGN)_top.v READ_BLOCK_FIGURES=$(6)/ports_block.csv READ_TABLE=$(6)/ports_ss.csv \
+readback_model = env READ_SIDE=model READ_LIBERTY='$(call readback_liberty,$(or $(7),SS))' READ_NETLIST=$(1) \
+	READ_MODEL=$(3) READ_EARLY_MODEL=$(4) READ_SDC=$(5) READ_DESIGN=$(DESIGN) \
+	READ_FIGURES=$(6)/ports_model_$(call readback_lower,$(or $(7),SS)).csv \
+	READ_WRAPPER=$(6)/$(DESIGN)_top.v READ_BLOCK_FIGURES=$(6)/ports_block_$(call readback_lower,$(or $(7),SS)).csv \
+	READ_TABLE=$(6)/ports_$(call readback_lower,$(or $(7),SS)).csv \
 	sta -no_init -no_splash -exit tests/views/ports.tcl
-readback_ports = { $(call readback_step,ports block,$(call readback_block,$(1),$(2),$(3),$(4),$(5),$(6)),$(6)/ports_block.log) \
-	&& $(call readback_step,ports model,$(call readback_model,$(1),$(2),$(3),$(4),$(5),$(6)),$(6)/ports_model.log); }
+readback_ports = { $(call readback_step,ports block,$(call readback_block,$(1),$(2),$(3),$(4),$(5),$(6),$(7)),$(6)/ports_block_$(call readback_lower,$(or $(7),SS)).log) \
+	&& $(call readback_step,ports model,$(call readback_model,$(1),$(2),$(3),$(4),$(5),$(6),$(7)),$(6)/ports_model_$(call readback_lower,$(or $(7),SS)).log); }
 
 # A part passes only when its tool exits cleanly, prints its own PASS line and no FAIL line.
 readback_step = { $(2) > $(3) 2>&1; code=$$?; grep -E '^(PASS|FAIL|      |$(1) (PASS|FAIL)$$$$)' $(3); \
@@ -41,8 +45,9 @@ views-read:
 	$(foreach corner,SS TT FF, \
 	echo "== flat netlist at $(corner)"; \
 	$(call readback_step,flat $(corner),$(call readback_flat,$(corner),$(VIEWS)/$(DESIGN).v,$(VIEWS)/$(DESIGN)_$(call readback_lower,$(corner)).spef,$(VIEWS)/$(DESIGN).sdc),$(READBACK)/flat_$(call readback_lower,$(corner)).log) || status=1;) \
-	echo "== model against block at SS"; \
-	$(call readback_ports,$(VIEWS)/$(DESIGN).v,$(VIEWS)/$(DESIGN)_ss.spef,$(VIEWS)/$(DESIGN)_ss.lib,$(VIEWS)/$(DESIGN)_ss_early.lib,$(readback_sdc),$(READBACK)) || status=1; \
+	$(foreach corner,SS TT FF, \
+	echo "== model against block at $(corner)"; \
+	$(call readback_ports,$(VIEWS)/$(DESIGN).v,$(VIEWS)/$(DESIGN)_$(call readback_lower,$(corner)).spef,$(VIEWS)/$(DESIGN)_$(call readback_lower,$(corner)).lib,$(VIEWS)/$(DESIGN)_$(call readback_lower,$(corner))_early.lib,$(readback_sdc),$(READBACK),$(corner)) || status=1;) \
 	if [ $$status -eq 0 ]; then echo "views-read PASS"; else echo "views-read FAIL"; exit 1; fi
 
 # bad cases: a pin off its edge, outputs without a budget, a model with a doctored setup arc and
