@@ -137,3 +137,12 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - 0 (router and DRC deck)
      - 15,665 (placed cells)
+   * - ``route-7``
+     - d091d08, ``make signoff`` from a clean checkout; signoff again at 38b7145
+     - signoff, ``SIGNOFF PASS`` (29 passed) at 38b7145; clock skew 61.3 ps
+     - +20.5 (signoff, SS)
+     - 0
+     - +5.9 (signoff, FF)
+     - 0 on every layer
+     - 0 (router and DRC deck)
+     - 15,655 (placed cells)

@@ -10,40 +10,40 @@ own 100 MHz clock reaches the registers. The block `frs` is implemented flat in
 ASAP7 for 1.0 GHz at the slow corner, with 11 SRAM macros (six flow banks, four
 dedup banks and the copy-map).
 
-Release 1.0 is made from commit cdd2828 and its run `route-6`. **The block is
-not signed off**: its `make signoff` ends `SIGNOFF OPEN` with two signoff
-items of the open list below unmet, `signoff run --release` ends
-`SIGNOFF FAIL` on the same two, and the clock skew misses the project's own
-check. The chip top must allow for them, as the integration notes say.
+**The block is signed off at commit 38b7145**: `route-7`, one `make signoff`
+from a clean checkout of d091d08 that built every stage, and `make signoff`
+again in that checkout at 38b7145 (which changes no stage input), ends
+`SIGNOFF PASS frs: 29 passed`, and every project check passes, the clock skew
+among them (`runs/route-7.rst`). Release 1.0 (commit cdd2828, run `route-6`)
+was not signed off; its figures stand in `runs/release-1.0.rst`.
 
-| Final layout, `route-6` | Static IR drop, `route-6` |
+| Final layout, `route-7` | Static IR drop, `route-7` |
 |---|---|
-| ![Macros, placed cells, pass-through columns and pins of route-6's final database, without wires, vias and fill](runs/route-6.png) | ![IR drop map of route-6 at the power-virus power](runs/route-6-ir.png) |
+| ![Macros, placed cells, pass-through columns and pins of route-7's final database, without wires, vias and fill](runs/route-7.png) | ![IR drop map of route-7 at the power-virus power](runs/route-7-ir.png) |
 
 The layout picture is drawn by `make picture STAGE=final` without wires, vias
 and fill cells, so that the supply straps do not cover the placement.
 
 ## Targets and results
 
-Every figure comes from `route-6`, one `make signoff` in a clean checkout of
-commit cdd2828, on the final database with extracted parasitics
-(`runs/release-1.0.rst`).
+Every figure comes from `route-7`'s build, signed off at commit 38b7145, on
+the final database with extracted parasitics (`runs/route-7.rst`).
 
 | Target | Specification | Result |
 |---|---|---|
 | sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 (signoff bench) |
 | latency without contention | at most 14 cycles | 13 (signoff bench) |
-| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +19.1 ps (func), +730.7 ps (shift) |
-| hold at SS, TT and FF | 8 ps uncertainty | +11.9 ps at SS, +10.3 ps at TT, +5.5 ps at FF (both modes) |
-| clock skew | 80 ps | 96.7 ps over 23,404 registers (5th to 95th percentile 62.8 ps): **missed** (`make targets`) |
-| port registers near the mean clock | 50 ps (signoff) | 54.4 ps on 2 of 1,776 port registers: **missed** |
-| clock pin slew at TT | 60 ps (signoff, ASAP7) | 53.8 ps |
-| slew | 320 ps (library) | 42 pins over at SS, worst 334.5 ps (361.1 ps at FF): **missed** |
-| SLVT share | at most 32% of cells | 4.5% (`make targets`) |
+| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +20.5 ps (func), +785.1 ps (shift) |
+| hold at SS, TT and FF | 8 ps uncertainty | +17.0 ps at SS, +10.3 ps at TT, +5.9 ps at FF (both modes) |
+| clock skew | 80 ps | 61.3 ps over 23,404 registers (5th to 95th percentile 37.9 ps) (`make targets`) |
+| port registers near the mean clock | 50 ps (signoff) | 25.1 ps, 0 of 1,776 port registers over |
+| clock pin slew at TT | 60 ps (signoff, ASAP7) | 53.2 ps |
+| slew | 320 ps (library) | 0 pins over, worst 277.1 ps at SS (276.0 ps at FF) |
+| SLVT share | at most 32% of cells | 4.6% (`make targets`) |
 | outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 55.3% routed |
-| placed instances | about 50,000 planned, 100,000 ceiling | 96,543 with six flow banks |
-| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | 1.06% (7.4 mV), estimate for the SRAM share |
-| power at TT on the virus run | none | 55.0 mW, 21.3 mW of it in the SRAMs (estimate) |
+| placed instances | about 50,000 planned, 100,000 ceiling | 96,261 with six flow banks |
+| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | 1.08% (7.5 mV) VDD, 0.84% VSS, estimate for the SRAM share |
+| power at TT on the virus run | none | 54.7 mW, 21.3 mW of it in the SRAMs (estimate) |
 | routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 DRC violations, LVS clean |
 | scan | 16 chains, shift at 100 MHz | all 16 chains shift intact on the final netlist (`make scan-sim`) |
 | line and branch coverage | 90% | 99.7% and 99.3% |
@@ -67,50 +67,33 @@ failing test.
 Release 1.0 is commit cdd2828. Its hand-off views are built by `make views`
 from the final database of `make signoff` and are not committed; the
 integration notes describe them, what the top must provide, and what the views'
-read-back gave. Later commits keep the release buildable: a checkout of
-cdd2828 rebuilds it with `make signoff`.
+read-back gave, with release 1.0's figures. Later commits keep the release
+buildable: a checkout of cdd2828 rebuilds it with `make signoff`. The signed-off
+state is commit 38b7145 (`route-7`); the integration notes' clock, power and
+read-back figures are still release 1.0's.
 
 ## Closed and open
 
-Closed in the release run: setup and hold in both modes at SS, TT and FF,
-clock pin slew (route-2's one register at 144.59 ps is now at most 53.8 ps at
-TT), static IR drop, DRC, LVS, equivalence, the testbench, coverage, mutants
-and gate-level simulation, the scan chains and the reset simulation. The
-`scan_en` tree is timed by the flow at the functional period without a
-multicycle path. It closes in the ECO's own timing (+5.9 ps) and misses by
-1.5 ps in OpenSTA on the hand-off views, while signoff holds `scan_en`
-constant in both modes.
+Closed in `route-7`: every signoff check, in both modes at SS, TT and FF,
+and every project check. Port skew and clock skew closed by the clock stage's
+fourth change, which moves a late branch's pin above the tree builder's
+latency-balancing delay buffer (`runs/cts-4.rst`): skew 96.7 -> 61.3 ps, port
+skew 54.4 -> 25.1 ps. Slew closed by global route's design repair aiming 30%
+under the limit, since routed wires ran about 1.3 times global route's
+estimate on the worst nets: worst 334.5 -> 277.1 ps. `signoff/pending` is
+empty.
 
-Open, each in `signoff/pending` with its cause:
-
-* Port skew. Two port registers of flow bank 0's read branch arrive
-  54.4 ps after the register mean at SS, against 50 ps.
-* Slew. Six placement-repair nets with 53 to 122 loads on SRAM write-data
-  gates reach 334.5 ps at their far pins at SS against 320 ps. Their routed
-  wires are about 1.3 times global route's estimate.
-* Clock skew (the project's own check). The spread of `clk` arrivals is
-  96.7 ps at SS against the specification's 80 ps.
-
-Port skew and clock skew have one cause: the tree builder's latency balancing
-put BUFx8 delay buffers on the feeds of six gate branches that then arrived
-about 60 ps late, and the project's balance only delays early branches. Three
-changes before it (gate balance, leaf balance, a north-spine region) missed.
-A fourth, after the release, moves late branches above those delay buffers in
-the clock stage and gave 58.6 ps at global route on the release's placement
-(`runs/cts-4.rst`); it has not been detailed-routed. A slew repair on the
-routed database that splits the six nets behind new buffers stopped the
-incremental router at DRT-1231 on an untouched `scan_en` pin; with that net's
-wires taken out as well, a second try stopped at the same error on another
-untouched `scan_en` pin, and the step is not in the flow (`runs/route-5.rst`).
+Known weakness: the `scan_en` tree, timed free at the functional period,
+misses by 20.8 ps in the ECO's timing and by 24.4 ps in OpenSTA on the
+hand-off views (route-6: -1.5 ps). Signoff holds `scan_en` at 0 in the
+functional mode, where setup is +20.5 ps; scan shifts at 100 MHz, where setup
+is +785.1 ps. The cause of the change from route-6 was not traced.
 
 Mutants 107 and 108 of the `--seed 2` draw survive. Both change the scan's
 count of visits owed after a dropped write, which a port sees only as a scan
 issued a little sooner or one visit late under a sustained single-bank load;
 no bench run catches them yet. The five changes that no port observes are
 listed in the interface specification.
-
-The main branch after cdd2828 has the fourth clock-stage change, so its
-`make signoff` rebuilds from the clock stage and differs from the release.
 
 The level is flat, so its sign-off timing, which `signoff` runs on the whole
 layout, is also its flat timing. There is no partition whose views would have
@@ -129,10 +112,12 @@ The project needs these installed tools:
 Detailed routing is the memory peak of `make signoff`. It runs on
 `ROUTE_THREADS`, 8 by default. On 8 threads `route-4` held 39.6 GB in its
 first pass and 42.4 GB in its second, which leaves about 5 GB of a 48 GB
-machine without swap; 12 threads held 43.6 GB in `route-2`, with swap. Nothing
-else that needs memory should run beside it. On 8 threads detailed routing
-took 5 h 18 min in `route-4`, and the stages before it 1 h 21 min, so the
-whole of `make signoff` takes about 8 hours. Stages are kept under content
+machine without swap. `route-7` ran on 14 threads and peaked at 44.8 GB, with
+a 24 GB swap file added as a guard and left unused; without swap that leaves
+under 3 GB, so 14 threads is not the default. Nothing else that needs memory
+should run beside it. `route-7`'s whole `make signoff` took 2 h 32 min on a
+15-core machine, detailed routing 1 h 14 min of it; on `route-4`'s machine
+detailed routing on 8 threads took 5 h 18 min. Stages are kept under content
 stamps, so a run stopped after detailed routing goes on from its ECO stage.
 
 ## Use
@@ -143,7 +128,7 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow to that stage; each stage's database under `build/frs/STAGE/`, redone only when its inputs' content changes |
 | `make signoff` | every stage, the hand-off views and their read-back, `signoff run signoff/frs.toml`, the IR map and the project's own checks |
 | `make views` | hand-off views of the final database in `build/frs/views/` |
-| `make views-read` | the views read back as the top reads them: the abstract with the technology LEF alone, the netlist flat at SS, TT and FF, and the SS model (late and early libraries) against the netlist port by port |
+| `make views-read` | the views read back as the top reads them: the abstract with the technology LEF alone, the netlist flat at SS, TT and FF, and the SS, TT and FF models (late and early libraries) against the netlist port by port |
 | `make own-checks` | scan shift simulation, four-state reset simulation, and the targets that `signoff` does not measure |
 | `make timing STAGE=cts` | the flow's timing report of a saved stage |
 | `make clock-arrivals STAGE=cts` | every `clk` register's clock arrival at SS with its leaf buffer and gate, and the branches ranked against the mean |
