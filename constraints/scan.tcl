@@ -19,8 +19,9 @@ set_input_delay {*}$ring_clock -min 0 $ring_scan_in
 set_output_delay {*}$ring_clock -max [expr {0.4 * $ring_period}] $ring_scan_out
 set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
-# scan_en comes from the tester's distribution and settles well ahead of the edge.
-# signoff holds it by case analysis in each mode; the flow times it at the functional
-# period, which leaves its buffer tree to every scan flop and clock gate about 770 ps.
+# scan_en comes from the tester's distribution. The shift mode times its tree to every scan
+# flop and clock gate at 10 ns, and signoff holds it at 0 in the functional mode. The flow
+# times it at the functional period as well, as an aid to repair, which leaves the tree about
+# 770 ps.
 set_input_delay {*}$core_clock -max [expr {0.2 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]

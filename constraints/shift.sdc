@@ -2,9 +2,6 @@ set core_period 10000
 set ring_period 10000
 source constraints/clocks.tcl
 
-# every scan flop takes SI and every clock gate is open while the chains shift
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/derates.tcl
 source constraints/boundary.tcl
 
@@ -19,3 +16,8 @@ source constraints/passthrough.tcl
 source constraints/ring.tcl
 source constraints/async.tcl
 source constraints/scan.tcl
+
+# scan_en is launched against clk, and its loads in the ring_clk domain (the flops of chain 15)
+# would take the crossings' one-cycle bound of async.tcl. In this mode both
+# clocks come from the tester at the same 100 MHz, so those paths are bounded by one shift cycle.
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -18,7 +18,7 @@ views_cells = $(foreach vt,$(views_vt), \
 
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .v .lef .sdc _shift.sdc _pins.csv \
 	_ss.spef _tt.spef _ff.spef _ss.lib _tt.lib _ff.lib _ss_early.lib _tt_early.lib _ff_early.lib \
-	_clocks_ss.csv _clocks_tt.csv _clocks_ff.csv)
+	_clocks_ss.csv _clocks_tt.csv _clocks_ff.csv _scan_enable_ss.csv _scan_enable_tt.csv _scan_enable_ff.csv)
 
 .PHONY: views
 views: $(VIEW_FILES)
@@ -93,3 +93,13 @@ $(VIEWS)/$(DESIGN)_clocks_tt.csv: $(VIEWS)/$(DESIGN)_tt.spef flow/views/clocks.t
 
 $(VIEWS)/$(DESIGN)_clocks_ff.csv: $(VIEWS)/$(DESIGN)_ff.spef flow/views/clocks.tcl $(views_timing_inputs) $(call views_cells,FF)
 	$(call views_timing,clocks,FF,ff,constraints/handoff.sdc)
+
+# scan_en's window at the pin in the shift mode, from its ideal edge, one corner a session
+$(VIEWS)/$(DESIGN)_scan_enable_ss.csv: $(VIEWS)/$(DESIGN)_ss.spef flow/views/scan_enable.tcl $(views_timing_inputs) $(call views_cells,SS)
+	$(call views_timing,scan_enable,SS,ss,/dev/null)
+
+$(VIEWS)/$(DESIGN)_scan_enable_tt.csv: $(VIEWS)/$(DESIGN)_tt.spef flow/views/scan_enable.tcl $(views_timing_inputs) $(call views_cells,TT)
+	$(call views_timing,scan_enable,TT,tt,/dev/null)
+
+$(VIEWS)/$(DESIGN)_scan_enable_ff.csv: $(VIEWS)/$(DESIGN)_ff.spef flow/views/scan_enable.tcl $(views_timing_inputs) $(call views_cells,FF)
+	$(call views_timing,scan_enable,FF,ff,/dev/null)

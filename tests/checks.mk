@@ -39,7 +39,7 @@ targets:
 
 # each check must reject its bad case with the message named here
 checks-fail: scan-sim-rejects reset-sim-rejects targets-rejects ir-map-rejects sram-views-rejects \
-	views-lef-rejects views-flat-rejects views-model-rejects views-early-rejects
+	views-lef-rejects views-gds-rejects views-flat-rejects views-model-rejects views-early-rejects
 
 define rejects
 	@mkdir -p $(CHECKS_BUILD)/cases

@@ -1,14 +1,26 @@
 source $::env(VARS_TCL)
 set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
 set ::env(RESULTS_DIR) $::env(STAGE_DIR)
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design frs.odb frs.sdc
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(STAGE_DIR)/frs.odb
+source $::env(LAYER_PARASITICS_FILE)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-# slack on the extracted layout
+# The layout is timed as signoff times it. The committed SDC is read on the extracted layout, so
+# that the port budgets count from this layout's mean clock arrival and not from the register
+# that the clock stage found nearest its mean, and the parasitics are read again after it.
 read_spef $::env(STAGE_DIR)/frs.spef
+set ::clock_tree_built 1
+source $::env(FRS_SDC)
+read_spef $::env(STAGE_DIR)/frs.spef
+set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# slack on the extracted layout
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 utl::info FLW 961 [format "before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -16,7 +28,7 @@ utl::info FLW 961 [format "before: setup %.1f ps, hold %.1f ps" $setup_before $h
 # Setup is repaired in the functional mode as signoff times it, with scan_en held at 0. Left free,
 # scan_en's own paths fill the worst paths (route-3: ring node and clock-gate SE pins, whose
 # buffers are SLVT already) and the functional ones behind them are never reached. signoff holds
-# scan_en constant in both modes, and the shift mode runs at 10 ns.
+# scan_en at 0 in the functional mode and times it in the shift mode, at 10 ns.
 set_case_analysis 0 [get_ports scan_en]
 utl::info FLW 966 [format "functional setup %.1f ps" [sta::worst_slack -max]]
 
@@ -24,8 +36,7 @@ utl::info FLW 966 [format "functional setup %.1f ps" [sta::worst_slack -max]]
 # and so every wire. Cells added into the routed database (hold buffers) made the router stop
 # twice on a scan flop's SE pin left without an access point (DRT-1231), and repair_timing's own
 # threshold-voltage move crashed on the extracted parasitics, so the swaps are made here.
-# This timer reads setup 5 to 7 ps better than signoff does (route-4: +1.8 against -5.2 ps,
-# route-5: +12.1 against +7.0 ps), so the swaps go on to 18 ps, for about 11 ps at signoff.
+# The layout is timed here as signoff times it, so the 18 ps that the swaps go on to is margin.
 set setup_target 18.0
 for {set pass 0} {$pass < 5 && [sta::worst_slack -max] < $setup_target} {incr pass} {
   set cells {}
@@ -75,8 +86,7 @@ proc setup_slack_after {cell} {
   }
   return $worst
 }
-# The target leaves 5 ps for the difference between this timer and signoff's (route-5: +3.0 ps
-# here, +3.3 ps at FF in signoff; route-2 had +4.8 ps).
+# hold is repaired to a margin of 5 ps
 set hold_target 5.0
 set hold_swaps 0
 for {set pass 0} {$pass < 5 && [sta::worst_slack -min] < $hold_target} {incr pass} {

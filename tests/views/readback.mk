@@ -12,6 +12,10 @@ readback_lower    = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 readback_lef = env READ_TECH_LEF=$(readback_tech_lef) READ_LEF=$(1) READ_PINS=$(2) READ_NETLIST=$(3) \
 	READ_OUTLINE='$(4)' READ_DESIGN=$(DESIGN) openroad -no_init -exit tests/views/lef.tcl
 
+# layout and abstract, as KLayout reads the layout with the kit's layer map
+readback_lyt = $(views_kit)/KLayout/asap7.lyt
+readback_gds = $(PYTHON_EXE) tests/views/gds.py $(1) $(2) $(readback_lyt) $(DESIGN)
+
 # corner, netlist, SPEF and SDC
 readback_flat = env READ_CORNER=$(1) READ_LIBERTY='$(call readback_liberty,$(1))' READ_NETLIST=$(2) \
 	READ_SPEF=$(3) READ_SDC=$(4) READ_DESIGN=$(DESIGN) sta -no_init -no_splash -exit tests/views/flat.tcl
@@ -36,12 +40,14 @@ readback_step = { $(2) > $(3) 2>&1; code=$$?; grep -E '^(PASS|FAIL|      |$(1) (
 	if [ $$code -eq 0 ] && grep -qx '$(1) PASS' $(3) && ! grep -q '^FAIL' $(3); then true; \
 	else grep -qx '$(1) FAIL' $(3) || { echo "FAIL  $(1) stopped without a verdict (exit $$code), see $(3)"; tail -n 5 $(3); }; false; fi; }
 
-.PHONY: views-read views-lef-rejects views-flat-rejects views-model-rejects views-early-rejects
+.PHONY: views-read views-lef-rejects views-gds-rejects views-flat-rejects views-model-rejects views-early-rejects
 
 views-read:
 	@mkdir -p $(READBACK); status=0; \
 	echo "== abstract"; \
 	$(call readback_step,lef,$(call readback_lef,$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN)_pins.csv,$(VIEWS)/$(DESIGN).v,$(readback_outline)),$(READBACK)/lef.log) || status=1; \
+	echo "== layout against the abstract"; \
+	$(call readback_step,gds,$(call readback_gds,$(VIEWS)/$(DESIGN).gds,$(VIEWS)/$(DESIGN).lef),$(READBACK)/gds.log) || status=1; \
 	$(foreach corner,SS TT FF, \
 	echo "== flat netlist at $(corner)"; \
 	$(call readback_step,flat $(corner),$(call readback_flat,$(corner),$(VIEWS)/$(DESIGN).v,$(VIEWS)/$(DESIGN)_$(call readback_lower,$(corner)).spef,$(VIEWS)/$(DESIGN).sdc),$(READBACK)/flat_$(call readback_lower,$(corner)).log) || status=1;) \
@@ -50,10 +56,17 @@ views-read:
 	$(call readback_ports,$(VIEWS)/$(DESIGN).v,$(VIEWS)/$(DESIGN)_$(call readback_lower,$(corner)).spef,$(VIEWS)/$(DESIGN)_$(call readback_lower,$(corner)).lib,$(VIEWS)/$(DESIGN)_$(call readback_lower,$(corner))_early.lib,$(readback_sdc),$(READBACK),$(corner)) || status=1;) \
 	if [ $$status -eq 0 ]; then echo "views-read PASS"; else echo "views-read FAIL"; exit 1; fi
 
-# bad cases: a pin off its edge, outputs without a budget, a model with a doctored setup arc and
-# an early model with a doctored clock-to-output arc
+# bad cases: a pin off its edge, a pin moved in the abstract against the layout, outputs without
+# a budget, a model with a doctored setup arc and an early model with a doctored clock-to-output arc
 views-lef-rejects:
 	$(call rejects,views-lef,desc_ready at .* does not touch the north edge,$(call readback_step,lef,$(call readback_lef,tests/cases/readback_off_edge.lef,tests/cases/readback_pins.csv,tests/cases/readback_block.v,30 20),$(CHECKS_BUILD)/cases/readback_lef.log))
+
+views-gds-rejects:
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@$(PYTHON_EXE) tests/views/def_to_gds.py $(readback_lyt) $(readback_tech_lef) tests/cases/readback_gds.def \
+	  $(CHECKS_BUILD)/cases/readback_gds.gds > $(CHECKS_BUILD)/cases/readback_gds_case.log 2>&1 \
+	  || { cat $(CHECKS_BUILD)/cases/readback_gds_case.log; exit 1; }
+	$(call rejects,views-gds,^FAIL  1 of 4 abstract pins without a label on their shapes: desc_ready,$(call readback_step,gds,$(call readback_gds,$(CHECKS_BUILD)/cases/readback_gds.gds,tests/cases/readback_gds_moved.lef),$(CHECKS_BUILD)/cases/readback_gds.log))
 
 views-flat-rejects:
 	$(call rejects,views-flat,^FAIL  SS unconstrained endpoints: 3,$(call readback_step,flat SS,$(call readback_flat,SS,tests/cases/readback_block.v,tests/cases/readback_block.spef,tests/cases/readback_unconstrained.sdc),$(CHECKS_BUILD)/cases/readback_flat.log))
