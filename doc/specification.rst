@@ -392,7 +392,10 @@ and asserts that no queue overflows.
    * - ``same_flow``
      - one flow and one signature at full rate, scan against lookup on one row, a
        stream into each dedup bank (27 accepted before ``desc_ready`` falls, then
-       at least 0.48 a cycle)
+       at least 0.48 a cycle), and in every bank lookups that take the write of
+       every scan visit: latency 13 until the scan is 16 visits behind, and a
+       lookup held back within two visits after that (also alone as
+       ``+test=scan_schedule``)
    * - ``backpressure``
      - random and directed ``dec_ready`` drops, a full reorder buffer, a stream
        into each flow bank (23 accepted before ``desc_ready`` falls, then at least

@@ -159,6 +159,7 @@ module frs_tb;
   longint rate_count;
 
   bit [63:0] tag_decision [int];
+  int tag_latency [int];
 
   bit hold_previous;
   bit [63:0] held_data;
@@ -209,8 +210,10 @@ module frs_tb;
       flow_bank_latency[head.prediction.flow_bank] = last_latency;
     if (last_latency < dedup_bank_latency[head.prediction.dedup_bank])
       dedup_bank_latency[head.prediction.dedup_bank] = last_latency;
-    if (head.tag >= 100)
+    if (head.tag >= 100) begin
       tag_decision[head.tag] = dec_data;
+      tag_latency[head.tag] = last_latency;
+    end
   endtask
 
   task automatic core_reset_actions();
@@ -1094,6 +1097,7 @@ module frs_tb;
       wait_cycles(24 + 256 + 40);
     end
     wait_cycles(1500);
+    scan_lag_banks();
     final_checks();
   endtask
 
@@ -1110,6 +1114,146 @@ module frs_tb;
     span = accept_log[accept_log.size() - 1] - accept_log[accept_log.size() - 1 - last];
     if (span * 48 > longint'(last) * 100)
       fail($sformatf("stream into %s: %0d descriptors accepted in %0d cycles, fewer than 0.48 a cycle", bank, last, span));
+  endtask
+
+  // cycle in which an idle bank's scan takes its port for visit n (from 1) after the time bases start
+  function automatic longint scan_visit_cycle(input bit dedup, input longint n);
+    longint tick;
+    tick = (n - 1) / 2 * 7 + ((n - 1) % 2 == 1 ? 7 : 3);
+    return dedup ? dedup_tick_cycle(16 * tick) : flow_tick_cycle(tick);
+  endfunction
+
+  // scan_lag: every row of one bank but eight holds an entry to age or clear, and pairs of lookups of the eight
+  // rows arrive every six cycles, each pair reading in the write cycles of the visits issued in the gap before it.
+  // Every visit is owed again, so the first lookup of each pair keeps the 13-cycle latency until the scan is 16
+  // visits behind, and within two visits after that one of them waits for a visit issued ahead of it.
+  task automatic scan_lag(input bit dedup, input int bank);
+    bit [103:0] key;
+    bit [103:0] flows [8];
+    bit filled [256];
+    bit [31:0] signature;
+    int rows [8];
+    int row;
+    int missing;
+    int offset;
+    int count;
+    int waited;
+    longint start;
+    longint first;
+    longint forced_from;
+    longint forced_by;
+    longint at;
+    string kind;
+    send_t item;
+
+    kind = "flow";
+    if (dedup)
+      kind = "dedup";
+
+    // stream rows
+    row = $urandom_range(255);
+    foreach (rows[j]) begin
+      rows[j] = (row + 3 * j) % 256;
+      flows[j] = dedup ? stim.random_key(600) : stim.key_at(bank, rows[j], 600);
+    end
+
+    // an entry on every other row
+    foreach (filled[r])
+      filled[r] = r inside {rows};
+    missing = 256 - 8;
+    while (missing > 0) begin
+      if (dedup) begin
+        row = 0;
+        while (filled[row])
+          row++;
+        key = stim.random_key(600);
+      end
+      else begin
+        key = stim.key_at(bank, -1, 600);
+        row = stim.row_of(key);
+      end
+      if (!filled[row]) begin
+        filled[row] = 1;
+        missing--;
+        signature = dedup ? stim.signature_for_slot(key, 256 * bank + row) : $urandom;
+        send(stim.make_desc(key, stim.pick_rule(), 4'h0, signature, 2'($urandom)));
+      end
+    end
+    wait_drained();
+
+    // stream start, once the entries are old enough for the scan and its next 20 visits miss the stream rows
+    if (dedup)
+      start = dedup_tick_cycle(model.dedup_time(cycle) + model.dedup_window + 256 + 40);
+    else
+      start = flow_tick_cycle(flow_now() + model.flow_timeout + 256 + 40);
+    first = 1;
+    forever begin
+      while (scan_visit_cycle(dedup, first) < start + 4)
+        first++;
+      offset = 0;
+      while (offset < 20 && !(int'((first - 1 + offset) % 256) inside {rows}))
+        offset++;
+      if (offset == 20)
+        break;
+      start = scan_visit_cycle(dedup, first + 1);
+    end
+    forced_from = scan_visit_cycle(dedup, first + 15);
+    forced_by = scan_visit_cycle(dedup, first + 17) + 12;
+
+    // pairs on the stream rows, the other side of each descriptor spread over idle banks
+    count = 0;
+    item.exact = 1;
+    for (at = start; at + 6 <= forced_by; at += 6)
+      for (int i = 0; i < 2; i++) begin
+        row = rows[count % 8];
+        if (dedup) begin
+          key = stim.key_at(count % FLOW_BANKS, -1, 600);
+          signature = stim.signature_for_slot(key, 256 * bank + row);
+        end
+        else begin
+          key = flows[count % 8];
+          signature = stim.signature_for_slot(key, 256 * (count % 4) + $urandom_range(255));
+        end
+        item.data = stim.make_desc(key, stim.pick_rule(), 4'($urandom), signature, 2'($urandom));
+        item.not_before = at + i;
+        item.tag = 5000 + count;
+        desc_queue.push_back(item);
+        count++;
+      end
+    wait_drained();
+
+    // first lookup of each pair, which reads seven cycles after acceptance unless a visit is issued ahead of it
+    waited = 0;
+    for (int i = 0; i < count; i += 2) begin
+      at = start + 3 * i;
+      if (at + 6 < forced_from && tag_latency[5000 + i] != 13)
+        fail($sformatf("scan_lag: %s bank %0d gave %0d cycles of latency to a lookup accepted at %0d, before its scan could be 16 visits behind at %0d",
+                       kind, bank, tag_latency[5000 + i], at, forced_from));
+      if (at + 6 >= forced_from && tag_latency[5000 + i] > 13)
+        waited++;
+    end
+    if (waited == 0)
+      fail($sformatf("scan_lag: %s bank %0d issued no visit ahead of a lookup from %0d to %0d, with its scan 16 visits behind",
+                     kind, bank, forced_from, forced_by));
+    tag_latency.delete();
+    tag_decision.delete();
+  endtask
+
+  task automatic scan_lag_banks();
+    for (int bank = 0; bank < FLOW_BANKS; bank++)
+      scan_lag(0, bank);
+    for (int bank = 0; bank < 4; bank++)
+      scan_lag(1, bank);
+  endtask
+
+  // the scan_lag cases alone, with the settings of same_flow
+  task automatic test_scan_schedule();
+    watchdog_cycles = 60000;
+    pt_permille = 300;
+    background_permille = 150;
+    bring_up(0, 0, 24, 24, 16);
+    scan_lag_banks();
+    final_checks();
   endtask
 
   task automatic test_backpressure();
@@ -2316,6 +2460,7 @@ module frs_tb;
       "ring_reset": test_ring_reset();
       "ring": test_ring();
       "tcp": test_tcp();
+      "scan_schedule": test_scan_schedule();
       default: fail({"unknown test ", test_name});
     endcase
     $display("BENCH PASS");
