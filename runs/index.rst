@@ -146,3 +146,12 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - 0 (router and DRC deck)
      - 15,655 (placed cells)
+   * - ``route-8``
+     - 63d6d8f, ``make signoff`` from a clean clone at the default thread counts
+     - detailed route, stopped in its second pass (27,871 violations left); no verdict
+     - -
+     - -
+     - -
+     - 0 on every layer
+     - not run
+     - -

@@ -17,6 +17,13 @@ again in that checkout at 38b7145 (which changes no stage input), ends
 among them (`runs/route-7.rst`). Release 1.0 (commit cdd2828, run `route-6`)
 was not signed off; its figures stand in `runs/release-1.0.rst`.
 
+Release 1.1 is in preparation at commit 63d6d8f, which changes the shift
+mode's constraints, so that signoff times `scan_en`, and the ECO's timing
+session, which now reads the committed SDC on the extracted layout as signoff
+does. Its release run, `route-8`, built every stage up to global route and was
+stopped in detailed routing (`runs/route-8.rst`), so main is not yet signed
+off; every figure below is `route-7`'s.
+
 | Final layout, `route-7` | Static IR drop, `route-7` |
 |---|---|
 | ![Macros, placed cells, pass-through columns and pins of route-7's final database, without wires, vias and fill](runs/route-7.png) | ![IR drop map of route-7 at the power-virus power](runs/route-7-ir.png) |
@@ -70,7 +77,8 @@ integration notes describe them, what the top must provide, and what the views'
 read-back gave, with release 1.0's figures. Later commits keep the release
 buildable: a checkout of cdd2828 rebuilds it with `make signoff`. The signed-off
 state is commit 38b7145 (`route-7`); the integration notes' clock, power and
-read-back figures are still release 1.0's.
+read-back figures are still release 1.0's, and they still describe release
+1.0's shift mode, in which signoff held `scan_en` at 1.
 
 ## Closed and open
 
@@ -83,17 +91,32 @@ under the limit, since routed wires ran about 1.3 times global route's
 estimate on the worst nets: worst 334.5 -> 277.1 ps. `signoff/pending` is
 empty.
 
-Known weakness: the `scan_en` tree, timed free at the functional period,
-misses by 20.8 ps in the ECO's timing and by 24.4 ps in OpenSTA on the
-hand-off views (route-6: -1.5 ps). Signoff holds `scan_en` at 0 in the
-functional mode, where setup is +20.5 ps; scan shifts at 100 MHz, where setup
-is +785.1 ps. The cause of the change from route-6 was not traced.
+`scan_en` at the functional period misses by 20.8 ps in route-7's ECO timing
+and by 24.4 ps in OpenSTA on its hand-off views, at a flow bank's read-hold SE
+pin. That timing is only the flow's aid to repair: the specification runs
+shift and capture at 100 MHz, signoff holds `scan_en` at 0 in the functional
+mode, and from commit 63d6d8f it leaves `scan_en` free in the shift mode, so
+that signoff times its tree to every SE pin and clock gate at 10 ns at SS, TT
+and FF. On the placed database `signoff run --early` passed the constraints
+with that change (sdc, constrained and exceptions). On a clock stage's
+database rebuilt from 6c93d62, with placement parasitics, `scan_en` must be stable at the pin from
+358.8 ps before a `clk` edge to 324.8 ps after it at SS (`make views` writes
+these windows as `frs_scan_enable_*.csv`); the routed figures await the
+release run. Its hold into the 136 flops of chain 15 on `ring_clk` is not
+checked, as for every path between the two clocks.
 
-Mutants 107 and 108 of the `--seed 2` draw survive. Both change the scan's
-count of visits owed after a dropped write, which a port sees only as a scan
-issued a little sooner or one visit late under a sustained single-bank load;
-no bench run catches them yet. The five changes that no port observes are
-listed in the interface specification.
+`make views-read` now also compares the GDS, read by KLayout with the kit's
+layer map, with the LEF abstract: every pin shape by layer and position, every
+label on a shape of its own pin, and the outline. It passed on a GDS streamed
+from the floorplan's database (1,596 pin shapes, 1,536 labels) and failed
+with one pin moved in the abstract; it has not yet run on a final GDS.
+
+Mutants 107 and 108 of the `--seed 2` draw, which change the scan's count of
+visits owed after a dropped write, are caught from commit 396e8c4 by
+`same_flow`, which checks the scan schedule in every bank (control mutants
+of that draw 85% -> 95%). The five changes that no port observes are listed
+in the interface specification. `same_flow` grew by about 45% of its cycles,
+and its gate-level runs have not been repeated on a final netlist.
 
 The level is flat, so its sign-off timing, which `signoff` runs on the whole
 layout, is also its flat timing. There is no partition whose views would have
@@ -117,7 +140,9 @@ a 24 GB swap file added as a guard and left unused; without swap that leaves
 under 3 GB, so 14 threads is not the default. Nothing else that needs memory
 should run beside it. `route-7`'s whole `make signoff` took 2 h 32 min on a
 15-core machine, detailed routing 1 h 14 min of it; on `route-4`'s machine
-detailed routing on 8 threads took 5 h 18 min. Stages are kept under content
+detailed routing on 8 threads took 5 h 18 min. `route-8`'s machine routed at
+about half of route-7's rate per core: on 8 threads its first pass took
+1 h 27 min and the router held up to 41.5 GB. Stages are kept under content
 stamps, so a run stopped after detailed routing goes on from its ECO stage.
 
 ## Use
@@ -128,7 +153,7 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow to that stage; each stage's database under `build/frs/STAGE/`, redone only when its inputs' content changes |
 | `make signoff` | every stage, the hand-off views and their read-back, `signoff run signoff/frs.toml`, the IR map and the project's own checks |
 | `make views` | hand-off views of the final database in `build/frs/views/` |
-| `make views-read` | the views read back as the top reads them: the abstract with the technology LEF alone, the netlist flat at SS, TT and FF, and the SS, TT and FF models (late and early libraries) against the netlist port by port |
+| `make views-read` | the views read back as the top reads them: the abstract with the technology LEF alone, the GDS with the kit's layer map against the abstract, the netlist flat at SS, TT and FF, and the SS, TT and FF models (late and early libraries) against the netlist port by port |
 | `make own-checks` | scan shift simulation, four-state reset simulation, and the targets that `signoff` does not measure |
 | `make timing STAGE=cts` | the flow's timing report of a saved stage |
 | `make clock-arrivals STAGE=cts` | every `clk` register's clock arrival at SS with its leaf buffer and gate, and the branches ranked against the mean |
