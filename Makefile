@@ -1,9 +1,13 @@
 DESIGN  := frs
 THREADS ?= $(or $(NUM_CORES),8)
 
-# Detailed routing is most of a run. Its peak memory was 38 to 40 GB on 8 threads and 43.6 GB on
-# 12, so 8 fits a 48 GB machine without swap.
-ROUTE_THREADS ?= 8
+# Detailed routing is most of a run. route-7 routed on 14 threads; route-8, on 8, matched it in every
+# figure it reached (37,828 violations after the first pass). Its peak memory was 41.5 GB on
+# 8 threads (route-8) and 44.8 GB on 14 (route-7), which leaves about 3 GB of a 48 GB machine without swap.
+# On the slower machines of this kind, 8 threads would take about 4 h of routing (estimated from
+# route-8's first pass), more than a
+# release run can spend, so 14 is the default; give ROUTE_THREADS=8 on a machine with less memory.
+ROUTE_THREADS ?= 14
 BUILD   ?= build/$(DESIGN)
 
 FLOW_HOME  ?= /opt/orfs/flow

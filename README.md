@@ -133,16 +133,16 @@ The project needs these installed tools:
 * rumur, for `make model` only (Debian package `rumur`)
 
 Detailed routing is the memory peak of `make signoff`. It runs on
-`ROUTE_THREADS`, 8 by default. On 8 threads `route-4` held 39.6 GB in its
-first pass and 42.4 GB in its second, which leaves about 5 GB of a 48 GB
-machine without swap. `route-7` ran on 14 threads and peaked at 44.8 GB, with
-a 24 GB swap file added as a guard and left unused; without swap that leaves
-under 3 GB, so 14 threads is not the default. Nothing else that needs memory
-should run beside it. `route-7`'s whole `make signoff` took 2 h 32 min on a
-15-core machine, detailed routing 1 h 14 min of it; on `route-4`'s machine
-detailed routing on 8 threads took 5 h 18 min. `route-8`'s machine routed at
-about half of route-7's rate per core: on 8 threads its first pass took
-1 h 27 min and the router held up to 41.5 GB. Stages are kept under content
+`ROUTE_THREADS`, 14 by default. `route-7` routed on 14 threads and peaked at
+44.8 GB, which leaves about 3 GB of a 48 GB machine without swap. `route-8`
+routed on 8 and matched route-7 in every figure it reached (the global
+route's repair, and 37,828 violations after the first pass of detailed
+routing), with the router at up to 41.5 GB. Nothing else that needs memory should run beside it, and a machine with less
+memory needs `ROUTE_THREADS=8`. `route-7`'s whole `make signoff` took
+2 h 32 min on a 15-core machine, detailed routing 1 h 14 min of it.
+`route-8`'s machine routed at about half of that rate per core: on 8 threads
+its first pass took 1 h 27 min, so that detailed routing alone would have
+taken about 4 h, which is why 14 threads became the default. Stages are kept under content
 stamps, so a run stopped after detailed routing goes on from its ECO stage.
 
 ## Use
