@@ -4,9 +4,9 @@ THREADS ?= $(or $(NUM_CORES),8)
 # Detailed routing is most of a run. route-7 routed on 14 threads; route-8, on 8, matched it in every
 # figure it reached (37,828 violations after the first pass). Its peak memory was 41.5 GB on
 # 8 threads (route-8) and 44.8 GB on 14 (route-7), which leaves about 3 GB of a 48 GB machine without swap.
-# On the slower machines of this kind, 8 threads would take about 4 h of routing (estimated from
-# route-8's first pass), more than a
-# release run can spend, so 14 is the default; give ROUTE_THREADS=8 on a machine with less memory.
+# On the slower machines of this kind routing took 3 h 33 min on 14 threads (route-9), whose first
+# pass ran 1.5 times as fast as on 8 (route-8), so 14 is the default; give ROUTE_THREADS=8 on a
+# machine with less memory.
 ROUTE_THREADS ?= 14
 BUILD   ?= build/$(DESIGN)
 

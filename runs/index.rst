@@ -155,3 +155,12 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - not run
      - -
+   * - ``route-9``
+     - 821cad9, ``make signoff`` from a clean clone at the default thread counts (14 for detailed routing)
+     - ECO; stopped in the final stage
+     - +20.5 (ECO's timing, SS)
+     - -
+     - +5.3 (ECO's timing)
+     - 0 on every layer
+     - not run
+     - -

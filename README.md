@@ -17,12 +17,16 @@ again in that checkout at 38b7145 (which changes no stage input), ends
 among them (`runs/route-7.rst`). Release 1.0 (commit cdd2828, run `route-6`)
 was not signed off; its figures stand in `runs/release-1.0.rst`.
 
-Release 1.1 is in preparation at commit 63d6d8f, which changes the shift
-mode's constraints, so that signoff times `scan_en`, and the ECO's timing
-session, which now reads the committed SDC on the extracted layout as signoff
-does. Its release run, `route-8`, built every stage up to global route and was
-stopped in detailed routing (`runs/route-8.rst`), so main is not yet signed
-off; every figure below is `route-7`'s.
+Release 1.1 is in preparation. 63d6d8f changes the shift mode's constraints,
+so that signoff times `scan_en`, and the ECO's timing session, which now reads
+the committed SDC on the extracted layout as signoff does; 821cad9 makes
+detailed routing run on 14 threads by default. Neither release run has ended:
+`route-8` (63d6d8f, 8 routing threads) was stopped in detailed routing
+(`runs/route-8.rst`), and `route-9` (821cad9, 14 routing threads) routed
+without a violation and ran its ECO, and was stopped in the final stage
+(`runs/route-9.rst`). On the machines of both runs a whole `make signoff`
+takes about 6.5 h. Main is therefore not yet signed off, and every figure
+below is `route-7`'s.
 
 | Final layout, `route-7` | Static IR drop, `route-7` |
 |---|---|
@@ -105,6 +109,14 @@ these windows as `frs_scan_enable_*.csv`); the routed figures await the
 release run. Its hold into the 136 flops of chain 15 on `ring_clk` is not
 checked, as for every path between the two clocks.
 
+The ECO's new timing session ran on a routed database for the first time in
+`route-9`: -43.4 ps of functional setup before its repair and +20.5 ps after
+418 cells moved to SLVT. On the worst path (`dec_ready` into the merge) it
+reads 3.52 ps worse than the former session on the same database and
+extraction, all of it the register that the input delay counts from; every
+cell and wire delay is equal (`runs/route-9.rst`). The comparison with
+signoff's own report awaits a final database.
+
 `make views-read` now also compares the GDS, read by KLayout with the kit's
 layer map, with the LEF abstract: every pin shape by layer and position, every
 label on a shape of its own pin, and the outline. It passed on a GDS streamed
@@ -133,16 +145,17 @@ The project needs these installed tools:
 * rumur, for `make model` only (Debian package `rumur`)
 
 Detailed routing is the memory peak of `make signoff`. It runs on
-`ROUTE_THREADS`, 14 by default. `route-7` routed on 14 threads and peaked at
-44.8 GB, which leaves about 3 GB of a 48 GB machine without swap. `route-8`
-routed on 8 and matched route-7 in every figure it reached (the global
-route's repair, and 37,828 violations after the first pass of detailed
-routing), with the router at up to 41.5 GB. Nothing else that needs memory should run beside it, and a machine with less
-memory needs `ROUTE_THREADS=8`. `route-7`'s whole `make signoff` took
-2 h 32 min on a 15-core machine, detailed routing 1 h 14 min of it.
-`route-8`'s machine routed at about half of that rate per core: on 8 threads
-its first pass took 1 h 27 min, so that detailed routing alone would have
-taken about 4 h, which is why 14 threads became the default. Stages are kept under content
+`ROUTE_THREADS`, 14 by default. `route-7` and `route-9` routed on 14 threads
+and peaked at 44.8 GB, which left 2.7 GB of a 48 GB machine without swap
+available at the lowest reading in `route-9`. `route-8` routed on 8 threads,
+with the router at up to 41.5 GB. Both later runs matched route-7 in every
+figure they reached (route-9: 37,828, 4,914, 3,386, 114 and 0 violations after
+the five passes). Nothing else that needs memory should run beside it, and a
+machine with less memory needs `ROUTE_THREADS=8`. `route-7`'s whole
+`make signoff` took 2 h 32 min on a 15-core machine, detailed routing 1 h 14 min
+of it. On `route-9`'s machine, of the same rate as `route-8`'s, the same
+routing took 3 h 33 min on 14 threads (46 h 22 min of CPU against route-7's 15 h 15 min),
+and 14 threads made its first pass 1.5 times as fast as 8. Stages are kept under content
 stamps, so a run stopped after detailed routing goes on from its ECO stage.
 
 ## Use
