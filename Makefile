@@ -39,7 +39,7 @@ ORFS = mkdir -p $(BUILD_DIR) && flock $(BUILD_DIR)/.lock env -u MAKEFLAGS -u MFL
 
 STAGES = synth floorplan place cts route eco final
 
-.PHONY: all $(STAGES) signoff sram-views ir-map timing clock-arrivals channels picture clean FORCE
+.PHONY: all $(STAGES) signoff sram-views ir-map timing clock-arrivals channels picture spares clean FORCE
 all: place
 
 synth:     $(BUILD)/synth/$(DESIGN).odb
@@ -57,10 +57,11 @@ floorplan_inputs = $(BUILD)/synth/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).sdc \
 	flow/frs/setup.tcl flow/frs/scan.tcl flow/frs/pins.tcl flow/frs/floorplan.tcl flow/frs/pass_through.tcl \
 	flow/frs/pdn.tcl flow/frs/bumps.tcl
 place_inputs     = $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN).sdc \
-	flow/frs/setup.tcl flow/frs/stitch.tcl flow/frs/supplies.tcl
+	flow/frs/setup.tcl flow/frs/global_place.tcl flow/frs/stitch.tcl flow/frs/spares.tcl flow/frs/supplies.tcl
 cts_inputs       = $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).sdc $(SDC_FILES) \
 	flow/frs/setup.tcl flow/frs/clock.tcl flow/frs/clock_repair.tcl
-route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/supplies.tcl
+route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/global_route.tcl \
+	flow/frs/supplies.tcl
 eco_inputs       = $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/extract.tcl \
 	flow/frs/eco.tcl
 final_inputs     = $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/final.tcl
@@ -194,9 +195,13 @@ channels: $(BUILD)/place/$(DESIGN).odb
 
 picture: $(BUILD)/$(STAGE)/$(DESIGN).png
 
+# every spare cell of the final database, by group, type and location
+spares: $(BUILD)/final/$(DESIGN).odb flow/spares.py
+	openroad -python -exit -no_splash flow/spares.py $< $(BUILD)/final/spares.csv
+
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/frs/picture.tcl flow/shrink_png.py
 	PICTURE=$(@D)/full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit -db $< flow/frs/picture.tcl
-	$(PYTHON_EXE) flow/shrink_png.py $(@D)/full.png $@
+	$(PYTHON_EXE) flow/shrink_png.py $(@D)/full.png $@ $(@D)/full.png.marks
 
 # SRAM views for power, without the internal energy that the specification's estimate covers
 SRAM_LIBS = $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)

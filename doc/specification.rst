@@ -665,6 +665,142 @@ macros (M5 and M7 are vertical and the macros block M1 to M4). Repeaters can
 be placed only in the channels and the spine. Over the flow banks the M6 power
 straps are four times as far apart as elsewhere to leave tracks for it.
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells let a late functional change be made in metal only. The
+changes this block is likely to get touch the merged word that a flow bank
+writes back (valid bit, TCP state, last-seen time and copy-map index), the TCP
+state table, the dedup decision, the decision word in the merge and the
+counters read over the ring. ``flow/spare_cones.py`` counts the cells in the
+fan-in of those registers, by level from the D pin, in the synthesized
+netlist (run route-9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Registers
+     - Level 1 of the cone
+     - Gates in levels 1 and 2 per register
+     - Copies of one change
+   * - flow bank write-back (``u_forward_hold.q``)
+     - 288
+     - AO 207, OA 36, OAI 21, AOI 12, NAND 9, INV 3
+     - 3.8
+     - 12 (six banks, two ways)
+   * - TCP state (``res_tcp``, ``u_compare.q[2:0]``)
+     - 36
+     - AOI 13, BUF 12, OA 6, AO 5
+     - 3.3
+     - 12
+   * - dedup decision (``direct``, ``forward``)
+     - 16
+     - AND 5, BUF 4, INV 2, OAI 2, NOR 1, OR 1, AO 1
+     - 2.6
+     - 4
+   * - merge decision word (``out_word``)
+     - 256
+     - AO 227, OA 29
+     - 4.0
+     - 1
+   * - ring counters (``u_regs``)
+     - 192
+     - AND 190, NOR 2
+     - 3.7
+     - 1 for each counter
+
+A typical change is one decode term and one and-or gate for each bit that it
+alters, with an inverter for a negated flag. A new TCP transition, for
+example, needs a NAND3 or OA21 for its condition and up to three AO21 or OA21
+for the next-state bits, four to six gates in each of the twelve copies. A
+new qualifier on the dedup decision or on a counter's enable is a NAND2 or
+AND-OR gate and an inverter per copy. No cone holds a multiplexer (the kit has
+none), and XOR appears only in the counters' sum bits. Each group therefore
+holds one such change with cells left over, and a change made in every bank
+takes one or two groups in each bank's region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - Per group
+     - Serves
+   * - ``INVx1``, ``INVx2``
+     - 1 each
+     - negated flags, the select of a multiplexer
+   * - ``NAND2x1``, ``NAND3x1``, ``NOR2x1``
+     - 1 each
+     - decode terms, enables
+   * - ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``OA21x2``
+     - 1 each
+     - the and-or gates that drive most D pins above
+   * - ``AO22x1``
+     - 1
+     - a 2:1 multiplexer with one inverter
+   * - ``XOR2x1``
+     - 1
+     - counter and parity bits
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - drive after a long leg of wire
+   * - ``SDFHx1``
+     - 1
+     - a new register
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group
+
+The cells are LVT, the flops' threshold, because a metal change cannot alter
+a threshold. Every input of a group is tied to its own ``TIELOx1``, whose
+output a change cuts on M1 or M2, and every output is left open. The spare
+cells and the tie nets are ``dont_touch``, so that no repair, resizing or
+buffer removal takes them.
+
+The reach of a group follows from the delay that a one-gate change adds. The
+change routes a leg of wire from the old driver to the spare and another from
+the spare to the old load. At SS, with the flow's signal wire of 32.3 ohm and
+0.173 fF per um, the netlist's usual driver (RVT ``NAND2x1``, 6.40 ps/fF
+rising) and the spare (LVT ``NAND2x1``, 5.09 ps/fF), two legs of length d
+add
+
+.. code-block:: text
+
+   t = t_gate + (6.40 + 5.09) * 0.173 * d + 32.3e-3 * 0.173 * d^2
+     = 28 + 1.99 d + 0.0056 d^2   ps
+
+which is 81 ps for d = 25 um, 8% of the period, with about 20 ps left for the
+slower edge that the longer wire gives the next gate. On route-9's final
+database and extraction, 98.2% of the 20,703 D pins of the flow banks, dedup
+banks, dispatch, merge and registers had at least 100 ps of functional setup
+slack at SS (``flow/frs/endpoint_slack.tcl``). Every register of those units must
+therefore have a spare group within 25 um (Manhattan, to the group's centre),
+and ``tests/check_floorplan.py`` holds the placed design to it.
+
+``flow/frs/spares.tcl`` places the groups after global placement, ahead of
+repair and legalization. It takes the registers of those units from the
+placed netlist, and on a 20 um lattice it puts a group at the register
+nearest the centre of every lattice cell that holds any of them. A group is
+added at any register still more than 22 um from a group, which leaves 3 um
+for legalization. A 40 um lattice covers the rest of the standard-cell area
+wherever no group lies within 40 um of its centre. A group is named after the
+unit of most registers in its cell (``spare_flow_bank3_04``), and its cells
+are numbered in the order of the table above, with ``_tie`` for the tie cell.
+
+In run route-10 this gave 99 groups, 90 on the fine lattice and 9 on the
+coarse one, with none needed to fill in: 1,485 cells and 173.2 um2, which is
+1.7% of the 87,475 core cells and 1.1% of the cell area after placement. The
+farthest register lay 20.2 um from its group. Legalization moved no spare
+cell far enough to matter, and placement repair resized and inserted exactly
+what it did without spares (22 cells and 219 buffers).
+
+The spare flops have their clock tied like their other inputs and are on no
+scan chain. A flop on the tree would load its leaf and enter the skew and
+port-skew figures without use, and the tree builder would have to connect a
+``dont_touch`` register. An engineering change joins a flop's ``CLK`` to the nearest leaf net of the
+tree, ``SE`` to ``scan_en`` and ``SI`` and ``QN`` into the chain beside its
+nearest chained register, as the integration notes describe.
+
 Pins
 ~~~~
 

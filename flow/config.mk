@@ -67,7 +67,7 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FRS_FLOW)/frs/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FRS_FLOW)/frs/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FRS_FLOW)/frs/supplies.tcl
 
 # clock tree
@@ -82,6 +82,7 @@ export HOLD_SLACK_MARGIN = 10
 # work only round the remaining faults. The pass count is bounded so that the stage always ends
 # with a database, and what is left is repaired in the ECO stage or listed.
 export DETAILED_ROUTE_END_ITERATION = 24
+export PRE_GLOBAL_ROUTE_TCL  = $(FRS_FLOW)/frs/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FRS_FLOW)/frs/supplies.tcl
 export POST_FILLCELL_TCL     = $(FRS_FLOW)/frs/supplies.tcl
 

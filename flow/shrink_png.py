@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""usage: shrink_png.py INPUT OUTPUT
+"""usage: shrink_png.py INPUT OUTPUT [MARKS]
 
 Halves an 8-bit RGB or RGBA PNG in each direction by averaging 2 x 2 pixels.
 The GUI leaves out cells smaller than a pixel, so the layout picture is drawn
-at 0.25 um a pixel and shrunk to 0.5 um.
+at 0.25 um a pixel and shrunk to 0.5 um. MARKS lists boxes as "x0 y0 x1 y1"
+in pixels of INPUT, which are outlined in magenta before the shrink.
 """
 import struct
 import sys
@@ -81,10 +82,29 @@ def write_png(path, image):
         output.write(chunk(b"IEND", b""))
 
 
+def outline(image, marks):
+    height, width, channels = image.shape
+    colour = [255, 0, 255, 255][:channels]
+    for number, line in enumerate(open(marks), 1):
+        fields = line.split()
+        if len(fields) != 4:
+            sys.exit(f"{marks}:{number}: expected x0 y0 x1 y1")
+        x0, y0, x1, y1 = (int(round(float(field))) for field in fields)
+        x0, x1 = max(0, min(x0, x1)), min(width - 1, max(x0, x1))
+        y0, y1 = max(0, min(y0, y1)), min(height - 1, max(y0, y1))
+        for thickness in range(3):
+            image[y0 + thickness, x0:x1 + 1] = colour
+            image[y1 - thickness, x0:x1 + 1] = colour
+            image[y0:y1 + 1, x0 + thickness] = colour
+            image[y0:y1 + 1, x1 - thickness] = colour
+
+
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
     image = read_png(sys.argv[1])
+    if len(sys.argv) == 4:
+        outline(image, sys.argv[3])
     height, width, channels = image.shape
     image = image[:height // 2 * 2, :width // 2 * 2]
     small = image.reshape(height // 2, 2, width // 2, 2, channels).mean(axis=(1, 3))

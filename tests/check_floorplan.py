@@ -12,6 +12,9 @@ TOP_SIGNAL_LAYER = "M7"
 PIN_HEIGHT_TOLERANCE_UM = 0.1
 COLUMN_TOLERANCE_UM = 1.0
 
+SPARE_REACH_UM = 25.0
+SPARE_UNITS = ("g_flow_bank", "g_dedup_bank", "u_dispatch", "u_merge", "u_regs")
+
 FLOW_BANK = "fakeram7_256x256"
 DEDUP_BANK = "fakeram_256x64"
 
@@ -451,6 +454,78 @@ def check_supplies(block):
     report("supplies", problems, f"{pins} supply pins on {len(nets)} nets")
 
 
+def spare_groups(block):
+    groups = {}
+    for inst in block.getInsts():
+        match = re.match(r"^(spare_[a-z_0-9]+_[0-9]+)_(tie|[0-9]+)$", inst.getName())
+        if match:
+            groups.setdefault(match.group(1), []).append(inst)
+    return groups
+
+
+def check_spares(block):
+    """Spare groups hold tied inputs and open outputs, and every register of the units that late
+    changes touch has a group within reach."""
+    groups = spare_groups(block)
+    if not groups:
+        report("spares", ["the layout has no spare groups"])
+        report("spare_reach", ["no spare groups to measure"])
+        return
+
+    problems = []
+    centres = []
+    scale = block.getDbUnitsPerMicron()
+    for name, members in sorted(groups.items()):
+        ties = [inst for inst in members if inst.getName().endswith("_tie")]
+        if len(ties) != 1:
+            problems.append(f"{name} has {len(ties)} tie cells")
+            continue
+        tie_net = [iterm.getNet() for iterm in ties[0].getITerms() if iterm.isOutputSignal()][0]
+        for inst in members:
+            if not placed(inst):
+                problems.append(f"{inst.getName()} is not placed")
+            if not inst.isDoNotTouch():
+                problems.append(f"{inst.getName()} is not dont_touch")
+            if inst in ties:
+                continue
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                if iterm.isInputSignal() and (net is None or net.getId() != tie_net.getId()):
+                    problems.append(f"{pin} is not on {tie_net.getName()}")
+                elif iterm.isOutputSignal() and net is not None:
+                    problems.append(f"{pin} drives {net.getName()}")
+        boxes = [box(inst.getBBox()) for inst in members]
+        centres.append((name,
+                        sum((b[0] + b[2]) / 2 for b in boxes) / len(boxes) / scale,
+                        sum((b[1] + b[3]) / 2 for b in boxes) / len(boxes) / scale))
+    cells = sum(len(members) for members in groups.values())
+    report("spares", problems, f"{len(groups)} groups, {cells} cells")
+
+    farthest, count, worst = [], 0, 0.0
+    for inst in block.getInsts():
+        name = inst.getName().replace("\\", "")
+        top = re.sub(r"\[[0-9]+\]$", "", name.split(".")[0])
+        if top not in SPARE_UNITS or inst.getMaster().isBlock() or not inst.getMaster().isSequential():
+            continue
+        count += 1
+        b = box(inst.getBBox())
+        x, y = (b[0] + b[2]) / 2 / scale, (b[1] + b[3]) / 2 / scale
+        distance, group = min((abs(x - gx) + abs(y - gy), group) for group, gx, gy in centres)
+        worst = max(worst, distance)
+        if distance > SPARE_REACH_UM:
+            farthest.append((distance, name, group))
+    if count == 0:
+        report("spare_reach", [f"no registers of {', '.join(SPARE_UNITS)} found"])
+        return
+    farthest.sort(reverse=True)
+    report("spare_reach", [f"{name} is {distance:.1f} um from {group}, over {SPARE_REACH_UM:.0f} um"
+                           for distance, name, group in farthest],
+           f"{count} registers within {SPARE_REACH_UM:.0f} um of a group, the farthest at {worst:.1f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(prog="check_floorplan")
     parser.add_argument("layout", help="placed database (.odb), or a DEF with --lef")
@@ -509,6 +584,7 @@ def main():
     check_routing_layers(block, settings)
     check_supplies(block)
     check_chains(block, args.chains)
+    check_spares(block)
 
     failed = [item for item, failures in results if failures]
     if failed:

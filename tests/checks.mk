@@ -12,9 +12,9 @@ targets_command = env TARGETS_ODB=$(1) TARGETS_SDC=$(2) TARGETS_FLOORPLAN=$(3) T
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FRS_FLOW=$(CURDIR)/flow \
 	openroad -no_init -exit -threads $(THREADS) tests/targets/targets.tcl
 
-.PHONY: own-checks scan-sim reset-sim targets checks-fail scan-sim-rejects reset-sim-rejects targets-rejects ir-map-rejects sram-views-rejects
+.PHONY: own-checks scan-sim reset-sim targets floorplan-final checks-fail scan-sim-rejects reset-sim-rejects targets-rejects ir-map-rejects sram-views-rejects
 
-own-checks: scan-sim reset-sim targets checks-fail
+own-checks: scan-sim reset-sim targets floorplan-final checks-fail
 
 scan-sim:
 	@tests/scan_shift/run.sh $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan
@@ -36,6 +36,13 @@ targets:
 	grep -q '^targets FAIL' $(CHECKS_BUILD)/targets/targets.log && exit 1; \
 	[ $$status -eq 0 ] && grep -q '^targets PASS' $(CHECKS_BUILD)/targets/targets.log || \
 	  { tail -n 5 $(CHECKS_BUILD)/targets/targets.log; exit 1; }
+
+# floorplan, scan and spare targets on the final database; CI holds the placed one to them
+floorplan-final:
+	@mkdir -p $(CHECKS_BUILD)
+	@openroad -python -exit -no_splash tests/check_floorplan.py $(FINAL_ODB) --floorplan $(FLOORPLAN_ODB) --chains \
+	  > $(CHECKS_BUILD)/floorplan_final.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE|      |floorplan check)' $(CHECKS_BUILD)/floorplan_final.log; exit $$status
 
 # each check must reject its bad case with the message named here
 checks-fail: scan-sim-rejects reset-sim-rejects targets-rejects ir-map-rejects sram-views-rejects \

@@ -54,6 +54,17 @@ floorplan_check_rejects_bad_input() {
   [ "$status" -ne 0 ] && grep -q "flow_bank_7 is MY in the east column" "$log"
 }
 
+spare_reach_rejects_bad_input() {
+  local log=build/ci/bad_spares.log
+  OUTPUT=build/ci/spares_dropped.odb openroad -no_init -exit -db build/frs/place/frs.odb tests/cases/drop_spares.tcl \
+    > "$log" 2>&1 || { cat "$log"; return 1; }
+  openroad -python -exit -no_splash tests/check_floorplan.py build/ci/spares_dropped.odb \
+    --floorplan build/frs/floorplan/frs.odb >> "$log" 2>&1
+  local status=$?
+  grep -E "^(FAIL|PASS)  spare" "$log"
+  [ "$status" -ne 0 ] && grep -q "^FAIL  spare_reach: .*u_merge\..* over 25 um" "$log"
+}
+
 own_checks_reject_bad_inputs() {
   make --no-print-directory checks-fail
 }
@@ -64,6 +75,7 @@ step "flow through placement" flow_place
 step "signoff early on the placed database" signoff_early
 step "floorplan and scan targets" floorplan_check
 step "floorplan check fails on a bad input" floorplan_check_rejects_bad_input
+step "spare reach check fails without the merge's spares" spare_reach_rejects_bad_input
 step "own sign-off scripts fail on bad inputs" own_checks_reject_bad_inputs
 
 for name in "${failures[@]}"; do

@@ -212,10 +212,13 @@ proc registers_below {net} {
   return $found
 }
 
+# spare flops have their clock tied off and no arrival
 proc register_clock_pins {} {
   set pins {}
   foreach inst [instances_of SDFH*] {
-    lappend pins [get_pins "[$inst getName]/CLK"]
+    if {![string match spare_* [$inst getName]]} {
+      lappend pins [get_pins "[$inst getName]/CLK"]
+    }
   }
   return $pins
 }

@@ -1,0 +1,2 @@
+source $::env(FRS_FLOW)/frs/stitch.tcl
+source $::env(FRS_FLOW)/frs/spares.tcl
