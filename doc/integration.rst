@@ -106,7 +106,7 @@ uncertainty (30 ps). A descriptor input, for example, leaves the block
      - 550 ps
 
 ``desc_ready``, ``dec_valid``, ``dec_data``, ``ring_out_*`` and ``pt_out`` are
-driven directly by registers. Registers on port paths lie within 36.2 ps of
+driven directly by registers. Registers on port paths lie within 23.1 ps of
 the block's mean clock arrival at SS without derates (see Clocks), and the
 Liberty views give the block's clock latency, so the top's tree can balance the
 ``clk`` pin of each copy against its neighbours. ``slice_id`` must be tied to a different value (0 to 7) in each
@@ -139,7 +139,7 @@ Clocks
      - 100 MHz
    * - ``scan_en``
      - 0
-     - 1
+     - 1 while the chains shift, 0 for capture (see Scan)
 
 Both clocks enter on the south edge. The block's constraints assume that each
 pin is driven by the last buffer of the top's tree (a BUFx8 at the edge) and
@@ -153,7 +153,7 @@ The insertion delay is the arrival of the rising edge at the register clock
 pins, measured from the clock pin of the block without derates. The views
 give it at SS, TT and FF on the final database with its extracted parasitics
 (``frs_clocks_ss.csv``, ``frs_clocks_tt.csv`` and ``frs_clocks_ff.csv``). For
-release 1.0 (route-6) they are:
+release 1.1 they are:
 
 .. list-table::
    :header-rows: 1
@@ -168,62 +168,76 @@ release 1.0 (route-6) they are:
    * - SS
      - ``clk``
      - 23,404 registers
-     - 358.2 ps
-     - 394.4 ps
-     - 456.5 ps
-     - 36.2 ps
-   * - TT
-     - ``clk``
-     - 23,404 registers
-     - 269.9 ps
-     - 293.3 ps
-     - 337.1 ps
-     - 23.4 ps
-   * - FF
-     - ``clk``
-     - 23,404 registers
-     - 213.1 ps
-     - 234.9 ps
-     - 269.7 ps
-     - 25.7 ps
+     - 357.6 ps
+     - 382.2 ps
+     - 418.9 ps
+     - 23.1 ps
    * - SS
      - ``clk``
      - 11 SRAM clock pins
-     - 270.8 ps
-     - 328.6 ps
-     - 417.6 ps
-     -
+     - 272.7 ps
+     - 319.6 ps
+     - 420.3 ps
+     - 
    * - SS
      - ``ring_clk``
      - 136 registers
-     - 128.2 ps
+     - 128.3 ps
      - 130.2 ps
-     - 132.7 ps
-     - 2.5 ps
+     - 132.9 ps
+     - 2.7 ps
+   * - TT
+     - ``clk``
+     - 23,404 registers
+     - 264.3 ps
+     - 284.4 ps
+     - 313.3 ps
+     - 28.2 ps
+   * - TT
+     - ``clk``
+     - 11 SRAM clock pins
+     - 206.9 ps
+     - 240.1 ps
+     - 315.6 ps
+     - 
    * - TT
      - ``ring_clk``
      - 136 registers
-     - 93.7 ps
-     - 95.5 ps
-     - 98.1 ps
+     - 93.8 ps
+     - 95.6 ps
+     - 98.2 ps
      - 2.6 ps
+   * - FF
+     - ``clk``
+     - 23,404 registers
+     - 209.1 ps
+     - 227.9 ps
+     - 260.1 ps
+     - 31.9 ps
+   * - FF
+     - ``clk``
+     - 11 SRAM clock pins
+     - 169.0 ps
+     - 194.1 ps
+     - 255.7 ps
+     - 
    * - FF
      - ``ring_clk``
      - 136 registers
-     - 74.1 ps
+     - 74.3 ps
      - 75.9 ps
      - 78.5 ps
-     - 2.7 ps
+     - 2.6 ps
 
 The top balances its ``clk`` tree to each copy's mean, since the port budgets
 count from it. The SRAM clock pins are clocked by their own buffers from the
 gate nets of their units and are not part of the register figures.
 
-The spread over all ``clk`` registers misses the specification's 80 ps, and
-two port registers of flow bank 0's read branch miss signoff's port skew limit
-of 50 ps (54.3 ps with signoff's derates, 36.2 ps without). Both are open in
-release 1.0 (see Known limits). Paths between the block's ports and the top
-carry that offset, and the block's own timing of its port paths includes it.
+The spread over all ``clk`` registers at SS is 61.3 ps (5th to 95th percentile 37.9 ps) with signoff's extraction
+(``make targets``), within the specification's 80 ps, and every port
+register lies within signoff's 50 ps of the mean (at most 25.1 ps at SS, 29.5 ps at TT and 32.1 ps at FF with
+derates). Paths between the block's ports and the top carry that offset, and
+the block's own timing of its port paths includes it.
 
 Resets and power-up
 -------------------
@@ -271,14 +285,89 @@ scan chain list (``build/frs/place/scan_chains.txt``).
      - ``ring_clk``
      - 136
 
-``scan_en`` must be held low in function, and signoff times the ``func``
-mode with it held at 0. The flow times it at the functional period from an
-input delay of 200 ps, without a multicycle path, so that the top may switch
-it within one ``clk`` cycle of the shift. In release 1.0 that timing closes in
-the flow's own ECO timing (+5.9 ps) and misses by 1.5 ps in OpenSTA on the
-views (a scan flop's SE pin in dedup bank 2). The top should therefore switch
-``scan_en`` at least one ``clk`` cycle before the first shift edge and after
-the last one.
+``scan_en`` must be held low in function, where signoff times the ``func``
+mode with it at 0. In the ``shift`` mode signoff times it as an input on
+``clk``, arriving 0 to 2 ns after the block's mean register arrival, into
+every SE pin and clock gate at SS, TT and FF. Its loads in the ``ring_clk``
+domain (the flops of chain 15) are bounded by one shift cycle, and their hold
+from ``scan_en`` is not checked, as for every path between the two clocks.
+
+The top must keep ``scan_en`` stable at the block's pin from the setup time
+before a rising edge of ``clk`` at the pin until the hold time after it. This
+holds for the first shift edge after ``scan_en`` rises and for the capture
+edge after it falls. The figures come from the views of release 1.1
+(``frs_scan_enable_ss.csv``, ``frs_scan_enable_tt.csv`` and
+``frs_scan_enable_ff.csv``), with the block's derates and the 30 ps and 8 ps
+uncertainties, and count from the ``clk`` edge at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Loads
+     - Arrival from the pin
+     - Stable before the edge
+     - Held after the edge
+   * - SS
+     - ``clk``
+     - 23,404 SE pins
+     - 189.7 to 677.6 ps
+     - 388.7 ps
+     - 284.0 ps
+   * - SS
+     - ``clk``
+     - 155 clock gates
+     - 255.4 to 553.1 ps
+     - 365.1 ps
+     - 17.3 ps
+   * - SS
+     - ``ring_clk``
+     - 136 SE pins
+     - 187.9 to 282.3 ps
+     - 225.9 ps
+     - -12.9 ps
+   * - TT
+     - ``clk``
+     - 23,404 SE pins
+     - 138.0 to 554.2 ps
+     - 350.5 ps
+     - 211.1 ps
+   * - TT
+     - ``clk``
+     - 155 clock gates
+     - 188.1 to 441.4 ps
+     - 304.2 ps
+     - 10.2 ps
+   * - TT
+     - ``ring_clk``
+     - 136 SE pins
+     - 138.4 to 211.7 ps
+     - 178.8 ps
+     - -11.1 ps
+   * - FF
+     - ``clk``
+     - 23,404 SE pins
+     - 108.4 to 490.0 ps
+     - 335.2 ps
+     - 167.4 ps
+   * - FF
+     - ``clk``
+     - 155 clock gates
+     - 153.1 to 383.8 ps
+     - 280.9 ps
+     - 4.7 ps
+   * - FF
+     - ``ring_clk``
+     - 136 SE pins
+     - 112.0 to 174.9 ps
+     - 155.7 ps
+     - -13.0 ps
+
+At the 100 MHz shift and capture clock the top therefore has most of each
+10 ns cycle in which to switch ``scan_en``. The flow also times ``scan_en`` at
+the functional period, only as an aid to its repair, and that figure is no
+requirement on the top.
 
 Ring
 ----
@@ -318,11 +407,11 @@ an estimate, as derived in the design specification, and so is every drop
 figure that rests on it.
 
 The supply pins are the M9 straps, VDD and VSS, in the LEF abstract. On the
-power-virus run at TT the block of release 1.0 draws 55.0 mW, 21.3 mW of it the
-SRAMs' estimate, so eight copies draw about 440 mW before the top's own logic.
-The drop at that power is 1.06% (7.38 mV) on VDD, worst at flow bank 0's SRAM
-clock buffer, and 0.84% (5.85 mV) on VSS, against the 2.4% limit. The IR map
-(``ir_map.png``, ``ir_map.csv``) shows both rails over the block.
+power-virus run at TT the block of release 1.1 draws 54.7 mW, 21.3 mW of it
+the SRAMs' estimate, so eight copies draw about 440 mW before the top's own
+logic. The drop at that power is 1.08% (7.54 mV) on VDD and 0.84% (5.85 mV) on VSS,
+against the 2.4% limit. The IR map (``ir_map.png``, ``ir_map.csv``) shows both
+rails over the block.
 
 Routing over the block
 ----------------------
@@ -379,6 +468,12 @@ and ``make signoff`` adds the IR map after its sign-off run.
      - earliest, mean and latest arrival of ``clk`` and ``ring_clk`` at the
        registers and SRAM clock pins, and the port registers' largest offset
        from the mean, without derates
+   * - ``scan_en`` window
+     - ``frs_scan_enable_ss.csv``, ``frs_scan_enable_tt.csv``,
+       ``frs_scan_enable_ff.csv``
+     - earliest and latest arrival of ``scan_en`` at the SE pins and clock
+       gates of each clock, and how long it must be stable before and after a
+       clock edge at the pin, in the shift mode
    * - IR map
      - ``ir_map.png``, ``ir_map.csv``, ``ir_worst.csv``, ``ir_map.txt``
      - static drop of VDD and VSS over the block at the power-virus power, in
@@ -404,8 +499,9 @@ checks then use the early library, and its setup analysis uses the late one.
 Read with the late library alone, the model's output hold was optimistic by
 13.5 to 21.2 ps at SS on route-4's views. The SDC used for the Liberty views sets no
 driving cell, so the views carry the block's own input timing and the top
-supplies the real drivers. The scan paths are timed as well, because
-``scan_en`` is left free as in the flow.
+supplies the real drivers. That SDC leaves ``scan_en`` free as the flow does,
+so the models carry its arcs at the functional period too. The top holds
+``scan_en`` at 0 in function and keeps the window given under Scan in shift.
 
 The models are written by OpenSTA's ``write_timing_model`` and then corrected
 where that command leaves the block's own timing out:
@@ -443,16 +539,22 @@ logs and tables into ``build/frs/views/readback/``.
        layer, position and edge; pin count equal to the netlist's port bits;
        ``pt_in[i]`` and ``pt_out[i]`` at one height, ascending from the south;
        supply pins on M9 only; M1 to M7 covered over the whole outline
+   * - layout
+     - KLayout's Python module reading ``frs.gds`` with the kit's layer map
+     - every pin shape of the layout on the layer and at the position of a
+       pin shape of the abstract and the other way round, every label on a
+       shape of its own pin and every pin labelled, and the die area equal to
+       the abstract's outline
    * - flat netlist
      - OpenSTA, one session per corner, the kit's cell Liberty and the SRAM
        views, ``frs.v``, the corner's SPEF and ``frs.sdc``
      - every view read and linked without a warning, no endpoint without a
        setup check, worst setup and hold slack reported
    * - model against block
-     - OpenSTA at SS, the model (``frs_ss.lib`` with ``-max`` and
-       ``frs_ss_early.lib`` with ``-min``) in a wrapper against the flat
-       netlist with its SPEF, under the same port constraints without
-       driving cells
+     - OpenSTA, one session per corner, the model (``frs_ss.lib`` with
+       ``-max`` and ``frs_ss_early.lib`` with ``-min`` at SS, and so on) in a
+       wrapper against the flat netlist with its SPEF, under the same port
+       constraints without driving cells
      - worst setup and hold slack of each port group within 3 ps of the
        block's own, and the pass-through's middle stage from the netlist
 
@@ -461,12 +563,11 @@ edge at the ``clk`` pin, since the model has no registers whose mean arrival
 the block's SDC could use, so its slacks are for comparison only and are not
 the block's sign-off figures.
 
-The views of release 1.0 (route-6) were read back by ``make views-read``
-inside its ``make signoff``, with these results:
+The views of release 1.1 were read back by ``make views-read`` inside its
+release run, with these results:
 
-* The abstract passed every item: 1,534 signal pins (577 on M6 on each of
-  the west and east edges, 178 on M5 on the north edge and 202 on M5 on the
-  south edge) and 31 M9 supply pins each for VDD and VSS.
+* The abstract passed every item: 1,534 signal pin shapes on their layer, position and edge, the 577 pass-through bit pairs at one height, and the VDD and VSS pins on M9 only.
+* The layout passed against the abstract: the outline, all 1,596 pin shapes and all 1,536 labels.
 * The flat netlist passed at every corner with no unconstrained endpoint. Two
   endpoints have their hold check removed by the written false path from the
   asynchronous reset pins into their synchronizers' first stages
@@ -481,20 +582,18 @@ inside its ``make signoff``, with these results:
        - Worst setup
        - Worst hold
      * - SS
-       - -1.5 ps (``scan_en`` into a scan flop's SE pin)
-       - 11.9 ps
+       - -24.4 ps
+       - 17.0 ps
      * - TT
-       - 148.6 ps
+       - 129.3 ps
        - 10.3 ps
      * - FF
-       - 217.4 ps
-       - 5.5 ps
+       - 205.4 ps
+       - 5.9 ps
 
-  With ``scan_en`` held at 0, as in function, the worst setup at SS is
-  +19.1 ps, at a clock gate's enable in flow bank 4.
-* The model matched the block within 1.5 ps at every port group. Slacks are
-  counted from the clock's edge at the ``clk`` pin and are for comparison
-  only:
+* The models matched the block within 1.48 ps at every port group and
+  corner. Slacks are counted from the clock's edge at the ``clk`` pin and are
+  for comparison only. At SS:
 
   .. list-table::
      :header-rows: 1
@@ -505,72 +604,128 @@ inside its ``make signoff``, with these results:
        - Hold, model
        - Hold, block
      * - ``desc_*`` in
-       - 518.01 ps
-       - 518.01 ps
-       - -365.94 ps
-       - -365.94 ps
+       - 518.18 ps
+       - 518.18 ps
+       - -344.22 ps
+       - -344.22 ps
      * - ``dec_ready``
-       - 529.00 ps
-       - 529.00 ps
-       - -304.49 ps
-       - -304.49 ps
+       - 505.20 ps
+       - 505.20 ps
+       - -309.18 ps
+       - -309.18 ps
      * - ``ring_in_*``
-       - 5,476.69 ps
-       - 5,476.68 ps
-       - -77.94 ps
-       - -77.94 ps
+       - 5,466.80 ps
+       - 5,466.80 ps
+       - -76.29 ps
+       - -76.29 ps
      * - ``pt_in``
-       - 573.16 ps
-       - 573.16 ps
-       - -294.04 ps
-       - -294.04 ps
+       - 570.52 ps
+       - 570.52 ps
+       - -294.29 ps
+       - -294.29 ps
      * - ``desc_ready``
-       - -350.37 ps
-       - -348.91 ps
-       - 750.66 ps
-       - 749.43 ps
+       - -334.12 ps
+       - -332.67 ps
+       - 735.96 ps
+       - 734.73 ps
      * - ``dec_valid``, ``dec_data``
-       - -134.10 ps
-       - -134.80 ps
-       - 483.54 ps
-       - 484.01 ps
+       - -134.82 ps
+       - -135.53 ps
+       - 464.25 ps
+       - 464.55 ps
      * - ``ring_out_*``
-       - 5,591.14 ps
-       - 5,590.93 ps
-       - 279.75 ps
-       - 279.78 ps
+       - 5,608.63 ps
+       - 5,608.07 ps
+       - 273.57 ps
+       - 273.62 ps
      * - ``pt_out``
-       - -258.13 ps
-       - -258.17 ps
-       - 487.18 ps
-       - 486.42 ps
+       - -257.16 ps
+       - -257.19 ps
+       - 481.98 ps
+       - 481.22 ps
 
-  The pass-through's middle stage, between its two register columns, has
-  465.13 ps of setup and 44.39 ps of hold slack in the block. The negative
-  input hold and output setup figures come from counting the budgets from the
-  ideal edge, which leaves out the block's clock insertion of about 394 ps at
-  SS. In the block's own constraints, which count from the mean register
-  arrival, every port path meets setup and hold in signoff.
+  The negative input hold and output setup figures come from counting the
+  budgets from the ideal edge, which leaves out the block's clock insertion
+  of about 382 ps at SS. In the block's own constraints, which count
+  from the mean register arrival, every port path meets setup and hold in
+  signoff.
 
-Not checked: the GDS against the abstract, the TT and FF models against the
-block (the read-back compares the SS model only), and the shift mode's SDC.
+Not checked: the views' shift mode SDC (``frs_shift.sdc``) is written but
+not read back; signoff times the shift mode from the committed constraints.
+The LEF abstract's obstructions are checked against the outline, and the GDS
+is compared with the abstract at its pins and outline only.
+
+Spare cells
+-----------
+
+From commit 3335990 the block carries spare cells for metal-only
+changes. Release 1.1 has none. The specification derives their mix and reach.
+Every group holds the same 15 cells, all LVT: ``INVx1``, ``INVx2``,
+``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO21x1``,
+``OA21x2``, ``AO22x1``, ``XOR2x1``, ``BUFx2``, ``BUFx4``, ``SDFHx1`` and the
+``TIELOx1`` that ties every input of the group. Outputs are open. Cells and
+tie nets are ``dont_touch``. ``make spares`` lists every spare cell of the
+final database with its group, type and location in
+``build/frs/final/spares.csv``.
+
+.. list-table:: Spare groups by unit region (run route-10)
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Cells
+   * - flow banks (``flow_bank0`` to ``flow_bank5``)
+     - 57
+     - 855
+   * - dedup banks (``dedup_bank0`` to ``dedup_bank3``)
+     - 19
+     - 285
+   * - merge
+     - 12
+     - 180
+   * - pass-through
+     - 7
+     - 105
+   * - ingress
+     - 2
+     - 30
+   * - ring registers (``regs``)
+     - 2
+     - 30
+   * - total
+     - 99
+     - 1,485
+
+A group is named after the unit that owns most registers around it, so the
+dispatch's registers, which lie among the flow banks and the merge, are
+served by those groups. Every register of the flow banks, dedup banks,
+dispatch, merge and ring registers has a group within 25 um of Manhattan
+distance, the farthest at 20.2 um (run route-10, after placement). No
+database with spare cells has been routed or signed off yet.
+
+A metal-only change keeps the base layers: wells, active, gate, the local
+interconnect and V0, and the threshold and select implants. It may change M1
+to M7 and V1 to V7 for signals. The M8 and M9 grid and the M6 and M7 straps
+stay as they are. An input is freed by cutting its connection to the group's
+tie net at M1 or M2, and an output is used by routing from its M1 pin.
+
+A spare flop used as a new register is joined as follows:
+
+#. ``CLK`` leaves the tie net and joins the nearest leaf net of the tree that
+   clocks the registers around it (a ``clkbuf_*`` output, or the ``GCLK`` of
+   the unit's clock gate for a gated register). The leaf gains one clock pin,
+   and the change's sign-off run measures the skew and port skew again.
+#. ``SE`` joins ``scan_en`` at the nearest SE pin of a chained register.
+#. The flop enters the chain beside its nearest chained register R: the net
+   on R's ``SI`` moves to the spare's ``SI``, and the spare's ``QN`` drives
+   R's ``SI``. ``SDFHx1`` has only ``QN``, so the chain gains one inversion,
+   and the chain list and the shift patterns of that chain change with it.
 
 Known limits
 ------------
 
-The block is not signed off. Release 1.0 has these open items and limits:
+Release 1.1 is signed off. These limits remain:
 
-* The spread of ``clk`` arrivals over all registers at SS is 96.7 ps on
-  the release database (``make targets``, extracted; 115.5 ps in route-2),
-  against the specification's 80 ps, and two port registers of flow bank 0's
-  read branch are 54.3 ps after the mean in signoff, against its 50 ps. The
-  top balances to the mean of the clocks view. Paths between distant units
-  inside the block carry the spread, and the block's own setup and hold
-  figures include it.
-* 42 pins at SS exceed the 320 ps slew limit, up to 334.5 ps (361.1 ps at
-  FF). They are the loads of six placement-repair nets on SRAM write-data
-  gates inside the block, and no port is among them. Timing includes the
-  slower edges.
 * The SRAM views are typical only. The SRAM paths at SS and FF, the SRAM
   share of the power and every IR figure that rests on it are estimates.
 * The early libraries must be read with ``read_liberty -min``. A top that
@@ -578,7 +733,6 @@ The block is not signed off. Release 1.0 has these open items and limits:
   21.2 ps better than the block's own early timing (route-4's views at SS).
 * The models' setup and hold arcs carry the block's own derates, while their
   clock-to-output arcs are written without derates and take the top's.
-* ``scan_en`` timed at the functional period misses by 1.5 ps in the views'
-  flat timing (see Scan). signoff holds ``scan_en`` constant in both modes,
-  so the top must settle it before a shift starts and hold it low in
-  function.
+* The hold of ``scan_en`` into the ``ring_clk`` domain (the flops of chain
+  15) is not checked, as for every path between the two clocks. Its setup is
+  bounded by one shift cycle.

@@ -164,3 +164,21 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - not run
      - -
+   * - ``release-1.1``
+     - 5b631b4, route-9's build of 821cad9 gone on from its final stage, with the renewed record
+     - ``make signoff`` and ``--release``: SIGNOFF PASS
+     - +20.5
+     - 0
+     - +5.9 (FF)
+     - 0 on every layer
+     - 0 (signoff)
+     - 15,655
+   * - ``route-10``
+     - 3335990, spare cells and global-route layer settings, from release 1.1's floorplan
+     - global route; detailed route started
+     - -2.1 (global route, ``scan_en`` held)
+     - -4.0
+     - +8.6
+     - 0 on every layer
+     - not run
+     - -

@@ -125,3 +125,32 @@ The ECO stage took 6 min, the final stage 10 min and the views 28 min. In
 ``make signoff`` the read-back took 5 min, signoff 56 min and the IR map and
 own checks 8 min, with the release run beside it (61 min). The stages up to
 detailed route are route-4's (7 h on 8 routing threads).
+
+Closed in release 1.1
+---------------------
+
+The three open items of this release were closed in ``route-7`` and stayed
+closed in release 1.1's run (``runs/release-1.1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (route-6)
+     - Closed by
+     - Release 1.1
+   * - port skew of ``clk`` at SS (at most 50 ps)
+     - 54.4 ps, 2 of 1,776 port registers over
+     - bd6c15c: the clock stage moves a late gate or leaf branch above the
+       nearest delay buffer of the tree builder's latency balancing
+       (``runs/cts-4.rst``)
+     - 25.1 ps, 0 of 1,776 over
+   * - slew at SS (at most 320 ps)
+     - 42 pins over, worst 334.5 ps (50 pins at FF, worst 361.1 ps)
+     - d091d08: global route's design repair aims 30% under the slew limit
+       instead of 20% (``runs/route-7.rst``)
+     - 0 pins over, worst 277.1 ps (276.0 ps at FF)
+   * - clock skew of ``clk`` at SS (at most 80 ps)
+     - 96.7 ps
+     - bd6c15c, as for port skew
+     - 61.3 ps

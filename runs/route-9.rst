@@ -132,3 +132,6 @@ route-5). The rest, and the one-path comparison against signoff's own report,
 need signoff's run on a final database, which this run did not reach; the
 corners loaded (slow and fast together in the ECO, one at a time in signoff)
 are the other difference that the two sessions' scripts show.
+
+The run went on in the next session, in the same clone, from its final stage,
+and its build became release 1.1 (``runs/release-1.1.rst``).

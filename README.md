@@ -10,51 +10,51 @@ own 100 MHz clock reaches the registers. The block `frs` is implemented flat in
 ASAP7 for 1.0 GHz at the slow corner, with 11 SRAM macros (six flow banks, four
 dedup banks and the copy-map).
 
-**The block is signed off at commit 38b7145**: `route-7`, one `make signoff`
-from a clean checkout of d091d08 that built every stage, and `make signoff`
-again in that checkout at 38b7145 (which changes no stage input), ends
-`SIGNOFF PASS frs: 29 passed`, and every project check passes, the clock skew
-among them (`runs/route-7.rst`). Release 1.0 (commit cdd2828, run `route-6`)
-was not signed off; its figures stand in `runs/release-1.0.rst`.
+**Release 1.1 is signed off.** It is commit 5b631b4, tagged `frs-1.1`: the
+stages of `route-9`, one `make signoff` in a clean clone of 821cad9 with an
+empty build folder and `HOME`, which was stopped in its final stage at the end
+of one session and went on in the next from its stage databases, with no stage
+built twice. `make signoff` ended with status 0, its sign-off step and
+`signoff run --release` on the same build both ended
+`SIGNOFF PASS frs: 30 passed`, `lock` among them, and every project check
+passed (`runs/release-1.1.rst`). Release 1.0 (commit cdd2828, tag `frs-1.0`,
+run `route-6`) was not signed off (`runs/release-1.0.rst`).
 
-Release 1.1 is in preparation. 63d6d8f changes the shift mode's constraints,
-so that signoff times `scan_en`, and the ECO's timing session, which now reads
-the committed SDC on the extracted layout as signoff does; 821cad9 makes
-detailed routing run on 14 threads by default. Neither release run has ended:
-`route-8` (63d6d8f, 8 routing threads) was stopped in detailed routing
-(`runs/route-8.rst`), and `route-9` (821cad9, 14 routing threads) routed
-without a violation and ran its ECO, and was stopped in the final stage
-(`runs/route-9.rst`). On the machines of both runs a whole `make signoff`
-takes about 6.5 h. Main is therefore not yet signed off, and every figure
-below is `route-7`'s.
+Main after release 1.1 carries spare cells for metal-only changes (commit
+3335990) and a global-route setting that leaves more of M2 and M3 to pin
+access, toward release 1.2. These change the layout, which has been built and
+judged through global route only (`runs/route-10.rst`): main is therefore not
+signed off, and every figure below is release 1.1's.
 
-| Final layout, `route-7` | Static IR drop, `route-7` |
+| Final layout, release 1.1 | Static IR drop, release 1.1 |
 |---|---|
-| ![Macros, placed cells, pass-through columns and pins of route-7's final database, without wires, vias and fill](runs/route-7.png) | ![IR drop map of route-7 at the power-virus power](runs/route-7-ir.png) |
+| ![Macros, placed cells, pass-through columns and pins of release 1.1's final database, without wires, vias and fill](runs/release-1.1.png) | ![IR drop map of release 1.1 at the power-virus power](runs/release-1.1-ir.png) |
 
 The layout picture is drawn by `make picture STAGE=final` without wires, vias
-and fill cells, so that the supply straps do not cover the placement.
+and fill cells, so that the supply straps do not cover the placement. From
+3335990 it also outlines each spare group in magenta.
 
 ## Targets and results
 
-Every figure comes from `route-7`'s build, signed off at commit 38b7145, on
-the final database with extracted parasitics (`runs/route-7.rst`).
+Every figure comes from release 1.1's build, on the final database with
+extracted parasitics (`runs/release-1.1.rst`). They equal route-7's, whose
+layout release 1.1 repeats.
 
 | Target | Specification | Result |
 |---|---|---|
 | sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 (signoff bench) |
 | latency without contention | at most 14 cycles | 13 (signoff bench) |
-| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +20.5 ps (func), +785.1 ps (shift) |
+| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +20.5 ps (func), +785.1 ps (shift, with `scan_en` timed) |
 | hold at SS, TT and FF | 8 ps uncertainty | +17.0 ps at SS, +10.3 ps at TT, +5.9 ps at FF (both modes) |
 | clock skew | 80 ps | 61.3 ps over 23,404 registers (5th to 95th percentile 37.9 ps) (`make targets`) |
-| port registers near the mean clock | 50 ps (signoff) | 25.1 ps, 0 of 1,776 port registers over |
+| port registers near the mean clock | 50 ps (signoff) | 25.1 ps at SS (29.5 ps TT, 32.1 ps FF), 0 of 1,776 port registers over |
 | clock pin slew at TT | 60 ps (signoff, ASAP7) | 53.2 ps |
 | slew | 320 ps (library) | 0 pins over, worst 277.1 ps at SS (276.0 ps at FF) |
 | SLVT share | at most 32% of cells | 4.6% (`make targets`) |
 | outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 55.3% routed |
 | placed instances | about 50,000 planned, 100,000 ceiling | 96,261 with six flow banks |
-| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | 1.08% (7.5 mV) VDD, 0.84% VSS, estimate for the SRAM share |
-| power at TT on the virus run | none | 54.7 mW, 21.3 mW of it in the SRAMs (estimate) |
+| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | 1.08% (7.54 mV) VDD, 0.84% (5.85 mV) VSS, estimate for the SRAM share |
+| power at TT on the virus run | none | 54.75 mW, 21.28 mW of it in the SRAMs (estimate) |
 | routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 DRC violations, LVS clean |
 | scan | 16 chains, shift at 100 MHz | all 16 chains shift intact on the final netlist (`make scan-sim`) |
 | line and branch coverage | 90% | 99.7% and 99.3% |
@@ -75,60 +75,53 @@ east-west), with the core 1.08 um inside it. `signoff/frs.toml` holds the
 outline as goals. Later RTL changes need a reason from a report, a review or a
 failing test.
 
-Release 1.0 is commit cdd2828. Its hand-off views are built by `make views`
-from the final database of `make signoff` and are not committed; the
-integration notes describe them, what the top must provide, and what the views'
-read-back gave, with release 1.0's figures. Later commits keep the release
-buildable: a checkout of cdd2828 rebuilds it with `make signoff`. The signed-off
-state is commit 38b7145 (`route-7`); the integration notes' clock, power and
-read-back figures are still release 1.0's, and they still describe release
-1.0's shift mode, in which signoff held `scan_en` at 1.
+Release 1.1 is commit 5b631b4 (tag `frs-1.1`). Its hand-off views are built
+by `make views` from the final database of `make signoff` and are not
+committed. The integration notes describe them, what the top must provide and
+what the views' read-back gave, with release 1.1's figures. A checkout of
+5b631b4 rebuilds the release with `make signoff`. Release 1.0 is commit
+cdd2828 (tag `frs-1.0`); what release 1.1 closed of its open items is listed
+in `runs/release-1.0.rst`.
 
 ## Closed and open
 
-Closed in `route-7`: every signoff check, in both modes at SS, TT and FF,
-and every project check. Port skew and clock skew closed by the clock stage's
-fourth change, which moves a late branch's pin above the tree builder's
-latency-balancing delay buffer (`runs/cts-4.rst`): skew 96.7 -> 61.3 ps, port
-skew 54.4 -> 25.1 ps. Slew closed by global route's design repair aiming 30%
-under the limit, since routed wires ran about 1.3 times global route's
-estimate on the worst nets: worst 334.5 -> 277.1 ps. `signoff/pending` is
-empty.
+Closed in release 1.1: every signoff check, in both modes at SS, TT and FF,
+with `--release`, and every project check. Port skew and clock skew were
+closed by the clock stage's fourth change (`runs/cts-4.rst`), and slew by
+global route's design repair aiming 30% under the limit (`runs/route-7.rst`).
+`signoff/pending` is empty.
 
-`scan_en` at the functional period misses by 20.8 ps in route-7's ECO timing
-and by 24.4 ps in OpenSTA on its hand-off views, at a flow bank's read-hold SE
-pin. That timing is only the flow's aid to repair: the specification runs
-shift and capture at 100 MHz, signoff holds `scan_en` at 0 in the functional
-mode, and from commit 63d6d8f it leaves `scan_en` free in the shift mode, so
-that signoff times its tree to every SE pin and clock gate at 10 ns at SS, TT
-and FF. On the placed database `signoff run --early` passed the constraints
-with that change (sdc, constrained and exceptions). On a clock stage's
-database rebuilt from 6c93d62, with placement parasitics, `scan_en` must be stable at the pin from
-358.8 ps before a `clk` edge to 324.8 ps after it at SS (`make views` writes
-these windows as `frs_scan_enable_*.csv`); the routed figures await the
-release run. Its hold into the 136 flops of chain 15 on `ring_clk` is not
-checked, as for every path between the two clocks.
+In the shift mode signoff times `scan_en` from commit 63d6d8f, with its input
+delay on `clk`, into every SE pin and clock gate at 10 ns at SS, TT and FF:
+shift setup is +785.1 ps at SS. On release 1.1's views `scan_en` must be
+stable at the SE pins from 388.7 ps before a `clk` edge to 284.0 ps after it at SS
+(`frs_scan_enable_*.csv`). Timed at the functional period, which is only the
+flow's aid to repair, it misses by 24.4 ps in OpenSTA on the views. Its hold
+into the 136 flops of chain 15 on `ring_clk` is not checked, as for every path
+between the two clocks.
 
-The ECO's new timing session ran on a routed database for the first time in
-`route-9`: -43.4 ps of functional setup before its repair and +20.5 ps after
-418 cells moved to SLVT. On the worst path (`dec_ready` into the merge) it
-reads 3.52 ps worse than the former session on the same database and
-extraction, all of it the register that the input delay counts from; every
-cell and wire delay is equal (`runs/route-9.rst`). The comparison with
-signoff's own report awaits a final database.
+The ECO's timing session reads the committed SDC on the extracted layout
+(63d6d8f). On release 1.1's final database with signoff's extraction it reads
++20.50 ps on the worst functional path, where signoff reads +20.504 ps on the
+same path (`runs/release-1.1.rst`). The GDS is compared with the abstract in
+`make views-read` and passed on the release GDS (1,596 pin shapes, 1,536
+labels).
 
-`make views-read` now also compares the GDS, read by KLayout with the kit's
-layer map, with the LEF abstract: every pin shape by layer and position, every
-label on a shape of its own pin, and the outline. It passed on a GDS streamed
-from the floorplan's database (1,596 pin shapes, 1,536 labels) and failed
-with one pin moved in the abstract; it has not yet run on a final GDS.
+Mutants 107 and 108 of the `--seed 2` draw are caught by `same_flow` from
+396e8c4, and the gate-level runs of the longer `same_flow` passed inside
+release 1.1's signoff (gatesim, 24 of 24).
 
-Mutants 107 and 108 of the `--seed 2` draw, which change the scan's count of
-visits owed after a dropped write, are caught from commit 396e8c4 by
-`same_flow`, which checks the scan schedule in every bank (control mutants
-of that draw 85% -> 95%). The five changes that no port observes are listed
-in the interface specification. `same_flow` grew by about 45% of its cycles,
-and its gate-level runs have not been repeated on a final netlist.
+Spare cells (from 3335990) are derived in the design specification and listed
+by `make spares`. In `route-10` they were placed as derived (99 groups, 1,485
+cells, 1.7% of the cells, every register of the changing units within 20.2 um
+of a group against the 25 um reach), placement repair was unchanged, and at
+global route overflow was 0 and functional setup -2.1 ps against route-9's
+-0.5 ps before routing. The clock stage came out 65 ps worse on one clock-gate
+enable path of flow bank 4 (a different tree over the slightly moved
+placement), which global route's repair recovered. Release 1.2 needs a whole
+`make signoff` of this layout and `--release`, with release 1.1's margins kept.
+On this kind of machine a whole `make signoff` takes about 7.5 h, more than
+one session.
 
 The level is flat, so its sign-off timing, which `signoff` runs on the whole
 layout, is also its flat timing. There is no partition whose views would have
@@ -162,15 +155,16 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 
 | Command | What it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and supply check and its run on a bad input, and the project's own sign-off scripts on their bad inputs |
+| `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan, supply and spare check and its runs on two bad inputs, and the project's own sign-off scripts on their bad inputs |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow to that stage; each stage's database under `build/frs/STAGE/`, redone only when its inputs' content changes |
 | `make signoff` | every stage, the hand-off views and their read-back, `signoff run signoff/frs.toml`, the IR map and the project's own checks |
 | `make views` | hand-off views of the final database in `build/frs/views/` |
 | `make views-read` | the views read back as the top reads them: the abstract with the technology LEF alone, the GDS with the kit's layer map against the abstract, the netlist flat at SS, TT and FF, and the SS, TT and FF models (late and early libraries) against the netlist port by port |
-| `make own-checks` | scan shift simulation, four-state reset simulation, and the targets that `signoff` does not measure |
+| `make own-checks` | scan shift simulation, four-state reset simulation, the targets that `signoff` does not measure, and the floorplan, scan and spare check on the final database |
 | `make timing STAGE=cts` | the flow's timing report of a saved stage |
 | `make clock-arrivals STAGE=cts` | every `clk` register's clock arrival at SS with its leaf buffer and gate, and the branches ranked against the mean |
-| `make picture STAGE=cts` | layout picture of a saved stage, without wires and vias, in `build/frs/STAGE/frs.png` |
+| `make picture STAGE=cts` | layout picture of a saved stage, without wires and vias, spare groups outlined, in `build/frs/STAGE/frs.png` |
+| `make spares` | every spare cell of the final database by group, type and location, in `build/frs/final/spares.csv` |
 | `make model` | the Murphi models of the ring handshake and the flow bank pipeline |
 
 ## Contents
