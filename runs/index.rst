@@ -175,7 +175,7 @@ give the tool lines, the diagnosis and the change that followed.
      - 15,655
    * - ``route-10``
      - 3335990, spare cells and global-route layer settings, from release 1.1's floorplan
-     - global route; detailed route started
+     - detailed route, 2 of 5 passes (3,563 violations), stopped
      - -2.1 (global route, ``scan_en`` held)
      - -4.0
      - +8.6

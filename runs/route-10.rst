@@ -87,5 +87,29 @@ Detailed route
 --------------
 
 Detailed routing of this database was started at 12:38 on 14 threads, with
-nothing else running, to measure its passes against route-9's. It had not
-ended when this record was written.
+nothing else running, and was still in its third pass when this record was
+written; the session's stop ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - route-10 elapsed
+     - Violations after it
+     - route-9 elapsed
+     - Violations after it
+   * - 1
+     - 49 min 2 s
+     - 30,087 (M2 15,977, M3 7,115)
+     - 57 min 51 s
+     - 37,828 (M2 22,630, M3 9,362)
+   * - 2
+     - 1 h 11 min 35 s
+     - 3,563
+     - 1 h 13 min 56 s
+     - 4,914
+
+The router peaked at 45,156 MB (route-9: 44,819 MB). The layer settings cut
+the first pass's faults by 20% and its time by 15%, and left the second pass
+about as long. That is far from the halving needed for a whole run of about
+4 h on this kind of machine.
