@@ -25,7 +25,9 @@ CONFIG    := flow/config.mk
 FLOW_BANKS ?= 6
 FRS_RTL    ?= $(addprefix $(ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 FRS_SDC    ?= $(ROOT)/constraints/func.sdc
-DESIGN_VARIABLES = FLOW_BANKS FRS_RTL FRS_SDC DONT_USE ROUTE_REPAIR
+# The thread counts are stamped too: a stage is repeatable at a fixed count, and no run has shown
+# that another count gives the same database.
+DESIGN_VARIABLES = FLOW_BANKS FRS_RTL FRS_SDC DONT_USE ROUTE_REPAIR THREADS ROUTE_THREADS
 
 # The platform overwrites DONT_USE_CELLS unless it comes from the command line. Its weak *xp*
 # cells stay barred except the HB delay cells, which hold repair needs; DFFHQx4 has no scan twin.
@@ -209,12 +211,14 @@ sram-views:
 	$(PYTHON_EXE) flow/sram_power_views.py $(BUILD)/views/sram $(SRAM_LIBS)
 
 # every stage, the hand-off views and their read-back, signoff and the project's own checks; each part runs even when
-# one before it failed, and the target fails if any did
+# one before it failed, and the target fails if any did. RELEASE=1 takes the release verdict in the same
+# signoff run (signoff run --release), so that a release build needs one.
+RELEASE ?=
 signoff: final sram-views
 	status=0; \
 	$(MAKE) -k views || status=1; \
 	$(MAKE) views-read || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(if $(RELEASE),--release) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log; \
 	tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) ir-map || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -9,7 +9,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # synchronizers, and the response data is held while the acknowledge is high.
 # These paths get the same one-cycle bound.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Their hold is waived from the core's registers only. scan_en is launched on clk too and reaches
+# the SE pins of chain 15 on ring_clk. The tester drives both clocks in phase in the shift mode,
+# so that path keeps its hold check there and in the flow; signoff holds scan_en at 0 in func.
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
 
 # the resets are asynchronous at the pins and feed only their own two-flop
 # synchronizers. The bound keeps each wire to the first stage within a core cycle.

@@ -18,6 +18,6 @@ source constraints/async.tcl
 source constraints/scan.tcl
 
 # scan_en is launched against clk, and its loads in the ring_clk domain (the flops of chain 15)
-# would take the crossings' one-cycle bound of async.tcl. In this mode both
-# clocks come from the tester at the same 100 MHz, so those paths are bounded by one shift cycle.
+# would take the crossings' one-cycle bound of async.tcl. In this mode the tester drives both
+# clocks in phase at the same 100 MHz, so those paths get one shift cycle, and their hold is timed.
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -82,6 +82,9 @@ export HOLD_SLACK_MARGIN = 10
 # work only round the remaining faults. The pass count is bounded so that the stage always ends
 # with a database, and what is left is repaired in the ECO stage or listed.
 export DETAILED_ROUTE_END_ITERATION = 24
+# The same arguments that the flow builds from that bound, with a fault report after every pass
+# instead of every fifth, so that the faults left after the first passes can be read by place.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 24 -verbose 1 -drc_report_iter_step 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FRS_FLOW)/frs/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FRS_FLOW)/frs/supplies.tcl
 export POST_FILLCELL_TCL     = $(FRS_FLOW)/frs/supplies.tcl

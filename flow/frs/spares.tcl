@@ -170,11 +170,88 @@ foreach key [lsort -dictionary [dict keys $others]] {
   incr coarse_groups
 }
 
+# Compare-stage groups. The first change that is known (a flow whose TCP state becomes closed
+# frees its way) adds to each way of each flow bank's compare stage a detector of the next state
+# 4 on a hit or on an insert, and gates the merged row's valid bit, its state bits and the aged
+# count with it. That logic sits in the read-modify-write loop: the merged row feeds the macro's
+# write data and the next access's forward decision, and at route-9's final database the state
+# bits reach the macro only 83 to 231 ps before it takes them at SS. The general groups are up to
+# 25 um away, which costs two legs of wire, and hold one cell of a kind; so each way gets a group
+# of its own at the centre of the cells that drive its merged valid and state bits and their
+# write data, with the kinds that the change maps onto (the specification's spare-cell section
+# gives the count).
+set compare_masters {
+  INVx1 INVx1 NAND2x1 NAND2x1 NOR2x1 NAND3x1 NOR3x1 NOR3x1 AOI21x1 AOI21x1 AO21x1 AO21x1
+  AND2x2 AND2x2 AND2x2 OR2x2 OR2x2 OR2x2 AO22x1 BUFx2
+}
+set compare_fields {104 125 126 127}
+set anchors {}
+proc driver_centre {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [centre [$iterm getInst]]]
+    }
+  }
+  return {}
+}
+foreach net [$block getNets] {
+  if {[regexp {^g_flow_bank\[([0-9]+)\]\.u_bank\.merged\[([0-9]+)\]$} [string map {\\ {}} [$net getName]] -> bank bit]
+      && [lsearch -exact $compare_fields [expr {$bit % 128}]] >= 0} {
+    dict lappend anchors $bank,[expr {$bit / 128}] {*}[driver_centre $net]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^g_flow_bank\[([0-9]+)\]\.u_bank\.u_port\.u_sram\.} [string map {\\ {}} [$inst getName]] -> bank]
+      || ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach way {0 1} {
+    foreach field $compare_fields {
+      set iterm [$inst findITerm "wd_in\[[expr {$way * 128 + $field}]\]"]
+      if {$iterm ne "NULL"} {
+        dict lappend anchors $bank,$way {*}[driver_centre [$iterm getNet]]
+      }
+    }
+  }
+}
+set banks {}
+foreach key [dict keys $anchors] {
+  dict set banks [lindex [split $key ,] 0] 1
+}
+if {[dict size $banks] == 0} {
+  utl::error FLW 975 "no flow bank macros or merged rows found for the compare-stage groups"
+}
+set compare_groups 0
+foreach bank [lsort -integer [dict keys $banks]] {
+  foreach way {0 1} {
+    if {![dict exists $anchors $bank,$way] || [llength [dict get $anchors $bank,$way]] < 4} {
+      utl::error FLW 974 "no merged valid or state drivers found for flow bank $bank, way $way"
+    }
+    set points [dict get $anchors $bank,$way]
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+      lassign $point px py
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
+    }
+    lappend ::groups [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}] \
+      flow_bank${bank}_way$way $compare_masters]
+    incr compare_groups
+  }
+}
+
 # the cells, side by side in one row at the group's point; detailed placement legalizes them
 set numbers {}
 set created 0
 foreach group $::groups {
-  lassign $group x y label
+  lassign $group x y label masters
+  if {$masters eq ""} {
+    set masters $group_masters
+  }
   dict incr numbers $label
   set name [format "spare_%s_%02d" $label [dict get $numbers $label]]
   set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
@@ -182,7 +259,7 @@ foreach group $::groups {
   [$tie findITerm L] connect $tie_net
   set members [list $tie]
   set index 0
-  foreach kind $group_masters {
+  foreach kind $masters {
     set master [[ord::get_db] findMaster ${kind}_ASAP7_75t_L]
     if {$master eq "NULL"} {
       utl::error FLW 972 "no spare master ${kind}_ASAP7_75t_L"
@@ -221,4 +298,4 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-utl::info FLW 973 "[llength $::groups] spare groups ($lattice_groups on the fine lattice, $fill_groups to fill in, $coarse_groups on the coarse one), $created cells"
+utl::info FLW 973 "[llength $::groups] spare groups ($lattice_groups on the fine lattice, $fill_groups to fill in, $coarse_groups on the coarse one, $compare_groups at the flow banks' compare stages), $created cells"
