@@ -351,6 +351,36 @@ For TCP (protocol 6), with the flags of the descriptor:
 A new flow starts from state 5 (picked up mid-stream) before the table is
 applied, so a new TCP flow without flags has state 5.
 
+Closing flows (release 1.3)
+---------------------------
+Release 1.3 frees the way of a TCP flow as soon as a lookup closes it. Without
+this, a closed flow keeps its way until ``FLOW_TIMEOUT`` expires, and short
+flows and reset storms fill rows and push later flows to *not tracked*. Release
+1.2 and earlier behave as in the sections above. In release 1.3 the lookup
+rules change as follows.
+
+* When a lookup is a hit and the entry's updated TCP state is 4, or is a new
+  flow whose TCP state is 4, the way that it writes is written *aged*: valid
+  cleared and TCP state 7, with the key, copy-map index and last-seen time that
+  the lookup writes.
+* Nothing else changes. The other way of the row is handled as in every lookup
+  (an expired entry there is marked aged). A not-tracked lookup leaves the row
+  unchanged whatever flags its descriptor carries, and scans are unchanged.
+* The decision is the same as in release 1.2: its kind, copy-map index, TCP
+  state (4) and bit 63. The next descriptor of that flow finds the aged way and
+  is a new flow with bit 63 set.
+* A closing hit adds one to ``AGED_OUT``. A new flow that is written aged was
+  never valid and is not counted.
+* Two lookups of one row still behave as if the first had completed before the
+  second began, so a lookup right behind a closing one finds the aged way.
+
+Only RST, or a FIN in state 3, gives state 4 (see the table above). A normal
+close seen in one direction takes a flow from a FIN to state 3 only, so such a
+flow keeps its way until it expires. A new flow reaches state 4 only with RST.
+
+With this change ``AGED_OUT`` also counts every closing hit at once, and the
+bounds given under Ageing hold for the entries that expire.
+
 Ageing
 ------
 
