@@ -61,3 +61,58 @@ for region in sorted(groups):
 for cell, count in sorted(cells.items()):
     print(f"  {cell:24s} {count:5d}")
 print(f"listed in {output}")
+
+# Each compare-stage group against the splices that it would make: between the driver of a merged
+# valid or state bit and the gate that drives that bit's write data, a spare adds the detour
+# from that leg to the group and back.
+fields = {104: "valid", 125: "state0", 126: "state1", 127: "state2"}
+legs = collections.defaultdict(list)
+
+
+def driver(net):
+    if net is None:
+        return None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+def centre(inst):
+    bounds = inst.getBBox()
+    return ((bounds.xMin() + bounds.xMax()) / 2 / scale, (bounds.yMin() + bounds.yMax()) / 2 / scale)
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+for inst in block.getInsts():
+    match = re.match(r"^g_flow_bank\[([0-9]+)\]\.u_bank\.u_port\.u_sram\.", inst.getName().replace("\\", ""))
+    if not match or not inst.getMaster().isBlock():
+        continue
+    for way in (0, 1):
+        for field, label in fields.items():
+            iterm = inst.findITerm(f"wd_in[{way * 128 + field}]")
+            gate = driver(iterm.getNet()) if iterm else None
+            if gate is None:
+                continue
+            # the merged bit is the gate's input of fewest loads, the other being the clear
+            inputs = [term.getNet() for term in gate.getITerms() if term.isInputSignal() and term.getNet()]
+            source = driver(min(inputs, key=lambda net: len(net.getITerms()), default=None))
+            if source is not None and not source.getMaster().isBlock():
+                legs[f"flow_bank{match.group(1)}_way{way}"].append((label, centre(source), centre(gate)))
+
+compare = sorted(region for region in groups if re.match(r"^flow_bank[0-9]+_way[01]$", region))
+if compare:
+    print("compare-stage groups: leg from merged bit to write-data gate, and the detour through the group (um)")
+    for region in compare:
+        members = [row for row in rows if row["region"] == region]
+        point = (sum(float(row["x_um"]) for row in members) / len(members),
+                 sum(float(row["y_um"]) for row in members) / len(members))
+        if len(legs[region]) != len(fields):
+            sys.exit(f"{region}: {len(legs[region])} of {len(fields)} merged bits traced to their write-data gates")
+        text = "  ".join(f"{label} {distance(source, gate):5.1f}/{distance(source, point) + distance(point, gate) - distance(source, gate):5.1f}"
+                         for label, source, gate in legs[region])
+        worst = max(distance(source, point) + distance(point, gate) - distance(source, gate) for _, source, gate in legs[region])
+        print(f"  {region:16s} {text}  worst detour {worst:5.1f}")
