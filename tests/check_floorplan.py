@@ -13,6 +13,7 @@ PIN_HEIGHT_TOLERANCE_UM = 0.1
 COLUMN_TOLERANCE_UM = 1.0
 
 SPARE_REACH_UM = 25.0
+SPARE_LEGALIZATION_UM = 3.0
 SPARE_UNITS = ("g_flow_bank", "g_dedup_bank", "u_dispatch", "u_merge", "u_regs")
 
 FLOW_BANK = "fakeram7_256x256"
@@ -463,9 +464,24 @@ def spare_groups(block):
     return groups
 
 
-def check_spares(block):
-    """Spare groups hold tied inputs and open outputs, and every register of the units that late
+def spare_mixes():
+    # the group contents as spares.tcl creates them
+    with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "frs", "spares.tcl")) as handle:
+        text = handle.read()
+    mixes = {}
+    for key, variable in (("group", "group_masters"), ("compare", "compare_masters")):
+        match = re.search(r"^set " + variable + r" \{([^}]*)\}", text, re.M)
+        if not match:
+            raise RuntimeError(f"no {variable} list in flow/frs/spares.tcl")
+        mixes[key] = sorted(match.group(1).split())
+    return mixes
+
+
+def check_spares(block, placed_block=None):
+    """Spare groups hold the mix that was placed, on the supplies, with tied inputs and open
+    outputs, none removed or moved since placement, and every register of the units that late
     changes touch has a group within reach."""
+    mixes = spare_mixes()
     groups = spare_groups(block)
     if not groups:
         report("spares", ["the layout has no spare groups"])
@@ -481,7 +497,16 @@ def check_spares(block):
             problems.append(f"{name} has {len(ties)} tie cells")
             continue
         tie_net = [iterm.getNet() for iterm in ties[0].getITerms() if iterm.isOutputSignal()][0]
+        kinds = sorted(re.sub(r"_ASAP7_75t_[A-Z]+$", "", inst.getMaster().getName()) for inst in members if inst not in ties)
+        label = re.sub(r"^spare_(.+)_[0-9]+$", r"\1", name)
+        expected = mixes["compare" if re.match(r"^flow_bank[0-9]+_way[01]$", label) else "group"]
+        if kinds != expected:
+            problems.append(f"{name} holds {' '.join(kinds)}, not the mix of spares.tcl")
         for inst in members:
+            for iterm in inst.getITerms():
+                kind = iterm.getMTerm().getSigType()
+                if kind in ("POWER", "GROUND") and (iterm.getNet() is None or iterm.getNet().getSigType() != kind):
+                    problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()} is not on a {kind.lower()} net")
             if not placed(inst):
                 problems.append(f"{inst.getName()} is not placed")
             if not inst.isDoNotTouch():
@@ -503,6 +528,28 @@ def check_spares(block):
                         sum((b[1] + b[3]) / 2 for b in boxes) / len(boxes) / scale))
     cells = sum(len(members) for members in groups.values())
     report("spares", problems, f"{len(groups)} groups, {cells} cells")
+
+    # against the placed database: the same cells, each within legalization of its place
+    if placed_block is not None:
+        moved, worst, compared = [], 0.0, 0
+        final = {inst.getName(): inst for members in groups.values() for inst in members}
+        for members in spare_groups(placed_block).values():
+            for inst in members:
+                compared += 1
+                now = final.get(inst.getName())
+                if now is None:
+                    moved.append(f"{inst.getName()} was removed")
+                    continue
+                if now.getMaster().getName() != inst.getMaster().getName():
+                    moved.append(f"{inst.getName()} is {now.getMaster().getName()}, placed as {inst.getMaster().getName()}")
+                (x0, y0), (x1, y1) = inst.getOrigin(), now.getOrigin()
+                shift = (abs(x1 - x0) + abs(y1 - y0)) / scale
+                worst = max(worst, shift)
+                if shift > SPARE_LEGALIZATION_UM:
+                    moved.append(f"{inst.getName()} moved {shift:.2f} um")
+        if compared == 0:
+            moved.append("the placed database has no spare cells")
+        report("spares_kept", moved, f"{compared} spare cells as placed, the farthest moved {worst:.2f} um")
 
     farthest, count, worst = [], 0, 0.0
     for inst in block.getInsts():
@@ -533,6 +580,7 @@ def main():
     parser.add_argument("--settings", help="flow settings (default: flow.config in design.json)")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files for a DEF, after the kit's and the macros'")
     parser.add_argument("--chains", action="store_true", help="fail unless the scan chains are stitched")
+    parser.add_argument("--placed", help="placement-stage database to hold the spare cells to")
     args = parser.parse_args(sys.argv[1:])
 
     with open("design.json") as handle:
@@ -584,7 +632,8 @@ def main():
     check_routing_layers(block, settings)
     check_supplies(block)
     check_chains(block, args.chains)
-    check_spares(block)
+    placed_block = load(args.placed, args.lef)[1] if args.placed else None
+    check_spares(block, placed_block)
 
     failed = [item for item, failures in results if failures]
     if failed:

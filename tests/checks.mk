@@ -5,6 +5,7 @@ FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 FINAL_ODB     ?= $(BUILD)/final/$(DESIGN).odb
 FINAL_SDC     ?= $(BUILD)/final/$(DESIGN).sdc
 FLOORPLAN_ODB ?= $(BUILD)/floorplan/$(DESIGN).odb
+PLACED_ODB    ?= $(BUILD)/place/$(DESIGN).odb
 SCAN_CHAINS   ?= $(BUILD)/place/scan_chains.txt
 SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 
@@ -40,7 +41,7 @@ targets:
 # floorplan, scan and spare targets on the final database; CI holds the placed one to them
 floorplan-final:
 	@mkdir -p $(CHECKS_BUILD)
-	@openroad -python -exit -no_splash tests/check_floorplan.py $(FINAL_ODB) --floorplan $(FLOORPLAN_ODB) --chains \
+	@openroad -python -exit -no_splash tests/check_floorplan.py $(FINAL_ODB) --floorplan $(FLOORPLAN_ODB) --placed $(PLACED_ODB) --chains \
 	  > $(CHECKS_BUILD)/floorplan_final.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|NOTE|      |floorplan check)' $(CHECKS_BUILD)/floorplan_final.log; exit $$status
 
