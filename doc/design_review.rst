@@ -157,3 +157,69 @@ plan after the first fixes, and their fixes are now part of the design.
 
 The derivations behind R4, R6 and the margins of D1 and D2 are given in
 the design specification.
+
+Spare cells and the first metal-only change
+-------------------------------------------
+
+The plan for release 1.2 (spare cells) and release 1.3 (a closed TCP flow
+frees its way, made in metal only) was checked in the same way against the
+released specification and the flow bank's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A rule worded on "a way whose next TCP state is 4" ages ways that the
+       lookup neither hits nor inserts. A new flow with RST that is not
+       tracked in a row of two live TCP flows would age both, and the same
+       wording ages the live way beside a closing hit and lets a scan close
+       ways.
+     - high
+     - The rule applies only to the way that the lookup hits or inserts.
+       Not-tracked lookups and scans write as before.
+     - release 1.3's bench cases (an untracked RST flow into a full row, a
+       closing hit beside an expired way); not yet written: a closing hit
+       beside a live way and a scan over a row whose rule field holds RST
+   * - E2
+     - A new bench case fails the released level in the same checkout, so CI
+       and release 1.3's ``make signoff`` would fail release 1.2.
+     - high
+     - The RTL, model and bench changes are a patch in ``eco/`` applied to a
+       copy, with their own design file and sign-off configuration.
+     - CI runs the function checks of both configurations
+   * - E3
+     - Nothing ties a rebuilt release 1.2 database to the one handed off. A
+       part resumed on another machine, thread count or tool build can place
+       a cell differently while ``frozen`` still passes.
+     - high
+     - Release 1.2 commits a digest of every instance's master, origin and
+       orientation and of the fill. Thread counts are in the stages' content
+       stamps, and each part of a release build records its host, threads and
+       tool versions.
+     - ``flow/digest.py``, which fails on a database with one cell moved (CI)
+   * - E4
+     - The equivalence proof fails late if the cone carried in the layout is
+       shorter than the patch's terms, and ``equiv`` needs a synthesized
+       patched netlist that the build did not make.
+     - high
+     - The patch is written in the cone's terms and the patched copy is
+       synthesized. ``equiv``, ``rtl`` and ``frozen`` run with ``--only`` on a
+       working database before the release build.
+     - release 1.3's record (not yet run)
+   * - E5
+     - The closing cone is larger than the one-gate change that the spare
+       reach was derived for, and it sits in the read-modify-write loop,
+       whose merged valid bits feed the next access's forward decision.
+     - high
+     - The slack through every bank's merged valid and state bits was
+       measured, the cone written on register outputs so that one gate enters
+       each existing path, and a group of cells for it placed beside each
+       way's merge logic.
+     - the specification's spare-cell section, ``make merge-slack`` and the
+       spare check on the final database
