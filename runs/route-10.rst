@@ -113,3 +113,83 @@ The router peaked at 45,156 MB (route-9: 44,819 MB). The layer settings cut
 the first pass's faults by 20% and its time by 15%, and left the second pass
 about as long. That is far from the halving needed for a whole run of about
 4 h on this kind of machine.
+
+After the second pass the 3,563 faults were these, from the router's own
+table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - M1
+     - M2
+     - M3
+     - V3
+     - M4
+     - V4
+     - M5
+     - V5, V6
+   * - end-of-line keep-out
+     - 0
+     - 1,050
+     - 98
+     -
+     - 162
+     -
+     - 3
+     -
+   * - end of line
+     - 0
+     - 179
+     - 22
+     -
+     - 39
+     -
+     - 1
+     -
+   * - metal spacing
+     - 69
+     - 68
+     - 423
+     -
+     - 87
+     -
+     - 29
+     -
+   * - recheck
+     - 24
+     - 528
+     - 374
+     -
+     - 43
+     -
+     - 0
+     -
+   * - short
+     - 0
+     - 84
+     - 60
+     - 1
+     - 39
+     - 0
+     - 0
+     -
+   * - cut spacing
+     -
+     -
+     -
+     - 100
+     -
+     - 72
+     -
+     - 8
+
+Half of them are M2 end-of-line faults, the pin-access pattern that the
+first pass showed too (6,846 end-of-line keep-out faults on M2). The router
+wrote no report of where they lie, since it reports every fifth pass by
+default and was stopped in the third. No cause could therefore be placed on
+the dense bank channels, the spare groups' tie nets or any other structure,
+and no change was made before routing on this reading alone. From release
+1.2 the flow writes the router's fault report after every pass
+(``DETAILED_ROUTE_ARGS`` in ``flow/config.mk``), so that the next reading
+can place them.
