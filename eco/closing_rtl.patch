@@ -12,14 +12,16 @@
  
      always_comb begin
        if (insert[w]) begin
-@@ -326,11 +329,17 @@
+@@ -326,11 +329,19 @@
        end
      end
  
 +    // a closing way is written aged
-+    // valid and state are forced after the existing mux by an AND and three ORs, not folded into
-+    // it, so that the spare-cell cone of the metal-only change equals this RTL for every register value
-+    assign closing_hit[w] = update[w] && way_next[w] == 3'd4;
++    // the hit term reads the flags and the stored state, not way_next: the next state comes late
++    // through the state table, and the two agree wherever no valid entry holds state 4. Valid and
++    // state are forced after the existing mux by an AND and three ORs, so that the spare-cell cone
++    // of the metal-only change equals this RTL for every register value.
++    assign closing_hit[w] = update[w] && compare_tcp && (compare_rule[11] || (compare_rule[10] && way_state[w] == 3'd3));
 +    assign closing = closing_hit[w] || (insert[w] && compare_new_state == 3'd4);
 +
      assign merged[w*128 +: 128] = {
@@ -32,7 +34,7 @@
        insert[w] ? compare_key : way_key[w]
      };
    end
-@@ -345,7 +354,10 @@
+@@ -345,7 +356,10 @@
        aged_count <= 2'd0;
      end else begin
        res_valid <= compare_valid && lookup;
