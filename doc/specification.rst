@@ -139,6 +139,31 @@ With uniform hashing each of the six banks receives one descriptor every six
 cycles (at most 43 in 256 cycles, from the range reduction). Each access takes
 two port cycles, so the lookups use 1/3 of a flow bank port (0.34 at most).
 
+Release 1.3 frees the way of a closing TCP flow, as the interface
+specification's closing-flow rule requires. The change is a patch on release
+1.2 (``eco/closing_rtl.patch``), which ``make eco1`` applies to a copy of the
+RTL in ``build/eco1``, and it is meant to be carried by spare cells in metal
+only. In each way the compare stage decodes
+
+.. code-block:: text
+
+   closing_hit = update && way_next == 4
+   closing     = closing_hit || (insert && compare_new_state == 4)
+
+and forces the merged entry after the existing way select. The valid bit
+becomes ``(insert || live) && !closing`` and each of the three state bits is
+OR-ed with ``closing``, which gives state 7. These gates follow the select
+instead of being folded into it, so the patched RTL and the changed netlist
+are equal for every register value and not only in reachable states. The
+bank's aged count adds ``closing_hit`` to each way's expired flag. A lookup in
+the compare stage always writes, because a dropped write follows only a scan
+and a clear starts only with the bank empty (an assertion in the bank checks
+this), and an expired way is never a hit, so the count stays within its two
+bits. Forwarding needs no change because the forwarding register holds the
+merged row, so a lookup right behind a closing one finds the aged way. The change lengthens the write-data loop by the decode
+of ``way_next == 4``, one and-or gate for ``closing`` and the gate of each
+valid or state bit.
+
 Dedup filter
 ------------
 
