@@ -153,19 +153,19 @@ only. In each way the compare stage decodes
 and forces the merged entry after the existing way select. The hit term reads
 the flags and the stored state instead of the next state (``way_next == 4``),
 which arrives late through the state table. The two agree because under this
-rule no valid entry holds state 4. The valid bit
-becomes ``(insert || live) && !closing`` and each of the three state bits is
-OR-ed with ``closing``, which gives state 7. These gates follow the select
-instead of being folded into it, so the patched RTL and the changed netlist
-are equal for every register value and not only in reachable states. The
-bank's aged count adds ``closing_hit`` to each way's expired flag. A lookup in
-the compare stage always writes, because a dropped write follows only a scan
-and a clear starts only with the bank empty (an assertion in the bank checks
-this), and an expired way is never a hit, so the count stays within its two
-bits. Forwarding needs no change because the forwarding register holds the
-merged row, so a lookup right behind a closing one finds the aged way. The change adds to the write-data loop the decode of
-``way_state == 3``, the gates of ``closing_hit`` and ``closing`` and the gate of
-each valid or state bit.
+rule no valid entry holds state 4. The valid bit becomes ``(insert || live) &&
+!closing`` and each of the three state bits is OR-ed with ``closing``, which
+gives state 7. These gates follow the select instead of being folded into it,
+so the patched RTL and the changed netlist are equal for every register value
+and not only in reachable states. The bank's aged count adds ``closing_hit`` to
+each way's expired flag. A lookup in the compare stage always writes, because a
+dropped write follows only a scan and a clear starts only with the bank empty
+(an assertion in the bank checks this), and an expired way is never a hit, so
+the count stays within its two bits. Forwarding needs no change because the
+forwarding register holds the merged row, so a lookup right behind a closing
+one finds the aged way. The change adds to the write-data loop the decode of
+``way_state == 3``, the gates of ``closing_hit`` and ``closing`` and the gate
+of each valid or state bit.
 
 Dedup filter
 ------------
