@@ -36,8 +36,10 @@ Clocks, resets and modes
      - 10 ns
      - ring node
 
-The two modes are ``func`` and ``shift``. In ``shift`` the constraints hold
-``scan_en`` at 1 by case analysis and both clocks run at 100 MHz. Every scan
+The two modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz, driven in phase by the tester, and ``scan_en`` is timed as an input
+on ``clk`` into every SE pin and clock gate, those of chain 15 on ``ring_clk``
+included, for setup and hold. Every scan
 chain stays inside one clock domain, so no lockup latch is needed. Chains 0 to
 14 are on ``clk`` and chain 15 is on ``ring_clk``. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells behind the ``frs_clock_gate`` wrapper, with the SE
@@ -821,6 +823,54 @@ coarse one, with none needed to fill in: 1,485 cells and 173.2 um2, which is
 farthest register lay 20.2 um from its group. Legalization moved no spare
 cell far enough to matter, and placement repair resized and inserted exactly
 what it did without spares (22 cells and 219 buffers).
+
+The first change that is known frees the way of a closed TCP flow (interface
+specification, "Closing flows"). In each way of each flow bank's compare
+stage it forms a closing term from the hit and insert decisions, the rule's
+RST and FIN flags, the way's TCP state and the new-flow state, clears the
+merged valid bit with it, sets the three merged state bits with it, and adds
+the closing hits to the aged count. Twelve copies are needed (six banks, two
+ways). The merged row is the read-modify-write loop of the bank: it is the
+macro's write data and feeds the forward decision of the next access.
+
+Written on the decision and register outputs (the cone under Flow table), the
+closing term is about five gates (a state-3 decode, the flag term, the hit
+and insert terms) behind the decision multiplexer, whose outputs arrive at
+about 750 to 780 ps at SS on release 1.1's final database. That puts the term
+near 930 ps with the spec's 28 ps a gate, against 1,000 to 1,075 ps for the
+merged state bits of the tightest ways, which come through the state table
+and the forwarding multiplexers. This is an estimate from gate counts, and
+release 1.3 times the mapped change. Only one gate then enters each existing
+path: an AND2 on the valid bit and an OR2 on each state bit, spliced between the bit's
+driver and the gate that clears the write data. Written on the next state
+instead (the next state compared with 4), the term would follow the state
+table and add about four gates to the state bits, which does not fit.
+
+The slack of that splice is the slack through the merged bit, toward the
+macro and toward the forward decision, not the slack at a D pin
+(``flow/frs/merge_slack.tcl``, ``make merge-slack``). On release 1.1's final
+database at SS it is 191.8 ps or more on the valid bits and 94.3 ps or more on
+the state bits (bank 4, way 0). With the reach formula above, one gate and a
+detour of d um cost 28 + 1.99 d + 0.0056 d^2 ps, and keeping the ECO's own
+18 ps of setup margin leaves 76 ps, so the detour may be up to 22 um. At global
+route, before the ECO's repair, route-10's estimate of the same slack was
+36.3 ps at worst (bank 5, way 0), about 60 ps under the final figures, so the
+figure that decides is the final database's. The change is planned in spares, and release 1.3 checks that
+budget on release 1.2's final database with the same script before it maps
+the change.
+
+Each way therefore gets a group of its own, placed at the centre of its
+merged bits' drivers and write-data gates, with the cells that the change maps
+onto: ``INVx1`` x2, ``NAND2x1`` x2, ``NOR2x1``, ``NAND3x1``, ``NOR3x1`` x2,
+``AOI21x1`` x2, ``AO21x1`` x2, ``AND2x2`` x3, ``OR2x2`` x3, ``AO22x1`` and
+``BUFx2``, with their own ``TIELOx1``. The change uses about 15 of the 20 per
+way, and the general groups within 20 um hold more of each kind. ``make spares`` reports for each such group the leg from every merged
+bit to its write-data gate and the detour through the group.
+
+In run release-1.2, placement gave 111 groups (12 of them at the compare
+stages) and 1,737 cells. The detour through each compare-stage group was 11.0 um
+at most, except for one state bit of bank 2, way 1 (84.7 um), whose short leg
+lies away from the rest of its way and which a general group serves instead.
 
 The spare flops have their clock tied like their other inputs and are on no
 scan chain. A flop on the tree would load its leaf and enter the skew and
