@@ -367,8 +367,9 @@ rules change as follows.
   (an expired entry there is marked aged). A not-tracked lookup leaves the row
   unchanged whatever flags its descriptor carries, and scans are unchanged.
 * The decision is the same as in release 1.2: its kind, copy-map index, TCP
-  state (4) and bit 63. The next descriptor of that flow finds the aged way and
-  is a new flow with bit 63 set.
+  state (4) and bit 63. The next descriptor of that flow no longer hits. It is
+  a new flow in the lower free way of the row, with bit 63 set, unless other
+  flows have taken both ways in between, in which case it is not tracked.
 * A closing hit adds one to ``AGED_OUT``. A new flow that is written aged was
   never valid and is not counted.
 * Two lookups of one row still behave as if the first had completed before the
