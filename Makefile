@@ -41,7 +41,7 @@ ORFS = mkdir -p $(BUILD_DIR) && flock $(BUILD_DIR)/.lock env -u MAKEFLAGS -u MFL
 
 STAGES = synth floorplan place cts route eco final
 
-.PHONY: all $(STAGES) signoff sram-views ir-map timing clock-arrivals channels picture spares clean FORCE
+.PHONY: all $(STAGES) signoff sram-views ir-map timing clock-arrivals channels picture spares digest digest-check merge-slack clean FORCE
 all: place
 
 synth:     $(BUILD)/synth/$(DESIGN).odb
@@ -200,6 +200,22 @@ picture: $(BUILD)/$(STAGE)/$(DESIGN).png
 # every spare cell of the final database, by group, type and location
 spares: $(BUILD)/final/$(DESIGN).odb flow/spares.py
 	openroad -python -exit -no_splash flow/spares.py $< $(BUILD)/final/spares.csv
+
+# digest of the final database's placement (master, origin and orientation of every instance)
+DIGEST ?= $(BUILD)/final/$(DESIGN).digest
+digest: $(BUILD)/final/$(DESIGN).odb flow/digest.py
+	openroad -python -exit -no_splash flow/digest.py $< --write $(DIGEST)
+
+digest-check: $(BUILD)/final/$(DESIGN).odb flow/digest.py
+	openroad -python -exit -no_splash flow/digest.py $< --check $(DIGEST)
+
+# slack at SS into each flow bank's write-data gates, on the hand-off views
+merge-slack: $(BUILD)/views/$(DESIGN)_ss.spef
+	env FRS_FLOW=$(ROOT)/flow DATABASE=$(VIEWS_FROM)/$(DESIGN).odb LIBERTY='$(strip $(call views_cells,SS))' \
+	  MACRO_LIBERTY_DIR=$(views_nldm) SPEF=$< SDC=$(FRS_SDC) \
+	  openroad -no_init -exit -threads $(THREADS) flow/frs/merge_slack.tcl > $(BUILD)/final/merge_slack.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/merge_slack.log; exit 1; }
+	sed -n '/^bank way/,$$p' $(BUILD)/final/merge_slack.log
 
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb flow/frs/picture.tcl flow/shrink_png.py
 	PICTURE=$(@D)/full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit -db $< flow/frs/picture.tcl
