@@ -288,9 +288,12 @@ scan chain list (``build/frs/place/scan_chains.txt``).
 ``scan_en`` must be held low in function, where signoff times the ``func``
 mode with it at 0. In the ``shift`` mode signoff times it as an input on
 ``clk``, arriving 0 to 2 ns after the block's mean register arrival, into
-every SE pin and clock gate at SS, TT and FF. Its loads in the ``ring_clk``
-domain (the flops of chain 15) are bounded by one shift cycle, and their hold
-from ``scan_en`` is not checked, as for every path between the two clocks.
+every SE pin and clock gate at SS, TT and FF. In that mode the tester must
+drive ``clk`` and ``ring_clk`` in phase at the block's pins. The loads of
+``scan_en`` in the ``ring_clk`` domain (the flops of chain 15) are then timed
+for setup within one shift cycle and for hold against the same edge. Every
+other path between the two clocks keeps the one-cycle bound and has no hold
+check in either mode.
 
 The top must keep ``scan_en`` stable at the block's pin from the setup time
 before a rising edge of ``clk`` at the pin until the hold time after it. This
