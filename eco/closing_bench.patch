@@ -86,10 +86,10 @@ index 03293f3..3ae9823 100644
  
  endpackage
 diff --git a/tb/frs_tb.sv b/tb/frs_tb.sv
-index fab7d8e..983334e 100644
+index fab7d8e..9a919ea 100644
 --- a/tb/frs_tb.sv
 +++ b/tb/frs_tb.sv
-@@ -2339,6 +2339,688 @@ module frs_tb;
+@@ -2339,6 +2339,981 @@ module frs_tb;
      final_checks();
    endtask
  
@@ -100,6 +100,17 @@ index fab7d8e..983334e 100644
 +
 +  int closing_tag = 100;
 +  bit row_taken [FLOW_BANKS][256];
++  string closing_failures [$];
++  event closing_failed;
++
++  // A failed check ends its case and not the run, so that every closing case gives a verdict. run_closing then
++  // stops the case and resets the core for the next one.
++  task automatic closing_fail(input string reason);
++    $display("BENCH FAIL %s: %s (clk cycle %0d, time %0t)", test_name, reason, cycle, $time);
++    closing_failures.push_back(test_name);
++    ->closing_failed;
++    forever @(posedge clk);
++  endtask
 +
 +  function automatic string kind_name(input int kind);
 +    case (kind)
@@ -133,11 +144,11 @@ index fab7d8e..983334e 100644
 +    bit [63:0] decision;
 +    int seen;
 +    if (!tag_decision.exists(tag))
-+      fail($sformatf("%s: no decision kept for tag %0d", what, tag));
++      closing_fail($sformatf("%s: no decision kept for tag %0d", what, tag));
 +    decision = tag_decision[tag];
 +    seen = decision[49] ? KIND_NEW : decision[50] ? KIND_HIT : KIND_UNTRACKED;
 +    if (seen != kind || decision[48:46] != state || decision[63] != reused)
-+      fail($sformatf("%s: decision %h is %s in state %0d with bit 63 %b, expected %s in state %0d with bit 63 %b",
++      closing_fail($sformatf("%s: decision %h is %s in state %0d with bit 63 %b, expected %s in state %0d with bit 63 %b",
 +                     what, decision, kind_name(seen), decision[48:46], decision[63], kind_name(kind), state, reused));
 +  endtask
 +
@@ -153,7 +164,7 @@ index fab7d8e..983334e 100644
 +  task automatic expect_aged_out(input string what, input longint from, input longint added, output longint count);
 +    read_aged_out(count);
 +    if (count - from != added)
-+      fail($sformatf("%s: AGED_OUT went from %0d to %0d, expected %0d more", what, from, count, added));
++      closing_fail($sformatf("%s: AGED_OUT went from %0d to %0d, expected %0d more", what, from, count, added));
 +  endtask
 +
 +  function automatic string closing_name(input bit fin);
@@ -252,7 +263,7 @@ index fab7d8e..983334e 100644
 +    longint aged_start;
 +    longint aged_end;
 +    int closes;
-+    watchdog_cycles = 60000;
++    watchdog_cycles = cycle + 60000;
 +    pt_permille = 300;
 +    background_permille = 150;
 +    bring_up(1023, 0, 2047, 1024, 16);
@@ -321,7 +332,7 @@ index fab7d8e..983334e 100644
 +    longint aged_start;
 +    longint aged_end;
 +    int count;
-+    watchdog_cycles = 50000;
++    watchdog_cycles = cycle + 50000;
 +    pt_permille = 300;
 +    background_permille = 150;
 +    bring_up(1023, 0, 2047, 1024, 16);
@@ -351,7 +362,7 @@ index fab7d8e..983334e 100644
 +    longint aged_start;
 +    longint aged_end;
 +    string what;
-+    watchdog_cycles = 40000;
++    watchdog_cycles = cycle + 40000;
 +    pt_permille = 300;
 +    background_permille = 150;
 +    bring_up(1023, 0, 2047, 1024, 16);
@@ -481,7 +492,7 @@ index fab7d8e..983334e 100644
 +    longint aged_start;
 +    longint aged_end;
 +    int added;
-+    watchdog_cycles = 60000;
++    watchdog_cycles = cycle + 60000;
 +    pt_permille = 300;
 +    background_permille = 150;
 +    bring_up(0, 0, 100, 1024, 16);
@@ -557,7 +568,7 @@ index fab7d8e..983334e 100644
 +    longint aged_end;
 +    int added;
 +    int count;
-+    watchdog_cycles = 60000;
++    watchdog_cycles = cycle + 60000;
 +    pt_permille = 300;
 +    background_permille = 150;
 +    bring_up(0, 0, 300, 1024, 16);
@@ -621,13 +632,13 @@ index fab7d8e..983334e 100644
 +    int row;
 +    int added;
 +    int extra;
-+    watchdog_cycles = 40000;
++    watchdog_cycles = cycle + 40000;
 +    pt_permille = 300;
 +    background_permille = 150;
 +    bring_up(0, 0, 100, 1024, 16);
 +    read_aged_out(aged_start);
 +    if (aged_start != 0)
-+      fail($sformatf("AGED_OUT reads %0d before any traffic", aged_start));
++      closing_fail($sformatf("AGED_OUT reads %0d before any traffic", aged_start));
 +
 +    // closes alone
 +    close_flows(16, added);
@@ -645,10 +656,10 @@ index fab7d8e..983334e 100644
 +    stale_to = flow_now();
 +    close_flows(8, extra);
 +    if (flow_now() > stale_from + 356 - 60)
-+      fail("bench error: the young entries came too close to the scan's limit");
++      closing_fail("bench error: the young entries came too close to the scan's limit");
 +    expect_aged_out("closing hits beside young entries", aged_end, extra, aged_end);
 +    if (flow_now() > stale_from + 356)
-+      fail("bench error: AGED_OUT read after the young entries could count");
++      closing_fail("bench error: AGED_OUT read after the young entries could count");
 +    check_closed("closing hits beside young entries");
 +    added += extra;
 +
@@ -660,9 +671,9 @@ index fab7d8e..983334e 100644
 +    read_aged_out(aged_end);
 +    check_closed("closing hits beside expiring entries");
 +    if (flow_now() > stale_from + 1396)
-+      fail("bench error: AGED_OUT read after the expiring entries must all count");
++      closing_fail("bench error: AGED_OUT read after the expiring entries must all count");
 +    if (aged_end - aged_start < added || aged_end - aged_start > added + 24)
-+      fail($sformatf("AGED_OUT went from %0d to %0d with %0d closing hits and 24 expiring entries", aged_start, aged_end, added));
++      closing_fail($sformatf("AGED_OUT went from %0d to %0d with %0d closing hits and 24 expiring entries", aged_start, aged_end, added));
 +    $display("closing_aged_out: %0d of 24 expiring entries counted %0d to %0d ticks after them", aged_end - aged_start - added,
 +             flow_now() - stale_to, flow_now() - stale_from);
 +
@@ -674,9 +685,9 @@ index fab7d8e..983334e 100644
 +    final_checks();
 +  endtask
 +
-+  // closing_traffic: the same stream on either release, built before the block is brought up. The next decision of
-+  // a flow after one in state 4 is never a hit, and when no other descriptor of its row came in between it is a new
-+  // flow with bit 63.
++  // closing_traffic: the next decision of a flow after one in state 4 is never a hit, and when no other descriptor
++  // of its row came in between it is a new flow with bit 63. The stream is built from its own seed before the block
++  // is brought up, so it is the same on either release and after any earlier case.
 +  task automatic test_closing_traffic();
 +    bit [103:0] key;
 +    bit [63:0] decision;
@@ -694,11 +705,17 @@ index fab7d8e..983334e 100644
 +    int later;
 +    int hits_after;
 +    int wrong_reuse;
++    int seed;
 +    string first_wrong;
 +    count = 16000;
-+    watchdog_cycles = 60000;
++    watchdog_cycles = cycle + 60000;
 +    pt_permille = 300;
 +    background_permille = 150;
++    seed = 1;
++    void'($value$plusargs("seed=%d", seed));
++    void'($urandom(seed));
++    stim.next_packet = 0;
++    stim.map_rows.delete();
 +    stim.closing_mix(count, 1200, 200);
 +    checksum = 0;
 +    foreach (stim.mix[i])
@@ -770,25 +787,308 @@ index fab7d8e..983334e 100644
 +    $display("closing_traffic: next descriptor of a closed flow: %0d new with bit 63 at once, %0d new after other flows of the row, %0d not tracked, %0d hits",
 +             reopened, later, refused, hits_after);
 +    if (hits_after > 0 || wrong_reuse > 0)
-+      fail($sformatf("closing_traffic: %0d hits and %0d other decisions against the closing rule; %s", hits_after,
++      closing_fail($sformatf("%0d hits and %0d other decisions against the closing rule; %s", hits_after,
 +                     wrong_reuse, first_wrong));
 +    final_checks();
++  endtask
++
++  // the other flow of a row opened in a given TCP state: SYN for 1, SYN and ACK for 2, then FIN for 3, no flags for 5
++  task automatic open_in_state(input bit [103:0] key, input bit [2:0] state, output int tag);
++    if (state == 5) begin
++      send_kept(key, 4'h0, 0, tag);
++      return;
++    end
++    send_kept(key, 4'h1, 0, tag);
++    if (state >= 2)
++      send_kept(key, 4'h2, 0, tag);
++    if (state == 3)
++      send_kept(key, fin_flags(), 0, tag);
++  endtask
++
++  // close_beside_live: the flow in one way closed by RST or by FIN after FIN, or given a single FIN, while another
++  // TCP flow in state 1, 2, 3 or 5 holds the other way. The other flow must keep its way and state, a third flow
++  // must take the closed way, and a fourth must then find the row full.
++  task automatic close_beside_live(input int way, input bit [2:0] other_state, input int close, input int gap,
++                                   output int added);
++    bit [103:0] target;
++    bit [103:0] other;
++    bit [103:0] newcomer;
++    bit [103:0] late;
++    bit [2:0] other_next;
++    bit closes;
++    int bank;
++    int row;
++    int tags [10];
++    longint at;
++    string what;
++    closes = close < 2;
++    what = $sformatf("close_beside_live way %0d, %s, other flow in state %0d, next %0d cycles later", way,
++                     closes ? closing_name(close == 1) : string'("single FIN"), other_state, gap);
++    fresh_row(-1, bank, row);
++    target = stim.key_at(bank, row, 1000);
++    other = stim.key_at(bank, row, 1000);
++    newcomer = stim.key_at(bank, row, 1000);
++    late = stim.key_at(bank, row, 1000);
++
++    if (way == 1)
++      open_in_state(other, other_state, tags[0]);
++    send_kept(target, 4'h1, 0, tags[1]);
++    if (way == 0)
++      open_in_state(other, other_state, tags[0]);
++    send_kept(target, close == 1 ? fin_flags() : 4'h2, 0, tags[2]);
++    wait_drained();
++
++    at = cycle + 10;
++    send_kept(target, close == 0 ? reset_flags() : fin_flags(), at, tags[3]);
++    send_kept(other, 4'h0, at + gap, tags[4]);
++    send_kept(other, 4'h2, at + gap + 1, tags[5]);
++    send_kept(newcomer, 4'h1, at + gap + 2, tags[6]);
++    send_kept(other, 4'h0, at + gap + 3, tags[7]);
++    send_kept(late, 4'h1, at + gap + 4, tags[8]);
++    send_kept(target, 4'h2, at + gap + 5, tags[9]);
++    wait_drained();
++
++    other_next = other_state == 1 || other_state == 5 ? 3'd2 : other_state;
++    expect_decision({what, ", other flow opened"}, tags[0], other_state == 1 || other_state == 5 ? KIND_NEW : KIND_HIT,
++                    other_state, 0);
++    expect_decision(what, tags[1], KIND_NEW, 1, 0);
++    expect_decision(what, tags[2], KIND_HIT, close == 1 ? 3 : 2, 0);
++    expect_decision({what, ", close"}, tags[3], KIND_HIT, closes ? 4 : 3, 0);
++    expect_decision({what, ", other way"}, tags[4], KIND_HIT, other_state, 0);
++    expect_decision({what, ", other way with ACK"}, tags[5], KIND_HIT, other_next, 0);
++    expect_decision({what, ", third flow"}, tags[6], closes ? KIND_NEW : KIND_UNTRACKED, 1, closes);
++    expect_decision({what, ", other way after the third flow"}, tags[7], KIND_HIT, other_next, 0);
++    expect_decision({what, ", fourth flow"}, tags[8], KIND_UNTRACKED, 1, 0);
++    expect_decision({what, ", first flow again"}, tags[9], closes ? KIND_UNTRACKED : KIND_HIT, closes ? 2 : 3, 0);
++    added = closes;
++  endtask
++
++  task automatic test_closing_beside_live();
++    bit [2:0] states [4] = '{1, 2, 3, 5};
++    longint aged_start;
++    longint aged_end;
++    int added;
++    int closes;
++    int count;
++    watchdog_cycles = cycle + 60000;
++    pt_permille = 300;
++    background_permille = 150;
++    bring_up(1023, 0, 2047, 1024, 16);
++    read_aged_out(aged_start);
++    closes = 0;
++    count = 0;
++    for (int way = 0; way < 2; way++)
++      foreach (states[s])
++        for (int close = 0; close < 3; close++) begin
++          close_beside_live(way, states[s], close, 1 + count % 8, added);
++          closes += added;
++          count++;
++        end
++    expect_aged_out("closing hits beside live flows", aged_start, closes, aged_end);
++    $display("closing_beside_live: %0d rows, %0d closing hits, AGED_OUT %0d to %0d", count, closes, aged_start, aged_end);
++    final_checks();
++  endtask
++
++  bit [103:0] stream_keys [FLOW_BANKS][16];
++
++  // scan_beside_queue: the scan visits a row of two live TCP flows while a stream into other rows of the bank keeps
++  // its queue full, every descriptor carrying RST, or FIN with both flows of the row in state 3. One flow of the row
++  // is closed from position place of the stream. Neither way may be closed or aged by the scan.
++  task automatic scan_beside_queue(input int place, input bit fin, input int closer, input int bank,
++                                   output int close_offset, output int hold_offset);
++    bit [103:0] flows [2];
++    int row;
++    int tag;
++    int run;
++    int tags [5];
++    longint n;
++    longint visit;
++    string what;
++
++    n = 1;
++    while (scan_visit_cycle(0, n) < cycle + 400 || row_taken[bank][(n - 1) % 256])
++      n++;
++    row = int'((n - 1) % 256);
++    row_taken[bank][row] = 1;
++    visit = scan_visit_cycle(0, n);
++    what = $sformatf("scan_beside_queue %s, close of way %0d at place %0d of the stream, bank %0d row %0d",
++                     fin ? "FIN" : "RST", closer, place, bank, row);
++
++    foreach (flows[way])
++      flows[way] = stim.key_at(bank, row, 1000);
++    foreach (flows[way])
++      send_kept(flows[way], 4'h1, 0, tag);
++    foreach (flows[way])
++      send_kept(flows[way], 4'h2, 0, tag);
++    if (fin)
++      foreach (flows[way])
++        send_kept(flows[way], 4'h4, 0, tag);
++    wait_drained();
++    if (cycle > visit - 60)
++      closing_fail($sformatf("bench error: %s opened %0d cycles before the visit", what, visit - cycle));
++
++    // the stream starts 30 cycles ahead of the visit and fills the queue until well after it
++    accept_log.delete();
++    accept_logging = 1;
++    for (int i = 0; i < 64; i++)
++      if (i == place)
++        send_kept(flows[closer], fin ? fin_flags() : reset_flags(), 0, tags[0]);
++      else
++        send(stim.make_desc(stream_keys[bank][i % 16], stim.pick_rule(), fin ? fin_flags() : reset_flags(), $urandom,
++                            2'($urandom)), i == 0 ? visit - 30 : 0);
++    send_kept(flows[closer], 4'h1, 0, tags[1]);
++    send_kept(flows[1 - closer], 4'h0, 0, tags[2]);
++    send_kept(flows[1 - closer], 4'h2, 0, tags[3]);
++    send_kept(flows[closer], 4'h2, 0, tags[4]);
++    wait_drained();
++    accept_logging = 0;
++
++    // desc_ready falls once the queue is within one entry of full, and that must be before the visit
++    run = 1;
++    while (run < 64 && accept_log[run] == accept_log[run - 1] + 1)
++      run++;
++    hold_offset = int'(accept_log[run - 1] - visit);
++    close_offset = int'(accept_log[place] - visit);
++    if (hold_offset > 0 || accept_log[63] < visit + 30)
++      closing_fail($sformatf("bench error: %s, queue full from %0d to %0d cycles after the visit", what, hold_offset,
++                             accept_log[63] - visit));
++
++    expect_decision({what, ", close"}, tags[0], KIND_HIT, 4, 0);
++    expect_decision({what, ", closed flow again"}, tags[1], KIND_NEW, 1, 1);
++    expect_decision({what, ", other way"}, tags[2], KIND_HIT, fin ? 3 : 2, 0);
++    expect_decision({what, ", other way with ACK"}, tags[3], KIND_HIT, fin ? 3 : 2, 0);
++    expect_decision({what, ", reopened flow"}, tags[4], KIND_HIT, 2, 0);
++  endtask
++
++  task automatic test_closing_scan_queue();
++    int bank;
++    int row;
++    int count;
++    int close_offset;
++    int hold_offset;
++    int close_first;
++    int close_last;
++    int hold_last;
++    watchdog_cycles = cycle + 80000;
++    pt_permille = 300;
++    background_permille = 150;
++    bring_up(0, 0, 2047, 1024, 16);
++
++    // four rows of each bank for the streams
++    for (int b = 0; b < FLOW_BANKS; b++)
++      for (int r = 0; r < 4; r++) begin
++        fresh_row(b, bank, row);
++        for (int k = 0; k < 4; k++)
++          stream_keys[b][4 * r + k] = stim.key_at(bank, row, 1000);
++      end
++
++    count = 0;
++    close_first = 1000;
++    close_last = -1000;
++    hold_last = -1000;
++    for (int place = 1; place <= 32; place++)
++      for (int fin = 0; fin < 2; fin++) begin
++        scan_beside_queue(place, fin, (place + fin) % 2, count % FLOW_BANKS, close_offset, hold_offset);
++        close_first = close_offset < close_first ? close_offset : close_first;
++        close_last = close_offset > close_last ? close_offset : close_last;
++        hold_last = hold_offset > hold_last ? hold_offset : hold_last;
++        count++;
++      end
++    $display("closing_scan_queue: %0d rows, queue full from at least %0d cycles before each visit, closes accepted %0d to %0d cycles from it",
++             count, -hold_last, close_first, close_last);
++    final_checks();
++  endtask
++
++  // every closing case, in turn and each from a core reset, after the released tcp checks
++  string closing_names [9] = '{"closing_hit", "closing_beside_live", "closing_new", "closing_untracked",
++                               "closing_expired", "closing_scan", "closing_scan_queue", "closing_aged_out",
++                               "closing_traffic"};
++
++  function automatic bit closing_known(input string name);
++    foreach (closing_names[i])
++      if (closing_names[i] == name)
++        return 1;
++    return 0;
++  endfunction
++
++  task automatic run_closing(input string name, input bit reset_first);
++    string run_name;
++    int failed_before;
++    run_name = test_name;
++    watchdog_cycles = cycle + 1000;
++    if (reset_first) begin
++      wait_cycles(20);
++      #0.4;
++      rst_n = 0;
++      wait_cycles(20);
++      desc_queue.delete();
++    end
++    tag_decision.delete();
++    foreach (row_taken[bank, row])
++      row_taken[bank][row] = 0;
++    failed_before = closing_failures.size();
++    test_name = name;
++    $display("%s: start at clk cycle %0d", name, cycle);
++    fork
++      case (name)
++        "closing_hit": test_closing_hit();
++        "closing_beside_live": test_closing_beside_live();
++        "closing_new": test_closing_new();
++        "closing_untracked": test_closing_untracked();
++        "closing_expired": test_closing_expired();
++        "closing_scan": test_closing_scan();
++        "closing_scan_queue": test_closing_scan_queue();
++        "closing_aged_out": test_closing_aged_out();
++        "closing_traffic": test_closing_traffic();
++        default: closing_fail("unknown closing case");
++      endcase
++      @(closing_failed);
++    join_any
++    disable fork;
++    if (closing_failures.size() == failed_before)
++      $display("%s: pass at clk cycle %0d", name, cycle);
++    test_name = run_name;
++  endtask
++
++  task automatic closing_verdict();
++    string names;
++    if (closing_failures.size() == 0) begin
++      $display("closing cases: none failed");
++      return;
++    end
++    names = closing_failures[0];
++    for (int i = 1; i < closing_failures.size(); i++)
++      names = {names, ", ", closing_failures[i]};
++    fail($sformatf("%0d closing cases failed: %s", closing_failures.size(), names));
++  endtask
++
++  task automatic closing_cases();
++    foreach (closing_names[i])
++      run_closing(closing_names[i], 1);
++    closing_verdict();
 +  endtask
 +
    initial begin
      int seed;
      model = new();
-@@ -2461,6 +3143,13 @@ module frs_tb;
+@@ -2459,9 +3434,18 @@ module frs_tb;
+       "core_reset": test_core_reset();
+       "ring_reset": test_ring_reset();
        "ring": test_ring();
-       "tcp": test_tcp();
+-      "tcp": test_tcp();
++      "tcp": begin
++        test_tcp();
++        closing_cases();
++      end
        "scan_schedule": test_scan_schedule();
-+      "closing_hit": test_closing_hit();
-+      "closing_new": test_closing_new();
-+      "closing_untracked": test_closing_untracked();
-+      "closing_expired": test_closing_expired();
-+      "closing_scan": test_closing_scan();
-+      "closing_aged_out": test_closing_aged_out();
-+      "closing_traffic": test_closing_traffic();
-       default: fail({"unknown test ", test_name});
+-      default: fail({"unknown test ", test_name});
++      default:
++        if (closing_known(test_name)) begin
++          run_closing(test_name, 0);
++          closing_verdict();
++        end
++        else
++          fail({"unknown test ", test_name});
      endcase
      $display("BENCH PASS");
+     $finish;
