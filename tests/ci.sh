@@ -31,6 +31,13 @@ signoff_function() {
   verdict build/ci/function.log
 }
 
+signoff_function_eco1() {
+  make --no-print-directory eco1 || return 1
+  signoff run signoff/frs_eco1.toml --only design,bench,coverage,mutants -j "$jobs" --out build/ci/function-eco1 2>&1 \
+    | tee build/ci/function-eco1.log
+  verdict build/ci/function-eco1.log
+}
+
 flow_place() {
   make place sram-views NUM_CORES="$jobs" 2>&1 | tail -n 40
 }
@@ -65,17 +72,44 @@ spare_reach_rejects_bad_input() {
   [ "$status" -ne 0 ] && grep -q "^FAIL  spare_reach: .*u_merge\..* over 25 um" "$log"
 }
 
+spare_check_rejects_spoiled_group() {
+  local log=build/ci/spoiled_spares.log
+  OUTPUT=build/ci/spares_spoiled.odb openroad -no_init -exit -db build/frs/place/frs.odb tests/cases/spoil_spares.tcl \
+    > "$log" 2>&1 || { cat "$log"; return 1; }
+  openroad -python -exit -no_splash tests/check_floorplan.py build/ci/spares_spoiled.odb \
+    --floorplan build/frs/floorplan/frs.odb --placed build/frs/place/frs.odb >> "$log" 2>&1
+  local status=$?
+  grep -E "^(FAIL|PASS)  spare" "$log"
+  [ "$status" -ne 0 ] && grep -q "^FAIL  spares: spare_merge_01 holds" "$log" \
+    && grep -q "^FAIL  spares_kept: spare_merge_01_00 is INVx2" "$log"
+}
+
+digest_rejects_moved_cell() {
+  local log=build/ci/digest.log
+  openroad -python -exit -no_splash flow/digest.py build/frs/place/frs.odb --write build/ci/place.digest > "$log" 2>&1 \
+    && openroad -python -exit -no_splash flow/digest.py build/frs/place/frs.odb --check build/ci/place.digest >> "$log" 2>&1 \
+    && OUTPUT=build/ci/moved.odb openroad -no_init -exit -db build/frs/place/frs.odb tests/cases/move_one_cell.tcl >> "$log" 2>&1 \
+    || { cat "$log"; return 1; }
+  openroad -python -exit -no_splash flow/digest.py build/ci/moved.odb --check build/ci/place.digest >> "$log" 2>&1
+  local status=$?
+  grep -E "^(PASS|FAIL)  digest|^moved" "$log"
+  [ "$status" -ne 0 ] && grep -q "^FAIL  digest: " "$log"
+}
+
 own_checks_reject_bad_inputs() {
   make --no-print-directory checks-fail
 }
 
 mkdir -p build/ci
 step "signoff lock, design, bench, coverage, mutants" signoff_function
+step "release 1.3 patches: signoff design, bench, coverage, mutants" signoff_function_eco1
 step "flow through placement" flow_place
 step "signoff early on the placed database" signoff_early
 step "floorplan and scan targets" floorplan_check
 step "floorplan check fails on a bad input" floorplan_check_rejects_bad_input
 step "spare reach check fails without the merge's spares" spare_reach_rejects_bad_input
+step "spare check fails on a resized spare and a cut supply" spare_check_rejects_spoiled_group
+step "layout digest fails on a moved cell" digest_rejects_moved_cell
 step "own sign-off scripts fail on bad inputs" own_checks_reject_bad_inputs
 
 for name in "${failures[@]}"; do
