@@ -20,11 +20,19 @@ built twice. `make signoff` ended with status 0, its sign-off step and
 passed (`runs/release-1.1.rst`). Release 1.0 (commit cdd2828, tag `frs-1.0`,
 run `route-6`) was not signed off (`runs/release-1.0.rst`).
 
-Main after release 1.1 carries spare cells for metal-only changes (commit
-3335990) and a global-route setting that leaves more of M2 and M3 to pin
-access, toward release 1.2. These change the layout, which has been built and
-judged through global route only (`runs/route-10.rst`): main is therefore not
-signed off, and every figure below is release 1.1's.
+Main after release 1.1 carries spare cells for metal-only changes (3335990),
+a group of them at each way of every flow bank's compare stage, sized for the
+first known change, and the shift mode's hold check of `scan_en` into chain 15
+(b45b80d). Release 1.2 is being built from b45b80d by one `make signoff
+RELEASE=1` in a clean clone, carried across sessions by the stages' content
+stamps (`runs/release-1.2.rst`). Until its verdict main is not signed off, and
+every figure below is release 1.1's.
+
+Release 1.3 (a closed TCP flow frees its way, interface specification
+"Closing flows") is written as patches on release 1.2 in `eco/`, which `make
+eco1` applies to a copy in `build/eco1`, with its own sign-off configuration
+`signoff/frs_eco1.toml`. CI runs the function checks of both configurations.
+Its layout change waits for release 1.2's final database.
 
 | Final layout, release 1.1 | Static IR drop, release 1.1 |
 |---|---|
@@ -96,9 +104,12 @@ delay on `clk`, into every SE pin and clock gate at 10 ns at SS, TT and FF:
 shift setup is +785.1 ps at SS. On release 1.1's views `scan_en` must be
 stable at the SE pins from 388.7 ps before a `clk` edge to 284.0 ps after it at SS
 (`frs_scan_enable_*.csv`). Timed at the functional period, which is only the
-flow's aid to repair, it misses by 24.4 ps in OpenSTA on the views. Its hold
-into the 136 flops of chain 15 on `ring_clk` is not checked, as for every path
-between the two clocks.
+flow's aid to repair, it misses by 24.4 ps in OpenSTA on the views. Release
+1.1 does not check its hold into the 136 flops of chain 15 on `ring_clk`. From
+b45b80d the two clocks are taken in phase in the shift mode and that hold is
+timed. On release 1.1's final database it reads +391.3, +288.6 and +233.6 ps at
+SS, TT and FF (OpenSTA with signoff's extraction, `runs/release-1.2.rst`), so no
+repair is needed. Signoff's own figure comes with release 1.2.
 
 The ECO's timing session reads the committed SDC on the extracted layout
 (63d6d8f). On release 1.1's final database with signoff's extraction it reads
@@ -116,12 +127,14 @@ by `make spares`. In `route-10` they were placed as derived (99 groups, 1,485
 cells, 1.7% of the cells, every register of the changing units within 20.2 um
 of a group against the 25 um reach), placement repair was unchanged, and at
 global route overflow was 0 and functional setup -2.1 ps against route-9's
--0.5 ps before routing. The clock stage came out 65 ps worse on one clock-gate
-enable path of flow bank 4 (a different tree over the slightly moved
-placement), which global route's repair recovered. Release 1.2 needs a whole
-`make signoff` of this layout and `--release`, with release 1.1's margins kept.
-On this kind of machine a whole `make signoff` takes about 7.5 h, more than
-one session.
+-0.5 ps before routing. The closing-flow change puts one gate into each
+merged valid and state bit of the flow banks' read-modify-write loop. Its
+slack there was 94.3 ps at worst on release 1.1's final database (`make
+merge-slack`), which leaves room for one gate and a detour of 22 um at the
+ECO's 18 ps margin, so it is planned in spares. The compare-stage groups add
+12 groups and 252 cells, and release 1.2's placement has 111 groups and 1,737
+cells. A whole `make signoff` takes about 7.5 h on this kind of machine, more
+than one session.
 
 The level is flat, so its sign-off timing, which `signoff` runs on the whole
 layout, is also its flat timing. There is no partition whose views would have
@@ -155,16 +168,19 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 
 | Command | What it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan, supply and spare check and its runs on two bad inputs, and the project's own sign-off scripts on their bad inputs |
+| `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the same for release 1.3's patched copy, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan, supply and spare check and its runs on three bad inputs, the layout digest on a moved cell, and the project's own sign-off scripts on their bad inputs |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow to that stage; each stage's database under `build/frs/STAGE/`, redone only when its inputs' content changes |
-| `make signoff` | every stage, the hand-off views and their read-back, `signoff run signoff/frs.toml`, the IR map and the project's own checks |
+| `make signoff` | every stage, the hand-off views and their read-back, `signoff run signoff/frs.toml`, the IR map and the project's own checks; with `RELEASE=1` the sign-off step takes the release verdict (`--release`) |
 | `make views` | hand-off views of the final database in `build/frs/views/` |
 | `make views-read` | the views read back as the top reads them: the abstract with the technology LEF alone, the GDS with the kit's layer map against the abstract, the netlist flat at SS, TT and FF, and the SS, TT and FF models (late and early libraries) against the netlist port by port |
 | `make own-checks` | scan shift simulation, four-state reset simulation, the targets that `signoff` does not measure, and the floorplan, scan and spare check on the final database |
 | `make timing STAGE=cts` | the flow's timing report of a saved stage |
 | `make clock-arrivals STAGE=cts` | every `clk` register's clock arrival at SS with its leaf buffer and gate, and the branches ranked against the mean |
 | `make picture STAGE=cts` | layout picture of a saved stage, without wires and vias, spare groups outlined, in `build/frs/STAGE/frs.png` |
-| `make spares` | every spare cell of the final database by group, type and location, in `build/frs/final/spares.csv` |
+| `make spares` | every spare cell of the final database by group, type and location, in `build/frs/final/spares.csv`, and each compare-stage group's detour to its merged bits |
+| `make merge-slack` | setup slack at SS into each flow bank's write-data gates of the merged valid and state bits, on the hand-off views |
+| `make digest`, `make digest-check DIGEST=FILE` | write the final database's layout digest, or check the database against one |
+| `make eco1`, `make eco1-synth` | release 1.3's patched copy of the RTL and bench in `build/eco1`, and its synthesis |
 | `make model` | the Murphi models of the ring handshake and the flow bank pipeline |
 
 ## Contents
@@ -180,3 +196,4 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 | `signoff/` | signoff configuration, locked limits, bump feed points and open items |
 | `runs/` | run table and records |
 | `tests/` | floorplan check, own sign-off scripts, their cases and the CI script |
+| `eco/` | release 1.3's patches to the RTL, reference model and bench, and their make fragment |
