@@ -663,15 +663,19 @@ Spare cells
 
 From commit 3335990 the block carries spare cells for metal-only
 changes. Release 1.1 has none. The specification derives their mix and reach.
-Every group holds the same 15 cells, all LVT: ``INVx1``, ``INVx2``,
+Every general group holds the same 15 cells, all LVT: ``INVx1``, ``INVx2``,
 ``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO21x1``,
 ``OA21x2``, ``AO22x1``, ``XOR2x1``, ``BUFx2``, ``BUFx4``, ``SDFHx1`` and the
-``TIELOx1`` that ties every input of the group. Outputs are open. Cells and
+``TIELOx1`` that ties every input of the group. From b45b80d each way of each
+flow bank also has a compare-stage group (``spare_flow_bank3_way1_01``) of 21
+cells for the closing-flow change: ``INVx1`` x2, ``NAND2x1`` x2, ``NOR2x1``,
+``NAND3x1``, ``NOR3x1`` x2, ``AOI21x1`` x2, ``AO21x1`` x2, ``AND2x2`` x3,
+``OR2x2`` x3, ``AO22x1``, ``BUFx2`` and the ``TIELOx1``. It has no flop. Outputs are open. Cells and
 tie nets are ``dont_touch``. ``make spares`` lists every spare cell of the
 final database with its group, type and location in
 ``build/frs/final/spares.csv``.
 
-.. list-table:: Spare groups by unit region (run route-10)
+.. list-table:: Spare groups by unit region (release 1.2's build, after placement)
    :header-rows: 1
 
    * - Region
@@ -680,6 +684,9 @@ final database with its group, type and location in
    * - flow banks (``flow_bank0`` to ``flow_bank5``)
      - 57
      - 855
+   * - flow bank compare stages (``flow_bank0_way0`` to ``flow_bank5_way1``)
+     - 12
+     - 252
    * - dedup banks (``dedup_bank0`` to ``dedup_bank3``)
      - 19
      - 285
@@ -696,15 +703,15 @@ final database with its group, type and location in
      - 2
      - 30
    * - total
-     - 99
-     - 1,485
+     - 111
+     - 1,737
 
 A group is named after the unit that owns most registers around it, so the
 dispatch's registers, which lie among the flow banks and the merge, are
 served by those groups. Every register of the flow banks, dedup banks,
 dispatch, merge and ring registers has a group within 25 um of Manhattan
-distance, the farthest at 20.2 um (run route-10, after placement). No
-database with spare cells has been routed or signed off yet.
+distance, the farthest at 20.5 um (release 1.2's build, after placement).
+No database with spare cells has been routed or signed off yet.
 
 A metal-only change keeps the base layers: wells, active, gate, the local
 interconnect and V0, and the threshold and select implants. It may change M1
