@@ -182,3 +182,12 @@ give the tool lines, the diagnosis and the change that followed.
      - 0 on every layer
      - not run
      - -
+   * - ``release-1.2``
+     - b45b80d, ``make signoff RELEASE=1`` from a clean clone at the default thread counts, part 1 of a build carried across sessions
+     - ECO (final stage under way at the stop); no verdict yet
+     - +20.9 (ECO's timing, SS)
+     - -
+     - +5.0 (ECO's timing)
+     - 0 on every layer
+     - 0 (router)
+     - -

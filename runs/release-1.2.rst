@@ -1,0 +1,197 @@
+release-1.2: the release build of the spare-cell layout
+======================================================
+
+Release 1.2 carries the spare groups of 3335990, the compare-stage groups
+sized for the closing-flow change, and the shift mode's timing of ``scan_en``
+into chain 15 (b45b80d). It is built by one ``make signoff RELEASE=1`` in a
+clean clone of b45b80d beside the locked limits, with an empty build folder
+and an empty ``HOME``, at the default thread counts (8, and 14 for detailed
+routing, both in every stage's content stamp). The build is carried across
+working sessions by the content stamps. This record gives each part as it
+ran, and it is not finished: the release verdict has not been taken.
+
+Before the build
+----------------
+
+Compare-stage groups
+~~~~~~~~~~~~~~~~~~~~
+
+The closing-flow change puts gates into each flow bank's read-modify-write
+loop. ``flow/frs/merge_slack.tcl`` measured the slack at SS through every
+merged valid and state bit into the write-data gates, which covers the paths
+to the macro and to the forward decision. On release 1.1's final database
+with signoff's extraction, the valid bits had 191.8 ps or more and the state
+bits 94.3 ps or more (bank 4, way 0, state bit 1). On route-10's database at
+global route, before the ECO's repair, the worst was 36.3 ps (bank 5, way 0).
+The specification's spare-cell section derives the cone, the budget of one
+gate and a detour of up to 22 um at the ECO's 18 ps margin, and the group of
+20 cells placed at each way's merge logic. A trial on route-10's global
+placement gave 12 such groups, with a detour of at most 10.6 um in 11 of the
+12 ways.
+
+``scan_en`` into ``ring_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the shift mode the tester drives both clocks in phase. The hold waiver
+from ``clk`` to ``ring_clk`` now starts at the core's registers, so
+``scan_en``, launched on ``clk``, keeps its hold check into the 136 flops of
+chain 15, in the flow as in signoff. On release 1.1's final database with
+signoff's extraction and the new constraints (OpenSTA, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, shift mode
+     - SS
+     - TT
+     - FF
+   * - ``scan_en`` to chain 15's SE pins, hold
+     - +391.3 ps
+     - +288.6 ps
+     - +233.6 ps
+   * - chain 15's shift paths (``ring_clk`` to ``ring_clk``), hold
+     - +31.3 ps
+     - +17.4 ps
+     - +10.2 ps
+   * - worst hold in the mode
+     - +17.0 ps
+     - +10.3 ps
+     - +5.9 ps
+
+The functional figures did not move (setup +20.5 ps at SS, hold +17.0 and
++5.9 ps at SS and FF), so the flow needs no hold repair for these paths.
+With the two clocks taken as fully synchronous instead, the register paths
+from ``ring_clk`` to ``clk`` would miss hold by up to 238.9 ps at SS. Those
+are functional crossings that the shift does not capture, so their waiver
+stays.
+
+Routing time
+~~~~~~~~~~~~
+
+route-10's second-pass faults are listed by layer and type in its record.
+Their locations were not reported, so no pre-route fix could be placed on a
+cause, and the build went ahead with route-10's settings. The router now
+reports after every pass, and this build's report after the second pass
+(``5_route_drc.rpt-1.rpt``, 3,562 faults, as in route-10) places them:
+
+* 677 of them (19%) lie in one 40 by 40 um window at the die's centre (x 140
+  to 180 um, y 100 to 140 um), over the merge and the dispatch between the
+  bank columns, 2.4% of the die. Most are on unnamed synthesized nets.
+* 135 (3.8%) are on the spare groups' tie nets, and 528 (15%) lie within
+  4 um of a group's centre, about three times the groups' share of the area.
+  A group puts 15 to 20 tied inputs in one row of about 8 um, which crowds
+  M1 and M2 pin access.
+* By type, M2 end-of-line keep-out (987) and M2 rechecks (546) lead, then M3
+  spacing (415).
+
+Both causes can be treated before routing, by spreading the centre's cells
+and by splitting each group's ties or padding its cells. Either changes the
+placement, so neither can enter this build; they are left for a later
+layout, to be judged at global route and in the first pass.
+
+Build, part 1
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Host
+     - Tools
+     - Threads
+     - Start
+     - Stages
+   * - 1
+     - 15 cores, 48,330 MB, no swap
+     - OpenROAD 26Q2, Yosys 0.69+post, signoff 1.6d
+     - 8, 14 for detailed routing
+     - 2026-12-23 17:40
+     - synthesis to detailed routing built
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 4 min
+     -
+   * - floorplan
+     - 3 min
+     -
+   * - placement
+     - 11 min
+     - 111 spare groups (12 at the compare stages), 1,737 cells; farthest
+       register 20.5 um from a group
+   * - clock tree and repair
+     - 20 min
+     - 2,608 hold buffers; setup -54.8 ps, hold +7.1 ps (flow's report)
+   * - global route and repair
+     - 22 min
+     - overflow 0; 118 buffers for 249 slew faults, 317 hold buffers;
+       functional setup -1.6 ps, hold +9.9 ps (route-10: -2.1 ps)
+   * - detailed route, 14 threads
+     - 3 h 23 min (routing 3 h 10 min), 42 h 27 min of CPU
+     - 0 violations after 7 passes; router peak 45,178 MB, process peak
+       46,263 MB
+   * - ECO
+     - about 10 min with extraction
+     - functional setup -12.4 -> +20.9 ps with 264 cells to SLVT (8,471 SLVT
+       cells after it), hold -0.2 -> +5.0 ps with 28 cells one threshold up;
+       setup with ``scan_en`` free -2.2 ps
+
+The detailed route's passes against route-9's, which routed the layout of
+release 1.1 on the same kind of machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - release-1.2 elapsed
+     - Violations after it
+     - route-9 elapsed
+     - Violations after it
+   * - 1
+     - 1 h 1 min 52 s
+     - 30,610
+     - 57 min 51 s
+     - 37,828
+   * - 2
+     - 1 h 10 min 1 s
+     - 3,562
+     - 1 h 13 min 56 s
+     - 4,914
+   * - 3
+     - 37 min 2 s
+     - 2,332
+     - 50 min 49 s
+     - 3,386
+   * - 4
+     - 18 min 58 s
+     - 74
+     - 26 min 55 s
+     - 114
+   * - 5 to 7
+     - 2 min 5 s
+     - 1, 1, 0
+     - 3 min 47 s
+     - 0
+
+Routing took 3 h 10 min against route-9's 3 h 33 min. The first pass ran
+beside the clean-clone CI run and two bench runs of two threads each, which
+is likely why it took longer than route-10's 49 min.
+
+The final database's SPEF, as the flow's final report reads it, gave 1,001
+warnings (STA-1652) of the kind ``pin spare_dedup_bank2_02_tie:33 not
+found``. Each spare group's tie net has the same name as its tie cell, so the
+reader takes the net's internal nodes for pins of the cell. Only the tie
+nets, which carry a constant, lose parasitics. Whether signoff's extraction
+meets the same is seen in part 2. Renaming the nets changes the placement
+stage's input.
+
+Part 1 ended with the session after the ECO stage; the final stage, the
+views, the read-back, the sign-off step with ``--release``, the IR map and the
+project's checks are part 2. The clone in ``/work/release-1.2`` does not
+outlive the session; part 2 clones the same commit again beside the same
+build folder, whose content stamps keep every stage built here.
