@@ -190,8 +190,31 @@ nets, which carry a constant, lose parasitics. Whether signoff's extraction
 meets the same is seen in part 2. Renaming the nets changes the placement
 stage's input.
 
-Part 1 ended with the session after the ECO stage; the final stage, the
-views, the read-back, the sign-off step with ``--release``, the IR map and the
-project's checks are part 2. The clone in ``/work/release-1.2`` does not
+The final stage followed (about 9 min, GDS and netlist at 22:17), and part 1
+was stopped while ``make`` wrote the views. The read-back, the sign-off step
+with ``--release``, the IR map and the project's checks are part 2.
+
+On the final database
+---------------------
+
+``runs/release-1.2.digest`` is the digest of this final database (267,950
+instances in 24 regions, ``make digest``). Part 2 and release 1.3 check their
+start against it.
+
+The spare check with the placed database (``tests/check_floorplan.py
+--placed``, as ``make own-checks`` runs it) passed: 111 groups and 1,737
+cells, each group of its placed mix, on the supplies and tied, no spare
+removed or resized and none moved more than 2.05 um since placement, and
+every register of the changing units within 20.4 um of a group. ``make
+spares`` gave the same compare-stage detours as after placement (11.0 um at
+most, and 84.7 um for one state bit of bank 2, way 1).
+
+``make merge-slack`` on the final database with the views' extraction at SS:
+the merged valid bits have 185.7 ps or more (bank 1, way 1) and the merged
+state bits 80.4 ps or more (bank 5, way 0, state bit 1, whose detour through
+its group is 4.6 um). By the specification's formula one gate and that detour
+take about 37 ps, which leaves about 43 ps against the ECO's 18 ps margin. The
+loop can therefore take the change in spares on this database. These are the
+flow's extraction and OpenSTA, not signoff's figures. The clone in ``/work/release-1.2`` does not
 outlive the session; part 2 clones the same commit again beside the same
 build folder, whose content stamps keep every stage built here.
