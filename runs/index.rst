@@ -184,7 +184,7 @@ give the tool lines, the diagnosis and the change that followed.
      - -
    * - ``release-1.2``
      - b45b80d, ``make signoff RELEASE=1`` from a clean clone at the default thread counts, part 1 of a build carried across sessions
-     - ECO (final stage under way at the stop); no verdict yet
+     - final database; views under way at the stop, no verdict yet
      - +20.9 (ECO's timing, SS)
      - -
      - +5.0 (ECO's timing)
