@@ -815,7 +815,9 @@ added at any register still more than 22 um from a group, which leaves 3 um
 for legalization. A 40 um lattice covers the rest of the standard-cell area
 wherever no group lies within 40 um of its centre. A group is named after the
 unit of most registers in its cell (``spare_flow_bank3_04``), and its cells
-are numbered in the order of the table above, with ``_tie`` for the tie cell.
+are numbered in the order of the table above, with ``_tie`` for the tie cell and
+``_lo`` for its net (a net named like a cell makes the netlist unreadable to
+Yosys).
 
 In run route-10 this gave 99 groups, 90 on the fine lattice and 9 on the
 coarse one, with none needed to fill in: 1,485 cells and 173.2 um2, which is

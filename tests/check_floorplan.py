@@ -455,6 +455,16 @@ def check_supplies(block):
     report("supplies", problems, f"{pins} supply pins on {len(nets)} nets")
 
 
+def check_names(block):
+    """No net is named like a cell: Yosys refuses such a netlist, and the SPEF reader takes the net's
+    nodes for the cell's pins (STA-1652)."""
+    cells = {inst.getName() for inst in block.getInsts()}
+    clashes = sorted(net.getName() for net in block.getNets() if net.getName() in cells)
+    report("netlist_names", [f"net {name} has the name of a cell" for name in clashes[:20]] +
+           ([f"... {len(clashes)} nets in all"] if len(clashes) > 20 else []),
+           f"{len(cells)} cells and {len(list(block.getNets()))} nets")
+
+
 def spare_groups(block):
     groups = {}
     for inst in block.getInsts():
@@ -632,6 +642,7 @@ def main():
     check_routing_layers(block, settings)
     check_supplies(block)
     check_chains(block, args.chains)
+    check_names(block)
     placed_block = load(args.placed, args.lef)[1] if args.placed else None
     check_spares(block, placed_block)
 

@@ -79,9 +79,10 @@ spare_check_rejects_spoiled_group() {
   openroad -python -exit -no_splash tests/check_floorplan.py build/ci/spares_spoiled.odb \
     --floorplan build/frs/floorplan/frs.odb --placed build/frs/place/frs.odb >> "$log" 2>&1
   local status=$?
-  grep -E "^(FAIL|PASS)  spare" "$log"
+  grep -E "^(FAIL|PASS)  (spare|netlist_names)" "$log"
   [ "$status" -ne 0 ] && grep -q "^FAIL  spares: spare_merge_01 holds" "$log" \
-    && grep -q "^FAIL  spares_kept: spare_merge_01_00 is INVx2" "$log"
+    && grep -q "^FAIL  spares_kept: spare_merge_01_00 is INVx2" "$log" \
+    && grep -q "^FAIL  netlist_names: net spare_merge_01_tie has the name of a cell" "$log"
 }
 
 digest_rejects_moved_cell() {
@@ -108,7 +109,7 @@ step "signoff early on the placed database" signoff_early
 step "floorplan and scan targets" floorplan_check
 step "floorplan check fails on a bad input" floorplan_check_rejects_bad_input
 step "spare reach check fails without the merge's spares" spare_reach_rejects_bad_input
-step "spare check fails on a resized spare and a cut supply" spare_check_rejects_spoiled_group
+step "spare and name checks fail on a resized spare, a cut supply and a tie net named like its cell" spare_check_rejects_spoiled_group
 step "layout digest fails on a moved cell" digest_rejects_moved_cell
 step "own sign-off scripts fail on bad inputs" own_checks_reject_bad_inputs
 

@@ -254,8 +254,11 @@ foreach group $::groups {
   }
   dict incr numbers $label
   set name [format "spare_%s_%02d" $label [dict get $numbers $label]]
+  # The tie net is not named after its cell: a netlist in which a net and a cell share a name
+  # is refused by Yosys (signoff's equiv read release 1.2's placement that way) and misread in
+  # SPEF (STA-1652).
   set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-  set tie_net [odb::dbNet_create $block "${name}_tie"]
+  set tie_net [odb::dbNet_create $block "${name}_lo"]
   [$tie findITerm L] connect $tie_net
   set members [list $tie]
   set index 0
