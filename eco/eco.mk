@@ -58,3 +58,57 @@ export eco1_design
 # synthesis of the patched copy for equivalence, in the released synth stage
 eco1-synth: $(ECO1)/design.json
 	$(MAKE) --no-print-directory synth BUILD=$(ECO1)/frs FRS_RTL='$(addprefix $(ROOT)/,$(ECO1_FILES))'
+
+# Release 1.3's metal-only change on release 1.2's final database. The database is first checked
+# against release 1.2's committed digest; eco/closing_map.py then maps the change onto spare cells,
+# eco/closing_eco.tcl makes the plan's connections and routes the touched nets again, and
+# eco/check_mapping.py checks that only spares were used, each with its inputs untied and driven.
+ECO1_BUILD     = $(ECO1)/frs
+ECO1_BUILD_DIR = $(abspath $(ECO1_BUILD))
+ECO1_RESULTS   = $(ECO1_BUILD_DIR)/orfs/results/asap7/$(DESIGN)/base
+RELEASE_DIGEST ?= runs/release-1.2.digest
+eco1_change_inputs = $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).sdc $(RELEASE_DIGEST) flow/digest.py \
+	eco/netsim.py eco/closing_map.py eco/plan.tcl eco/closing_eco.tcl eco/check_mapping.py \
+	flow/frs/setup.tcl flow/frs/global_route.tcl $(CONFIG)
+
+.PHONY: eco1-change eco1-final
+eco1-change: $(ECO1_BUILD)/change/$(DESIGN).odb
+eco1-final:  $(ECO1_BUILD)/final/$(DESIGN).odb
+
+$(ECO1_BUILD)/change/inputs.sha256: FORCE | $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(@D)
+	@{ sha256sum $(eco1_change_inputs) $(sort $(wildcard flow/lib/*.tcl)); echo 'ROUTE_THREADS=$(ROUTE_THREADS)'; } \
+	  | sed 's|$(ROOT)/||g' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1 change inputs changed"; fi
+
+$(ECO1_BUILD)/change/$(DESIGN).odb: $(ECO1_BUILD)/change/inputs.sha256
+	openroad -python -exit -no_splash flow/digest.py $(BUILD)/final/$(DESIGN).odb --check $(RELEASE_DIGEST) \
+	  > $(@D)/digest.log 2>&1 || { cat $(@D)/digest.log; exit 1; }
+	openroad -python -exit -no_splash eco/closing_map.py $(BUILD)/final/$(DESIGN).odb $(@D)/plan.tcl $(@D)/mapping.txt \
+	  > $(@D)/map.log 2>&1 || { tail -20 $(@D)/map.log; exit 1; }
+	$(ORFS) vars > /dev/null
+	VARS_TCL=$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/vars.tcl INPUT_DB=$(BUILD_DIR)/final/$(DESIGN).odb \
+	  PLAN=$(ECO1_BUILD_DIR)/change/plan.tcl OUTPUT_DB=$(ECO1_BUILD_DIR)/change/$(DESIGN).odb.new \
+	  NETS=$(ECO1_BUILD_DIR)/change/nets.txt REPORTS=$(ECO1_BUILD_DIR)/change NUM_CORES=$(ROUTE_THREADS) \
+	  openroad -no_init -exit -threads $(ROUTE_THREADS) eco/closing_eco.tcl > $(@D)/change.log 2>&1 \
+	  || { tail -40 $(@D)/change.log; exit 1; }
+	openroad -python -exit -no_splash eco/check_mapping.py $(BUILD)/final/$(DESIGN).odb $@.new \
+	  > $(@D)/check_mapping.log 2>&1 || { cat $(@D)/check_mapping.log; exit 1; }
+	tail -1 $(@D)/check_mapping.log
+	cp $(BUILD)/final/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
+	mv $@.new $@
+
+# the flow's finishing steps (final report, GDS) on the changed database, in a work folder of its own
+$(ECO1_BUILD)/final/$(DESIGN).odb: $(ECO1_BUILD)/change/$(DESIGN).odb flow/frs/final.tcl | $(ECO1)/design.json
+	mkdir -p $(ECO1_RESULTS)
+	cp $(ECO1_BUILD)/change/$(DESIGN).odb $(ECO1_RESULTS)/5_route.odb
+	cp $(ECO1_BUILD)/change/$(DESIGN).sdc $(ECO1_RESULTS)/5_route.sdc
+	flock $(ECO1_BUILD_DIR)/.lock env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(ROOT)/$(CONFIG) WORK_HOME=$(ECO1_BUILD_DIR)/orfs NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS='$(DONT_USE)' FLOW_BANKS=$(FLOW_BANKS) FRS_RTL='$(addprefix $(ROOT)/,$(ECO1_FILES))' \
+	  FRS_SDC=$(FRS_SDC) do-finish do-gds
+	mkdir -p $(@D)
+	cp $(ECO1_RESULTS)/6_final.sdc $(@D)/$(DESIGN).sdc
+	cp $(ECO1_RESULTS)/6_final.gds $(@D)/$(DESIGN).gds
+	cp $(ECO1_RESULTS)/6_final.v $(@D)/$(DESIGN).v
+	cp $(ECO1_RESULTS)/6_final.odb $@

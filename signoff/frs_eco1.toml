@@ -2,10 +2,24 @@ include = ["signoff/frs.limits.toml", "signoff/bumps.toml"]
 name = "frs-eco1"
 design = "build/eco1/design.json"
 
-# The metal-only change starts from release 1.2's final database, which is not built yet, so the
-# layout files, [frozen] and the bumps' rebuilt check are added with it.
+# The layout is the metal-only change of release 1.2's final database (make eco1-final). A run
+# while working may name another folder with -D layout=FOLDER (CI: the change mapped, unrouted,
+# on the placed database).
+[vars]
+layout = "build/eco1/frs/final"
+
 [files]
 synth = "build/eco1/frs/synth/frs.v"
+odb = "$layout/frs.odb"
+gds = "$layout/frs.gds"
+
+# A metal-only change: the same cells in the same places as release 1.2's final database (fill
+# too), the pins, their order and the outline, and the supply layers above the signal layers.
+[frozen]
+start = "build/frs/final/frs.odb"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V8"]
+reason = "release 1.3 reconnects spare cells on M1 to M7 and changes nothing else"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -23,6 +37,11 @@ lib = { slow = "build/frs/views/sram/fakeram7_256x32.lib", typical = "build/frs/
 # energy is dropped in run-time copies (flow/sram_power_views.py) to avoid counting it twice.
 [power]
 workload = "test=virus"
+
+# the change keeps release 1.2's floorplan and so its bumps
+[[rebuilt]]
+committed = "signoff/bumps.toml"
+built = "build/frs/floorplan/bumps.toml"
 
 [[mode]]
 name = "func"
