@@ -71,7 +71,7 @@ eco1_change_inputs = $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).sdc $
 	eco/netsim.py eco/closing_map.py eco/plan.tcl eco/closing_eco.tcl eco/check_mapping.py \
 	flow/frs/setup.tcl flow/frs/global_route.tcl $(CONFIG)
 
-.PHONY: eco1-change eco1-final
+.PHONY: eco1-change eco1-final signoff-eco1
 eco1-change: $(ECO1_BUILD)/change/$(DESIGN).odb
 eco1-final:  $(ECO1_BUILD)/final/$(DESIGN).odb
 
@@ -112,3 +112,33 @@ $(ECO1_BUILD)/final/$(DESIGN).odb: $(ECO1_BUILD)/change/$(DESIGN).odb flow/frs/f
 	cp $(ECO1_RESULTS)/6_final.gds $(@D)/$(DESIGN).gds
 	cp $(ECO1_RESULTS)/6_final.v $(@D)/$(DESIGN).v
 	cp $(ECO1_RESULTS)/6_final.odb $@
+
+# slack through the used spares on the changed layout's extraction: setup at SS, hold at FF
+eco1_timing = env FRS_FLOW=$(ROOT)/flow DATABASE=$(ECO1_BUILD_DIR)/final/$(DESIGN).odb \
+	LIBERTY='$(strip $(call views_cells,$(1)))' MACRO_LIBERTY_DIR=$(views_nldm) \
+	SPEF=$(ECO1_BUILD)/views/$(DESIGN)_$(2).spef SDC=$(FRS_SDC) \
+	openroad -no_init -exit -threads $(THREADS) eco/closing_timing.tcl > $(ECO1_BUILD)/final/timing_$(2).log 2>&1 \
+	|| { tail -20 $(ECO1_BUILD)/final/timing_$(2).log; exit 1; }
+
+.PHONY: eco1-timing
+eco1-timing: $(ECO1_BUILD)/final/$(DESIGN).odb
+	$(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) $(ECO1_BUILD)/views/$(DESIGN)_ss.spef
+	$(call eco1_timing,SS,ss)
+	$(call eco1_timing,FF,ff)
+	grep -h -E '^(used spares|block)' $(ECO1_BUILD)/final/timing_ss.log $(ECO1_BUILD)/final/timing_ff.log
+
+# Release 1.3 judged as release 1.2 is: the changed layout's views and their read-back, signoff of
+# the patched configuration and the own checks on the changed layout, whose spare check counts
+# the change's spares (their connections are eco/check_mapping.py's) and holds the rest.
+signoff-eco1: $(ECO1_BUILD)/final/$(DESIGN).odb sram-views
+	status=0; \
+	$(MAKE) -k views BUILD=$(ECO1_BUILD) || status=1; \
+	$(MAKE) views-read BUILD=$(ECO1_BUILD) || status=1; \
+	signoff run signoff/frs_eco1.toml -j $(THREADS) $(if $(RELEASE),--release) --out $(ECO1_BUILD)/signoff 2>&1 \
+	  | tee $(ECO1_BUILD)/signoff.log; \
+	tail -n 1 $(ECO1_BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) ir-map BUILD=$(ECO1_BUILD) || status=1; \
+	$(MAKE) -k own-checks BUILD=$(ECO1_BUILD) CHECKS_BUILD=$(ECO1)/checks FLOORPLAN_ODB=$(BUILD)/floorplan/$(DESIGN).odb \
+	  PLACED_ODB=$(BUILD)/place/$(DESIGN).odb SCAN_CHAINS=$(BUILD)/place/scan_chains.txt FLOORPLAN_FLAGS=--used-spares \
+	  || status=1; \
+	exit $$status

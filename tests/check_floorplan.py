@@ -487,7 +487,7 @@ def spare_mixes():
     return mixes
 
 
-def check_spares(block, placed_block=None):
+def check_spares(block, placed_block=None, allow_used=False):
     """Spare groups hold the mix that was placed, on the supplies, with tied inputs and open
     outputs, none removed or moved since placement, and every register of the units that late
     changes touch has a group within reach."""
@@ -500,6 +500,7 @@ def check_spares(block, placed_block=None):
 
     problems = []
     centres = []
+    used = 0
     scale = block.getDbUnitsPerMicron()
     for name, members in sorted(groups.items()):
         ties = [inst for inst in members if inst.getName().endswith("_tie")]
@@ -523,6 +524,10 @@ def check_spares(block, placed_block=None):
                 problems.append(f"{inst.getName()} is not dont_touch")
             if inst in ties:
                 continue
+            if allow_used and any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms()):
+                # a change's spare: eco/check_mapping.py checks its connections
+                used += 1
+                continue
             for iterm in inst.getITerms():
                 if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
                     continue
@@ -537,7 +542,7 @@ def check_spares(block, placed_block=None):
                         sum((b[0] + b[2]) / 2 for b in boxes) / len(boxes) / scale,
                         sum((b[1] + b[3]) / 2 for b in boxes) / len(boxes) / scale))
     cells = sum(len(members) for members in groups.values())
-    report("spares", problems, f"{len(groups)} groups, {cells} cells")
+    report("spares", problems, f"{len(groups)} groups, {cells} cells" + (f", {used} used by a change" if allow_used else ""))
 
     # against the placed database: the same cells, each within legalization of its place
     if placed_block is not None:
@@ -591,6 +596,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="more LEF files for a DEF, after the kit's and the macros'")
     parser.add_argument("--chains", action="store_true", help="fail unless the scan chains are stitched")
     parser.add_argument("--placed", help="placement-stage database to hold the spare cells to")
+    parser.add_argument("--used-spares", action="store_true",
+                        help="a metal-only change's layout: spares that drive a net are counted, not held to their ties")
     args = parser.parse_args(sys.argv[1:])
 
     with open("design.json") as handle:
@@ -644,7 +651,7 @@ def main():
     check_chains(block, args.chains)
     check_names(block)
     placed_block = load(args.placed, args.lef)[1] if args.placed else None
-    check_spares(block, placed_block)
+    check_spares(block, placed_block, args.used_spares)
 
     failed = [item for item, failures in results if failures]
     if failed:

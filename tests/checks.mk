@@ -41,7 +41,7 @@ targets:
 # floorplan, scan and spare targets on the final database; CI holds the placed one to them
 floorplan-final:
 	@mkdir -p $(CHECKS_BUILD)
-	@openroad -python -exit -no_splash tests/check_floorplan.py $(FINAL_ODB) --floorplan $(FLOORPLAN_ODB) --placed $(PLACED_ODB) --chains \
+	@openroad -python -exit -no_splash tests/check_floorplan.py $(FINAL_ODB) --floorplan $(FLOORPLAN_ODB) --placed $(PLACED_ODB) --chains $(FLOORPLAN_FLAGS) \
 	  > $(CHECKS_BUILD)/floorplan_final.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|NOTE|      |floorplan check)' $(CHECKS_BUILD)/floorplan_final.log; exit $$status
 
