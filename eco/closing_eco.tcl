@@ -41,16 +41,27 @@ spare_dont_touch 1
 detailed_route -output_drc $::env(REPORTS)/eco1_drc.rpt -output_maze $::env(REPORTS)/eco1_maze.log \
   {*}$::env(DETAILED_ROUTE_ARGS)
 
-# the router's last report holds one entry per fault left
+# the router's last report holds one entry per fault left; it is written empty when none is
 set faults 0
-if {[file exists $::env(REPORTS)/eco1_drc.rpt]} {
-  set handle [open $::env(REPORTS)/eco1_drc.rpt]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr faults
-    }
+if {![file exists $::env(REPORTS)/eco1_drc.rpt]} {
+  utl::error FLW 999 "the router wrote no fault report"
+}
+set handle [open $::env(REPORTS)/eco1_drc.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr faults
   }
-  close $handle
+}
+close $handle
+set unrouted {}
+foreach name [dict keys $::touched] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 984 "[llength $unrouted] changed nets have no route: [lrange $unrouted 0 4]"
 }
 if {$faults > 0} {
   utl::error FLW 996 "$faults routing faults left after the change (see $::env(REPORTS)/eco1_drc.rpt)"
