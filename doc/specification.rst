@@ -874,6 +874,17 @@ stages) and 1,737 cells. The detour through each compare-stage group was 11.0 um
 at most, except for one state bit of bank 2, way 1 (84.7 um), whose short leg
 lies away from the rest of its way and which a general group serves instead.
 
+Release 1.3 maps the change with ``eco/closing_map.py`` (``runs/release-1.3.rst``
+gives the method). Two things differ from the count above. Synthesis forms the
+merged valid bit, ``insert || live``, not only in the merged net but in some
+banks also inside one gate of the forward decision, as the and-term
+``!insert & !live`` of an AOI that gives the forwarded row's live or expired
+bit; each such gate is spliced too, with an AND2 or OR2 on its output, so the
+forward decision's path into its register takes one gate as well. And some
+flags exist in the netlist only from the register's ``QN``, so a way may
+take an inverter from a general group. On this release's placed database the
+change used 182 spares, 14 to 17 a way.
+
 The spare flops have their clock tied like their other inputs and are on no
 scan chain. A flop on the tree would load its leaf and enter the skew and
 port-skew figures without use, and the tree builder would have to connect a
