@@ -120,6 +120,7 @@ class Pool:
     def __init__(self):
         self.free = collections.defaultdict(lambda: collections.defaultdict(list))
         self.point = {}
+        self.where = {}
         members = collections.defaultdict(list)
         for inst in block.getInsts():
             match = re.match(r"^spare_(.*_[0-9]+)_([0-9]+)$", inst.getName())
@@ -127,6 +128,7 @@ class Pool:
                 continue
             label = match.group(1)
             members[label].append(centre(inst))
+            self.where[inst.getName()] = centre(inst)
             self.free[label][inst.getMaster().getName().split("_ASAP7")[0]].append(inst.getName())
         if not members:
             raise SystemExit("the database has no spare cells")
@@ -150,8 +152,27 @@ class Group:
                            key=lambda label: distance(pool.point[label], self.point))
         self.used = []
 
+    def count(self, kind):
+        return sum(len(self.pool.free[label][kind]) for label in [self.own] + self.near)
+
     def has(self, kind):
         return any(self.pool.free[label][kind] for label in [self.own] + self.near)
+
+    def nearest(self, kind, source, sink, limit):
+        """The free spare of the kind whose detour between source and sink is least, if within limit."""
+        best = None
+        for label in [self.own] + self.near:
+            for name in self.pool.free[label][kind]:
+                point = self.pool.where[name]
+                detour = distance(source, point) + distance(point, sink) - distance(source, sink)
+                if detour <= limit and (best is None or detour < best[0]):
+                    best = (detour, label, name)
+        return best
+
+    def take_named(self, label, name, kind):
+        self.pool.free[label][kind].remove(name)
+        self.used.append((name, kind))
+        return name
 
     def take(self, kind):
         for label in [self.own] + self.near:
@@ -166,9 +187,9 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-def gate(group, kind, inputs, output, note):
+def gate(group, kind, inputs, output, note, chosen=None):
     """A spare of the kind with its input pins on the given nets and its output on a new net."""
-    name = group.take(kind)
+    name = group.take_named(chosen[1], chosen[2], kind) if chosen else group.take(kind)
     for pin, net in inputs.items():
         plan.append(f"eco_input {{{name}}} {pin} {{{net}}}")
     plan.append(f"eco_output {{{name}}} Y {{{output}}}")
@@ -277,18 +298,96 @@ def observed(net, limit=12):
     return points
 
 
+def nor2(group, a, b, output, note):
+    if group.has("NOR2x1"):
+        return gate(group, "NOR2x1", {"A": a, "B": b}, output, note)
+    return gate(group, "NOR3x1", {"A": a, "B": b, "C": b}, output, note)
+
+
+def nand2(group, a, b, output, note):
+    if group.has("NAND2x1"):
+        return gate(group, "NAND2x1", {"A": a, "B": b}, output, note)
+    if group.has("NAND3x1"):
+        return gate(group, "NAND3x1", {"A": a, "B": b, "C": b}, output, note)
+    inverse = and2(group, a, b, output + "_i", note + ", inverted")
+    return inverter(group, inverse, output, note)
+
+
 def and2(group, a, b, output, note):
+    """a AND b: an AND2, or an OA21 with both OR inputs on a, or a NAND and an inverter."""
     if group.has("AND2x2"):
         return gate(group, "AND2x2", {"A": a, "B": b}, output, note)
-    inverse = gate(group, "NAND2x1", {"A": a, "B": b}, output + "_i", note + ", inverted")
+    if group.has("OA21x2"):
+        return gate(group, "OA21x2", {"A1": a, "A2": a, "B": b}, output, note)
+    if group.has("NAND2x1"):
+        inverse = gate(group, "NAND2x1", {"A": a, "B": b}, output + "_i", note + ", inverted")
+    else:
+        inverse = gate(group, "NAND3x1", {"A": a, "B": b, "C": b}, output + "_i", note + ", inverted")
     return inverter(group, inverse, output, note)
 
 
 def or2(group, a, b, output, note):
+    """a OR b: an OR2, or an AO21 with both AND inputs on a, or a NOR and an inverter."""
     if group.has("OR2x2"):
         return gate(group, "OR2x2", {"A": a, "B": b}, output, note)
-    inverse = gate(group, "NOR2x1", {"A": a, "B": b}, output + "_i", note + ", inverted")
+    if group.has("AO21x1"):
+        return gate(group, "AO21x1", {"A1": a, "A2": a, "B": b}, output, note)
+    if group.has("NOR2x1"):
+        inverse = gate(group, "NOR2x1", {"A": a, "B": b}, output + "_i", note + ", inverted")
+    else:
+        inverse = gate(group, "NOR3x1", {"A": a, "B": b, "C": b}, output + "_i", note + ", inverted")
     return inverter(group, inverse, output, note)
+
+
+def write_data_gate(owner, root):
+    """(the other input's net, the gate's output net, the macro pin) where owner is a two-input
+    gate whose output is root AND the other input and drives only one macro pin, else None."""
+    if owner == "PORT":
+        return None
+    inst = block.findInst(owner)
+    inputs = [term for term in inst.getITerms() if term.isInputSignal() and term.getNet() is not None]
+    outputs = [term for term in inst.getITerms() if term.isOutputSignal() and term.getNet() is not None]
+    if len(inputs) != 2 or len(outputs) != 1:
+        return None
+    others = [term.getNet().getName() for term in inputs if term.getNet().getName() != root]
+    if len(others) != 1:
+        return None
+    output = outputs[0].getNet().getName()
+    if sim.value[output] != sim.value[root] & sim.value[others[0]]:
+        return None
+    loads = sim.loads.get(output, [])
+    if len(loads) != 1 or loads[0][0] == "PORT" or not block.findInst(loads[0][0]).getMaster().isBlock():
+        return None
+    return others[0], output, loads[0]
+
+
+def merged_pair(owner, held, positive):
+    """For two held pins of the gate: the spare kind whose output, driving both pins, gives the gate
+    with the closing term (OA21: (p1 | p2) & !closing; AO21: (p1 & p2) | closing), proved by
+    evaluating every input combination, or None."""
+    if len(held) != 2:
+        return None
+    _, code, pins, inputs, _ = sim.gate_of[owner]
+    (pin1, _), (pin2, _) = held
+    others = [pin for pin in inputs if pin not in (pin1, pin2)]
+    target = 1 if positive else 0
+    for kind, combine in (("OA21x2", lambda a, b, c: (a | b) & (1 - c)), ("AO21x1", lambda a, b, c: (a & b) | c)):
+        good = True
+        for combination in range(1 << (len(others) + 3)):
+            a, b, c = combination & 1, (combination >> 1) & 1, (combination >> 2) & 1
+            scope = {"ONE": 1, "ZERO": 0}
+            scope.update({pin: (combination >> (3 + bit)) & 1 for bit, pin in enumerate(others)})
+            scope[pin1], scope[pin2] = a, b
+            before = eval(code, {}, scope) & 1
+            x = combine(a, b, c)
+            scope[pin1] = scope[pin2] = x
+            after = eval(code, {}, scope) & 1
+            if after != (target if c else before):
+                good = False
+                break
+        if good:
+            return kind
+    return None
 
 
 def move(owner, pin, net):
@@ -343,21 +442,25 @@ for bank in banks:
                 return literal(group, name, signal[name], positive, cache)
 
             base = f"eco1_{group.label}"
-            st3 = gate(group, "NOR3x1", {"A": lit("s0", False), "B": lit("s1", False), "C": lit("s2")},
-                       f"{base}_state3", "way state is 3")
-            if exists("rule11", True):
-                flag = gate(group, "AO21x1", {"A1": lit("rule10"), "A2": st3, "B": lit("rule11")},
-                            f"{base}_flag", "RST or FIN in state 3")
-            else:
-                g_n = gate(group, "NAND2x1", {"A": lit("rule10"), "B": st3}, f"{base}_fin2_n",
-                           "FIN in state 3, negated")
-                flag = gate(group, "NAND2x1", {"A": g_n, "B": lit("rule11", False)}, f"{base}_flag",
-                            "RST or FIN in state 3")
-            ch_n = gate(group, "NAND3x1", {"A": lit("update"), "B": lit("tcp"), "C": flag},
-                        f"{base}_closing_hit_n", "closing hit, negated")
-            ch = inverter(group, ch_n, f"{base}_closing_hit", "closing hit")
+            # The flags and the new-flow state come from the compare register early; the decision
+            # (update, insert) and the way's state come late through the forwarding multiplexers,
+            # so the cone puts the early terms first and two gates after the late ones.
+            rst = nor2(group, lit("tcp", False), lit("rule11", False), f"{base}_tcp_rst", "TCP and RST")
+            fin = nor2(group, lit("tcp", False), lit("rule10", False), f"{base}_tcp_fin", "TCP and FIN")
             new4 = gate(group, "NOR3x1", {"A": lit("n0"), "B": lit("n1"), "C": lit("n2", False)},
                         f"{base}_new_state4", "new-flow state is 4")
+            st3 = gate(group, "NOR3x1", {"A": lit("s0", False), "B": lit("s1", False), "C": lit("s2")},
+                       f"{base}_state3", "way state is 3")
+            flag = gate(group, "AO21x1", {"A1": fin, "A2": st3, "B": rst}, f"{base}_flag",
+                        "TCP and RST, or FIN in state 3")
+            ch_n = nand2(group, lit("update"), flag, f"{base}_closing_hit_n", "closing hit, negated")
+            new_n = nand2(group, lit("insert"), new4, f"{base}_closing_new_n", "new flow in state 4, negated")
+            hit = {}
+
+            def closing_hit():
+                if "p" not in hit:
+                    hit["p"] = inverter(group, ch_n, f"{base}_closing_hit", "closing hit")
+                return hit["p"]
 
             # The merged valid bit (insert || live) is cleared where it is formed. Synthesis forms
             # it in more than one gate: the merged net itself, and in some banks also inside a gate
@@ -421,13 +524,11 @@ for bank in banks:
                 roots.append((label, root, positive))
 
             need_closing = any(positive for _, _, positive in roots) or any(kind == "or" for _, kind in splices)
-            need_closing_n = any(not positive for _, _, positive in roots) or any(kind == "and" for _, kind in splices)
+            need_closing_n = True
             closing = closing_n = None
-            if need_closing:
-                closing = gate(group, "AO21x1", {"A1": lit("insert"), "A2": new4, "B": ch}, f"{base}_closing", "closing")
+            closing = nand2(group, ch_n, new_n, f"{base}_closing", "closing")
             if need_closing_n:
-                closing_n = gate(group, "AOI21x1", {"A1": lit("insert"), "A2": new4, "B": ch},
-                                 f"{base}_closing_n", "closing, negated")
+                closing_n = and2(group, ch_n, new_n, f"{base}_closing_n", "closing, negated")
             for number, (owner, kind) in enumerate(splices):
                 output_net = next(term.getNet().getName() for term in block.findInst(owner).getITerms()
                                   if term.isOutputSignal() and term.getNet() is not None)
@@ -441,6 +542,71 @@ for bank in banks:
                     move(owner_load, pin, new)
             for label, root, positive in roots:
                 loads = list(sim.loads.get(root, []))
+                # The state bits are the loop's tightest paths. Where the gate that drives the bit
+                # has an input that, held at a constant, holds the bit at 1 (0 for a negated bit),
+                # and that input lies at least two gates nearer the registers than the gate's
+                # deepest input, the closing term enters there: no gate is added after the bit's
+                # critical input.
+                owner = sim.driver[root][0]
+                if owner in sim.gate_of:
+                    inputs = sim.gate_of[owner][2]
+                    deepest = max(sim.level.get(net, 0) for net in inputs.values())
+                    options = []
+                    for held in sim.forcing(owner, 1 if positive else 0):
+                        if all(pin in inputs for pin, _ in held):
+                            levels = [sim.level.get(inputs[pin], 0) for pin, _ in held]
+                            if max(levels) <= deepest - 2:
+                                options.append((len(held), max(levels), held))
+                    if options:
+                        _, _, held = min(options)
+                        merged = merged_pair(owner, held, positive)
+                        if merged is not None and group.has(merged):
+                            # one gate drives both held pins: (p1 | p2) & !closing or (p1 & p2) | closing
+                            (pin1, _), (pin2, _) = held
+                            note = (f"{label}: inputs {pin1} and {pin2} of {unescaped(owner)} "
+                                    f"({sim.cells[owner].split('_ASAP7')[0]}), levels "
+                                    f"{sim.level.get(inputs[pin1], 0)} and {sim.level.get(inputs[pin2], 0)} of {deepest}")
+                            if merged == "OA21x2":
+                                new = gate(group, "OA21x2", {"A1": inputs[pin1], "A2": inputs[pin2], "B": closing_n},
+                                           f"{base}_{label}_held", note)
+                            else:
+                                new = gate(group, "AO21x1", {"A1": inputs[pin1], "A2": inputs[pin2], "B": closing},
+                                           f"{base}_{label}_held", note)
+                            move(owner, pin1, new)
+                            move(owner, pin2, new)
+                            continue
+                        kinds = collections.Counter("AND2x2" if constant == 0 else "OR2x2" for _, constant in held)
+                        if all(group.count(kind) >= number for kind, number in kinds.items()):
+                            for pin, constant in held:
+                                net = inputs[pin]
+                                note = (f"{label}: input {pin} of {unescaped(owner)} ({sim.cells[owner].split('_ASAP7')[0]}) "
+                                        f"held at {constant}, level {sim.level.get(net, 0)} of {deepest}")
+                                new = (and2(group, net, closing_n, f"{base}_{label}_{pin}", note) if constant == 0
+                                       else or2(group, net, closing, f"{base}_{label}_{pin}", note))
+                                move(owner, pin, new)
+                            continue
+                # The state bits are the loop's tightest paths into the macro. Where the bit's
+                # write-data gate is an AND of the bit and a clear term, the macro pin is moved to
+                # an AO22 (bit & term | closing & term) instead, so that the path from the bit
+                # to the macro keeps one gate; the old gate is left without a load.
+                if positive:
+                    for owner, pin in list(loads):
+                        write = write_data_gate(owner, root)
+                        if write is None:
+                            continue
+                        # an AO22 whose detour between the bit's driver and the old gate is short
+                        chosen = group.nearest("AO22x1", driver_point(root), centre(block.findInst(owner)), 20.0)
+                        if chosen is None:
+                            continue
+                        term, output, macro_pin = write
+                        new = gate(group, "AO22x1", {"A1": root, "A2": term, "B1": closing, "B2": term},
+                                   f"{base}_write_{label}",
+                                   f"write data of merged {label}, in place of {unescaped(owner)}, detour {chosen[0]:.1f} um",
+                                   chosen)
+                        move(*macro_pin, new)
+                        loads.remove((owner, pin))
+                if not loads:
+                    continue
                 # state' = state || closing, or !state' = !state && !closing
                 if positive:
                     new = or2(group, root, closing, f"{base}_merged_{label}", f"merged {label}")
@@ -478,7 +644,7 @@ for bank in banks:
                     if not pins:
                         continue
                     if positive:
-                        term = or2(group, net, ch, f"{base}_aged", "expired or closing hit")
+                        term = or2(group, net, closing_hit(), f"{base}_aged", "expired or closing hit")
                     else:
                         term = and2(group, net, ch_n, f"{base}_aged_n", "expired or closing hit, negated")
                     for owner, pin in pins:

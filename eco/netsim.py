@@ -85,6 +85,7 @@ class Netlist:
         self.register = {}    # instance name (no escapes) -> logical value
         self.cells = {}       # instance name -> master name
         self.gate_of = {}     # instance name -> its combinational function
+        self.level = {}       # net name -> gates between it and a register, port or macro
         gates = []
         for net in block.getNets():
             if net.getSigType() in ("POWER", "GROUND"):
@@ -159,6 +160,7 @@ class Netlist:
             for pin, source in pins.items():
                 scope[pin] = self.value.get(source, 0)   # an undriven net reads 0
             self.value[net] = eval(code, {}, scope) & self.mask
+            self.level[net] = 1 + max((self.level.get(source, 0) for source in pins.values()), default=0)
             done += 1
             for user in users.pop(net, []):
                 waiting_on[user] -= 1
@@ -178,6 +180,32 @@ class Netlist:
             scope[pin] = self.value.get(source, 0)
         scope.update(forced)
         return eval(code, {}, scope) & self.mask
+
+    def forcing(self, name, value, most=2):
+        """Sets of up to `most` input pins of a combinational instance that, held at constants,
+        hold the output at value (0 or 1) whatever the other inputs are, as tuples of
+        (pin, constant); by exhaustive evaluation. Supersets of a set found are left out."""
+        import itertools
+        _, code, pins, inputs, _ = self.gate_of[name]
+        found = []
+        for size in range(1, most + 1):
+            for chosen in itertools.combinations(inputs, size):
+                if any(set(pin for pin, _ in earlier) <= set(chosen) for earlier in found):
+                    continue
+                others = [other for other in inputs if other not in chosen]
+                for constants in itertools.product((0, 1), repeat=size):
+                    held = True
+                    for combination in range(1 << len(others)):
+                        scope = {"ONE": 1, "ZERO": 0}
+                        scope.update(zip(chosen, constants))
+                        scope.update({other: (combination >> bit) & 1 for bit, other in enumerate(others)})
+                        if (eval(code, {}, scope) & 1) != value:
+                            held = False
+                            break
+                    if held:
+                        found.append(tuple(zip(chosen, constants)))
+                        break
+        return found
 
     def reg(self, prefix):
         """Logical value of the register whose name is prefix plus a Yosys suffix, or prefix itself."""
