@@ -23,16 +23,28 @@ run `route-6`) was not signed off (`runs/release-1.0.rst`).
 Main after release 1.1 carries spare cells for metal-only changes (3335990),
 a group of them at each way of every flow bank's compare stage, sized for the
 first known change, and the shift mode's hold check of `scan_en` into chain 15
-(b45b80d). Release 1.2 is being built from b45b80d by one `make signoff
-RELEASE=1` in a clean clone, carried across sessions by the stages' content
-stamps (`runs/release-1.2.rst`). Until its verdict main is not signed off, and
-every figure below is release 1.1's.
+(b45b80d). Release 1.2's first build (a clean clone of b45b80d) reached its
+final database, but a defect surfaced before its sign-off: each spare group's
+tie net had the name of its tie cell, which Yosys refuses, so signoff's
+`equiv` and `rtl` could not have read that layout. The tie nets are `NAME_lo`
+from f91c9eb, the floorplan check fails on a net named like a cell, and
+release 1.2 is built again from placement on, in a clean clone, carried
+across sessions by the stages' content stamps (`runs/release-1.2.rst`).
+Until its verdict main is not signed off, and every figure below is release
+1.1's.
 
 Release 1.3 (a closed TCP flow frees its way, interface specification
 "Closing flows") is written as patches on release 1.2 in `eco/`, which `make
 eco1` applies to a copy in `build/eco1`, with its own sign-off configuration
-`signoff/frs_eco1.toml`. CI runs the function checks of both configurations.
-Its layout change waits for release 1.2's final database.
+`signoff/frs_eco1.toml`. Its layout change is a scripted stage on release
+1.2's final database (`make eco1-change`): a digest check, a mapper that finds
+the change's inputs by function and maps the cone onto the spares, the
+connections and the routing of the touched nets, and a check that only spares
+were used, each with its inputs untied and driven. Mapped on this release's
+placed database it uses 182 spares, and signoff's `equiv`, `rtl` and
+`frozen` pass on it (`runs/release-1.3.rst`). CI runs the function checks of
+both configurations, the mapping on its own placed database with `equiv`, and
+the mapping check's failing case.
 
 | Final layout, release 1.1 | Static IR drop, release 1.1 |
 |---|---|
@@ -168,7 +180,7 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 
 | Command | What it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the same for release 1.3's patched copy, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan, supply and spare check and its runs on three bad inputs, the layout digest on a moved cell, and the project's own sign-off scripts on their bad inputs |
+| `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the same for release 1.3's patched copy, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan, supply, spare and name check and its runs on three bad inputs, the layout digest on a moved cell, release 1.3 mapped on the placed database with signoff's `equiv` on it, the mapping check on a re-tied spare, and the project's own sign-off scripts on their bad inputs |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow to that stage; each stage's database under `build/frs/STAGE/`, redone only when its inputs' content changes |
 | `make signoff` | every stage, the hand-off views and their read-back, `signoff run signoff/frs.toml`, the IR map and the project's own checks; with `RELEASE=1` the sign-off step takes the release verdict (`--release`) |
 | `make views` | hand-off views of the final database in `build/frs/views/` |
@@ -181,6 +193,9 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 | `make merge-slack` | setup slack at SS into each flow bank's write-data gates of the merged valid and state bits, on the hand-off views |
 | `make digest`, `make digest-check DIGEST=FILE` | write the final database's layout digest, or check the database against one |
 | `make eco1`, `make eco1-synth` | release 1.3's patched copy of the RTL and bench in `build/eco1`, and its synthesis |
+| `make eco1-change`, `make eco1-final` | release 1.3's metal-only change on release 1.2's final database (digest check, mapping, routing of the touched nets, mapping check) in `build/eco1/frs/change/`, and the flow's finishing steps and GDS on it in `build/eco1/frs/final/` |
+| `make eco1-timing` | slack through every used spare, setup at SS and hold at FF, on the changed layout's extraction |
+| `make signoff-eco1` | release 1.3 judged as `make signoff` judges release 1.2: views, read-back, `signoff run signoff/frs_eco1.toml`, IR map and own checks on the changed layout |
 | `make model` | the Murphi models of the ring handshake and the flow bank pipeline |
 
 ## Contents
@@ -196,4 +211,4 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 | `signoff/` | signoff configuration, locked limits, bump feed points and open items |
 | `runs/` | run table and records |
 | `tests/` | floorplan check, own sign-off scripts, their cases and the CI script |
-| `eco/` | release 1.3's patches to the RTL, reference model and bench, and their make fragment |
+| `eco/` | release 1.3's patches to the RTL, reference model and bench, the mapping, routing, check and timing scripts of its metal-only change, and their make fragment |
