@@ -9,27 +9,38 @@ For each flow bank and way the patched RTL (eco/closing_rtl.patch) adds
     merged valid      &&= !closing          merged state bits |= closing
     aged_count counts expired || closing_hit for each way
 
-and this script writes it in the group's cells (spare_flow_bankB_wayW_01_*):
+and this script writes it in spare cells, the way's own group first (spare_flow_bankB_wayW_01_*):
 
-    st3     = NOR3(s0_n, s1_n, s2)                 way_state == 3
-    g_n     = NAND2(rule10, st3)
-    f       = NAND2(g_n, rule11_n)                 rule11 || (rule10 && st3)
-    ch_n    = NAND3(update, tcp, f)                !closing_hit
-    ch      = INV(ch_n)
-    new4    = NOR3(n0, n1, n2_n)                   compare_new_state == 4
-    closing = AO21(insert, new4, ch)     closing_n = AOI21(insert, new4, ch)
-    valid'  = AND2(valid, closing_n)     state_i' = OR2(state_i, closing) for i = 0, 1, 2
-    e'_n    = AND2(e_n, ch_n)                      !(expired || closing_hit), into aged_count
+    rst       = NOR2(tcp_n, rule11_n)      fin = NOR2(tcp_n, rule10_n)       (early: the compare register)
+    new4      = NOR3(n0, n1, n2_n)         st3 = NOR3(s0_n, s1_n, s2)        (state is 4; way state is 3)
+    flag      = AO21(fin, st3, rst)
+    hit_n     = NAND2(update, flag)        new_n = NAND2(insert, new4)
+    closing   = NAND2(hit_n, new_n)        closing_n = AND2(hit_n, new_n)
+    each gate that forms the merged valid bit:   AND2(gate, closing_n), or OR2(gate, closing) negated
+    each merged state bit, the first that fits of
+      - the bit's driving gate with the term at inputs that hold it at 1 and lie two or more gates
+        nearer the registers than its deepest input (one OA21 or AO21 driving both held pins),
+      - an AO22 (bit & clear | closing & clear) in place of the bit's write-data AND, within 20 um
+        of detour, with an OR2 for the bit's other loads,
+      - OR2(bit, closing) after the bit
+    aged_count's expired pins:                   AND2(expired_n, hit_n)
 
 The inputs are found by function: every register, macro output and input port gets random values
 on 512 patterns (eco/netsim.py), and a net whose values equal the RTL signal's, or their
-complement, carries it. Where a signal exists only in the other polarity, the group's spare
-inverter supplies it. The merged bits are spliced at the net that drives the bit's
-forward-hold register (the RTL's merged net), after checking that every other net of that function
-lies behind it; aged_count takes the new term on the pins of the expired nets whose fan-out reaches
-only the bank's aged_count registers. Nothing is placed, moved, resized or removed: the plan only
-reconnects pins of existing cells and names new nets for the spare outputs. The RTL's function
-is proved afterwards by signoff's equiv against the synthesized patched RTL.
+complement, carries it; of several, the one nearest the group, with 15 um added for each buffer it
+lies behind. A signal that exists only in the other polarity takes an inverter, and a kind that
+has run out is replaced by an equivalent (NOR and inverter, AO21 or OA21 with two pins tied
+together, any inverting cell with its inputs tied together), from the way's group or a general
+group within 30 um. A state bit is spliced at the net that drives its forward-hold register,
+followed up through buffers and inverters, after checking that every net of its function lies
+behind it. Synthesis forms the valid bit (insert || live) in more than one gate, so every gate
+that takes both an insert net and a live net is spliced, after checking by its Liberty function
+that it reads them only as insert || live. aged_count takes the new term on the pins of the
+expired nets whose fan-out reaches only its registers.
+
+Nothing is placed, moved, resized or removed: the plan only reconnects pins of existing cells and
+names nets for the spare outputs. The RTL's function is proved afterwards by signoff's equiv
+against the synthesized patched RTL.
 """
 
 import collections

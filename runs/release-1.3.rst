@@ -30,34 +30,43 @@ How the change is mapped
 
    .. code-block:: text
 
-      st3       = NOR3(s0_n, s1_n, s2)                  way state is 3
-      flag      = AO21(rule10, st3, rule11)             RST, or FIN in state 3
-                  (NAND2(NAND2(rule10, st3), rule11_n) where rule11 exists
-                   only negated)
-      hit_n     = NAND3(update, tcp, flag)              closing hit, negated
-      hit       = INV(hit_n)
-      new4      = NOR3(n0, n1, n2_n)                    new-flow state is 4
-      closing   = AO21(insert, new4, hit)
-      closing_n = AOI21(insert, new4, hit)
+      rst       = NOR2(tcp_n, rule11_n)      fin = NOR2(tcp_n, rule10_n)
+      new4      = NOR3(n0, n1, n2_n)         st3 = NOR3(s0_n, s1_n, s2)
+      flag      = AO21(fin, st3, rst)        RST, or FIN in state 3, of a TCP flow
+      hit_n     = NAND2(update, flag)        new_n = NAND2(insert, new4)
+      closing   = NAND2(hit_n, new_n)        closing_n = AND2(hit_n, new_n)
       every gate that forms the merged valid bit:  AND2(gate, closing_n), or
                                                    OR2(gate, closing) where it is negated
-      each merged state bit:                       OR2(bit, closing)
+      each merged state bit: the term at early inputs of its driving gate,
+                             or an AO22 in place of its write-data AND, or OR2(bit, closing)
       aged_count's expired pins:                   AND2(expired_n, hit_n)
 
-   A signal that exists only in the other polarity takes an inverter, from
-   the way's group or from the nearest general group within 30 um; an AND2
-   or OR2 that the group has run out of becomes a NAND2 or NOR2 and an
-   inverter. The merged state bits are spliced at the net that drives the
-   bit's forward-hold register, followed up through buffers and inverters,
-   after checking that every net of the bit's function lies behind it. The
-   merged valid bit needed more: synthesis forms ``insert || live`` in the
-   merged net and, in some banks, a second time inside a gate of the forward
-   decision (the live or expired bit of the forwarded row, as the and-term
-   ``!insert & !live`` of an AOI). The mapper therefore splices every gate
-   that takes both an insert net and a live net, after checking by its
-   Liberty function that it reads them only as ``insert || live`` and is 0
-   (or 1) for an invalid way. ``aged_count`` takes the new term on the pins
-   of the expired nets whose fan-out reaches only its two registers.
+   The flags and the new-flow state come early from the compare register,
+   while the decision and the way's state come late through the forwarding
+   multiplexers (about 850 to 880 ps at SS), so the cone has two gates after
+   the late signals. The state bits are the loop's tightest paths. Where the
+   gate that drives a bit has inputs that, held at a constant, hold the bit at
+   1, and those inputs lie two or more gates nearer the registers than its
+   deepest input, the term enters there, with one OA21 or AO21 driving both
+   held pins (checked by evaluating every input combination), and no gate is
+   added after the bit's critical input. Otherwise an AO22 (``bit & clear |
+   closing & clear``) takes the macro pin from the bit's write-data AND if one
+   lies within 20 um of detour, or an OR2 follows the bit. A signal that
+   exists only in the other polarity takes an inverter, and a kind that has
+   run out is replaced by an equivalent (a NOR and an inverter, an AO21 or
+   OA21 with two pins on one net, any inverting cell with its inputs on one
+   net), from the way's group or a general group within 30 um. Each merged
+   state bit is found at the net that drives its forward-hold register,
+   followed up through buffers and inverters, after checking that every net
+   of the bit's function lies behind it. The merged valid bit needed more:
+   synthesis forms ``insert || live`` in the merged net and, in some banks, a
+   second time inside a gate of the forward decision (the live or expired bit
+   of the forwarded row, as the and-term ``!insert & !live`` of an AOI). The
+   mapper therefore splices every gate that takes both an insert net and a
+   live net, after checking by its Liberty function that it reads them only
+   as ``insert || live`` and is 0 (or 1) for an invalid way. ``aged_count``
+   takes the new term on the pins of the expired nets whose fan-out reaches
+   only its two registers.
 3. ``eco/closing_eco.tcl`` makes the plan's connections (``eco/plan.tcl``),
    destroys the wires of every net whose pins changed and routes them again
    with the flow's global-route settings and detailed-route arguments, on
