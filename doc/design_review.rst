@@ -202,7 +202,9 @@ released specification and the flow bank's RTL.
        orientation and of the fill. Thread counts are in the stages' content
        stamps, and each part of a release build records its host, threads and
        tool versions.
-     - ``flow/digest.py``, which fails on a database with one cell moved (CI)
+     - ``flow/digest.py``, which fails on a database with one cell moved
+       (CI); ``make eco1-change`` checks release 1.2's final database against
+       the committed digest before it maps the change
    * - E4
      - The equivalence proof fails late if the cone carried in the layout is
        shorter than the patch's terms, and ``equiv`` needs a synthesized
@@ -211,7 +213,12 @@ released specification and the flow bank's RTL.
      - The patch is written in the cone's terms and the patched copy is
        synthesized. ``equiv``, ``rtl`` and ``frozen`` run with ``--only`` on a
        working database before the release build.
-     - release 1.3's record (not yet run)
+     - release 1.3's record: ``equiv``, ``rtl`` and ``frozen`` with
+       ``--only`` on the change mapped on this release's placed database
+       (equiv first failed on 17 forward-decision registers, which showed that
+       synthesis forms the merged valid bit twice; the mapper now splices every
+       gate that forms it), and CI's ``equiv`` on the mapping of its own
+       placement. The routed database's runs are still to come.
    * - E5
      - The closing cone is larger than the one-gate change that the spare
        reach was derived for, and it sits in the read-modify-write loop,
