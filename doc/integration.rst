@@ -731,6 +731,34 @@ A spare flop used as a new register is joined as follows:
    R's ``SI``. ``SDFHx1`` has only ``QN``, so the chain gains one inversion,
    and the chain list and the shift patterns of that chain change with it.
 
+Release 1.3: the closing-flow change in metal
+---------------------------------------------
+
+Release 1.3 changes the function of each flow bank's compare stage (interface
+specification, "Closing flows") in metal only, on release 1.2's final
+database (``runs/release-1.3.rst``). Its cells are spare cells of the
+compare-stage groups and of general groups nearby. For a top that
+integrates release 1.2, the change is seen in the views as follows:
+
+* GDS: changes on M1 to M7 and V1 to V7 (the routes of the touched nets and
+  the cut tie connections). The base layers, the fill, the M8 and M9 grid,
+  the M6 and M7 straps and the pin shapes stay; signoff's ``frozen`` check
+  holds base layers, pins, pin order, outline and the M8, M9 and V8 layers to
+  release 1.2's database.
+* Netlist: changes. The used spare cells are connected, and each moved pin of
+  another cell is on a spare's output. No instance is added, removed or
+  resized, so instance names are kept.
+* SPEF: changes on the touched nets only.
+* Liberty models: may change only where a port's timing passes through the
+  touched logic. The change lies between registers inside the flow banks, so
+  the port arcs are expected to stay; the release's read-back compares the
+  models with the netlist again.
+* LEF abstract and pin order: unchanged, since pins and outline are held by
+  ``frozen``.
+
+The figures of the change (spares used by region, nets rerouted, timing
+against release 1.2) are in ``runs/release-1.3.rst``.
+
 Known limits
 ------------
 
