@@ -218,3 +218,44 @@ loop can therefore take the change in spares on this database. These are the
 flow's extraction and OpenSTA, not signoff's figures. The clone in ``/work/release-1.2`` does not
 outlive the session; part 2 clones the same commit again beside the same
 build folder, whose content stamps keep every stage built here.
+
+Build, part 2: a second build from placement on
+------------------------------------------------
+
+The next session found the build folder gone with the machine it was on, so
+no stage of part 1 could be reused. Before building again, release 1.3's
+mapping was tried on the new build's placed database, and signoff's ``equiv``
+could not read that layout: "Cannot add cell ``spare_dedup_bank0_01_tie``
+because a signal with the same name was already created". Every spare
+group's tie net had the name of its tie cell, the same fault that gave part 1's
+1,001 STA-1652 warnings. signoff's ``equiv`` and ``rtl`` (and any check that
+reads the layout's netlist in Yosys) would have failed on part 1's final
+database. The net is named ``NAME_lo`` from f91c9eb, and the floorplan check
+fails on any net named like a cell (``netlist_names``; its CI bad case renames
+one tie net back). On part 1's placed database that check lists the tie
+nets of all 111 groups.
+
+The candidate is therefore f91c9eb and the commits after it, none of which
+changes a stage input. The second build is a clean clone of main with an
+empty build folder and ``HOME`` at ``/var/cache/release-1.2-build`` and
+``/var/cache/release-1.2-home``, ``make final`` first and ``make signoff
+RELEASE=1`` after it, so that later commits that change no stage input can be
+pulled between the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Host
+     - Tools
+     - Threads
+     - Start
+     - Stages
+   * - 2
+     - 15 cores, 48,327 MB, no swap
+     - OpenROAD 26Q2, Yosys 0.69+post, signoff 1.6d
+     - 8, 14 for detailed routing
+     - 2026-12-23 23:30 (synthesis, floorplan), 23:50 (placement on, after
+       f91c9eb)
+     - synthesis and floorplan of 5c477f3, kept for f91c9eb by their stamps;
+       placement to the final stage built
