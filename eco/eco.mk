@@ -67,6 +67,10 @@ ECO1_BUILD     = $(ECO1)/frs
 ECO1_BUILD_DIR = $(abspath $(ECO1_BUILD))
 ECO1_RESULTS   = $(ECO1_BUILD_DIR)/orfs/results/asap7/$(DESIGN)/base
 RELEASE_DIGEST ?= runs/release-1.2.digest
+# The change's detailed route loads the whole block: on 14 threads it grew past 45 GB and was
+# stopped by the kernel beside signoff's views (release-1.3 record), so it runs on 8 by default
+# and alone. Its own variable, so that the release's stages keep their stamps.
+ECO1_THREADS ?= 8
 eco1_change_inputs = $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).sdc $(RELEASE_DIGEST) flow/digest.py \
 	eco/netsim.py eco/closing_map.py eco/plan.tcl eco/closing_eco.tcl eco/check_mapping.py \
 	flow/frs/setup.tcl flow/frs/global_route.tcl $(CONFIG)
@@ -77,7 +81,7 @@ eco1-final:  $(ECO1_BUILD)/final/$(DESIGN).odb
 
 $(ECO1_BUILD)/change/inputs.sha256: FORCE | $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(@D)
-	@{ sha256sum $(eco1_change_inputs) $(sort $(wildcard flow/lib/*.tcl)); echo 'ROUTE_THREADS=$(ROUTE_THREADS)'; } \
+	@{ sha256sum $(eco1_change_inputs) $(sort $(wildcard flow/lib/*.tcl)); echo 'ECO1_THREADS=$(ECO1_THREADS)'; } \
 	  | sed 's|$(ROOT)/||g' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1 change inputs changed"; fi
 
@@ -89,8 +93,8 @@ $(ECO1_BUILD)/change/$(DESIGN).odb: $(ECO1_BUILD)/change/inputs.sha256
 	$(ORFS) vars > /dev/null
 	VARS_TCL=$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/vars.tcl INPUT_DB=$(BUILD_DIR)/final/$(DESIGN).odb \
 	  PLAN=$(ECO1_BUILD_DIR)/change/plan.tcl OUTPUT_DB=$(ECO1_BUILD_DIR)/change/$(DESIGN).odb.new \
-	  NETS=$(ECO1_BUILD_DIR)/change/nets.txt REPORTS=$(ECO1_BUILD_DIR)/change NUM_CORES=$(ROUTE_THREADS) \
-	  openroad -no_init -exit -threads $(ROUTE_THREADS) eco/closing_eco.tcl > $(@D)/change.log 2>&1 \
+	  NETS=$(ECO1_BUILD_DIR)/change/nets.txt REPORTS=$(ECO1_BUILD_DIR)/change NUM_CORES=$(ECO1_THREADS) \
+	  openroad -no_init -exit -threads $(ECO1_THREADS) eco/closing_eco.tcl > $(@D)/change.log 2>&1 \
 	  || { tail -40 $(@D)/change.log; exit 1; }
 	openroad -python -exit -no_splash eco/check_mapping.py $(BUILD)/final/$(DESIGN).odb $@.new \
 	  > $(@D)/check_mapping.log 2>&1 || { cat $(@D)/check_mapping.log; exit 1; }
