@@ -59,6 +59,21 @@ if {$side eq "block"} {
 # propagated after it. Its derates reach the model's clock-to-output arcs, as a top's would, while
 # the model's setup and hold arcs were written with the block's own.
 set ::clock_tree_built 0
+if {$side ne "block"} {
+  # The SDC's register lists (all_registers -clock C) name the block's registers of clock C. In
+  # the model those registers are its arcs from the clock pin of C, so the list becomes that pin.
+  # Taken as it is, the list would be the whole model instance, and an exception from the core's
+  # registers (constraints/async.tcl) would take the ring clock's own output paths with it.
+  rename all_registers block_all_registers
+  proc all_registers {args} {
+    set clock [lsearch -exact $args -clock]
+    if {$clock < 0 || [llength $args] != 2} {
+      error "all_registers $args: only -clock CLOCK has a meaning on the model"
+    }
+    set name [lindex $args [expr {$clock + 1}]]
+    return [get_pins block/[get_full_name [get_property [get_clocks $name] sources]]]
+  }
+}
 read_step "SDC not read cleanly" {
   source $::env(READ_SDC)
 }
