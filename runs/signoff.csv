@@ -4,7 +4,7 @@ frs,bench_rate_permille,1000
 frs,cell_area_um2,15665.1
 frs,core_area_um2,64811.2
 frs,die_area_um2,65938.3
-frs,excepted_endpoints,1116
+frs,excepted_endpoints,980
 frs,exceptions,10
 frs,hold_slack_ns,0.003302
 frs,max_delays_ns,16
