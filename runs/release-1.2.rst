@@ -8,7 +8,10 @@ clean clone of b45b80d beside the locked limits, with an empty build folder
 and an empty ``HOME``, at the default thread counts (8, and 14 for detailed
 routing, both in every stage's content stamp). The build is carried across
 working sessions by the content stamps. This record gives each part as it
-ran, and it is not finished: the release verdict has not been taken.
+ran. Part 1's build was lost with its machine and showed a defect in the tie
+nets' names; part 2 built release 1.2 again from placement on and took the
+release verdict: ``SIGNOFF PASS frs: 30 passed`` with ``--release``, and
+every project check passing (tag ``frs-1.2``, commit 8247508).
 
 Before the build
 ----------------
@@ -259,3 +262,160 @@ pulled between the two.
        f91c9eb)
      - synthesis and floorplan of 5c477f3, kept for f91c9eb by their stamps;
        placement to the final stage built
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan
+     - 2 min, 2 min (23:30 to 23:33)
+     - kept for f91c9eb by their content stamps
+   * - placement
+     - 7 min
+     - 111 spare groups, 1,737 cells, as in part 1
+   * - clock tree and repair
+     - 10 min
+     -
+   * - global route and repair
+     - 10 min
+     - as in part 1
+   * - detailed route, 14 threads
+     - 1 h 15 min (routing 1 h 11 min, 15 h 15 min of CPU)
+     - 0 violations after 7 passes: 30,610, 3,562, 2,332, 74, 1, 1, 0, pass
+       for pass as in part 1 (19 min 30 s, 25 min 51 s, 16 min 39 s, 8 min
+       1 s, then under a minute); router peak 44,410 MB, process peak 45,476 MB
+   * - ECO
+     - 3 min
+     - as in part 1: functional setup -12.4 -> +20.9 ps with 264 cells to
+       SLVT (8,471 SLVT cells), hold -0.2 -> +5.0 ps with 29 cells one
+       threshold up
+   * - final
+     - 5 min
+     - GDS and netlist at 01:41
+
+This machine routed about three times as fast as part 1's. Every figure it
+gave equals part 1's, and the final database passes ``make digest-check
+DIGEST=runs/release-1.2.digest`` against part 1's committed digest (267,950
+instances, every master, origin and orientation, and the fill): renaming the
+tie nets changed no placement, and the flow repeated itself at the same
+thread counts on another machine.
+
+On the final database, before the views: the floorplan check with the
+placed database passed (111 groups, 1,737 cells, each of its mix, tied and on
+the supplies, none removed or resized and none moved more than 2.05 um since
+placement, every register of the changing units within 20.4 um of a group,
+and no net named like a cell), and ``make spares`` gave the compare-stage
+detours of part 1 (11.0 um at most, and 84.7 um for one state bit of bank 2,
+way 1).
+
+The release run
+~~~~~~~~~~~~~~~
+
+``make signoff RELEASE=1`` (5c477f3's views rules, at 21f1d0e, pulled into
+the clone after the final stage; no commit in between changed a stage input)
+wrote the views and ran the sign-off step with ``--release``. Two items
+failed and nothing else:
+
+* ``views-read``: the SS, TT and FF models had no hold path at ``ring_out``
+  (block 270.57 ps at SS). The model was right; the read-back's model side
+  applied async.tcl's new waiver ``-from [all_registers -clock clk]`` to the
+  whole model instance, which has clock pins and so counts as a register.
+  From 5da4ff9 the read-back maps ``all_registers -clock C`` on the model to
+  the model's clock pin of C, and the model reads 270.53 ps.
+* ``record``: excepted endpoints 980 against the recorded 1,116. async.tcl's
+  hold waiver into ``ring_clk`` now starts at the core's registers, so the
+  136 SE pins of chain 15 are timed from ``scan_en`` and no longer excepted
+  (1,116 - 136 = 980). ``signoff run --only sdc,constrained,exceptions
+  --record`` on the same build, in its own folder, renewed
+  ``runs/signoff.csv`` (8247508).
+
+The same build then took ``make signoff RELEASE=1`` again at 8247508 (views
+kept, read-back, sign-off step, IR map, project checks), which ended with
+status 0 at 03:36: ``views-read PASS``, ``SIGNOFF PASS frs: 30 passed; not
+applicable: frozen, antenna, levels, faults`` with ``--release``, ``record``
+17 of 17, and every project check passing (scan shift on all 16 chains,
+four-state reset on the final and synthesized netlists, targets, the
+floorplan and spare check, and every check's bad case). The sign-off step
+took 26 min.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From signoff's report of the release run and ``make targets``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+     - Margin asked
+   * - functional setup at SS
+     - +23.8 ps (``desc_valid`` to ``u_merge.count[0]``)
+     - +20.5 ps
+     - at least +18 ps: met
+   * - hold at SS, TT, FF
+     - +19.3, +9.8, +6.1 ps
+     - +17.0, +10.3, +5.9 ps
+     - FF at least +5 ps: met
+   * - shift setup at SS
+     - +791.8 ps
+     - +785.1 ps
+     -
+   * - clock skew at SS (``make targets``)
+     - 64.2 ps
+     - 61.3 ps
+     - at most 70 ps: met
+   * - port registers from the mean, SS, TT, FF
+     - 29.3, 31.9, 33.8 ps
+     - 25.1, 29.5, 32.1 ps
+     - at most 35 ps: met
+   * - clock pin slew at TT
+     - 51.9 ps
+     - 53.2 ps
+     -
+   * - worst slew at SS and FF
+     - 296.7 and 300.7 ps (``_113809_/A``)
+     - 277.1 and 276.0 ps
+     - at most 290 ps: **missed** (limit 320 ps, passed)
+   * - power at TT, virus run
+     - 54.71 mW
+     - 54.75 mW
+     -
+   * - IR drop, VDD and VSS
+     - 1.05% (7.37 mV), 0.83% (5.84 mV)
+     - 1.08%, 0.84%
+     - at most 1.2%: met
+   * - SLVT cells
+     - 8,471
+     - 8,863
+     - within 6%: met (-4.4%)
+   * - cell area, wire length
+     - 15,833 um2, 870,240 um
+     - 15,654.7 um2, 876,871 um
+     -
+   * - timed and excepted endpoints
+     - 123,450, 980
+     - 123,447, 1,116
+     -
+
+The worst slew misses the release's 290 ps margin by 6.7 ps at SS and 10.7 ps
+at FF, though it passes signoff's 320 ps limit. The pin is the far load of
+``net14196``, a select net of 122 loads (AND2, NAND2 and OA211 in threes, a
+40-bit multiplexer) driven by one ``BUFx10`` that placement repair inserted
+(``place14197``), over a 16.3 by 14.9 um box of pins (OpenSTA on the views at
+SS). It is the kind of net that route-4 to route-6 missed the limit on, whose
+routed wires ran longer than global route's estimate; global route's repair
+aims 30% under the limit for them and this one landed above the margin.
+Splitting the net needs cells, so it is left for a base-layer release.
+
+Open
+~~~~
+
+* The slew margin above (296.7 ps at SS against 290 ps), on one 122-load
+  net; it needs a base-layer change.
+* Routing time: the causes read in part 1 (the centre window, the groups'
+  ties) are left for a later layout.
+
