@@ -397,7 +397,7 @@ From signoff's report of the release run and ``make targets``:
      - 15,654.7 um2, 876,871 um
      -
    * - timed and excepted endpoints
-     - 123,450, 980
+     - 123,447, 980
      - 123,447, 1,116
      -
 

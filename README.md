@@ -10,28 +10,27 @@ own 100 MHz clock reaches the registers. The block `frs` is implemented flat in
 ASAP7 for 1.0 GHz at the slow corner, with 11 SRAM macros (six flow banks, four
 dedup banks and the copy-map).
 
-**Release 1.1 is signed off.** It is commit 5b631b4, tagged `frs-1.1`: the
-stages of `route-9`, one `make signoff` in a clean clone of 821cad9 with an
-empty build folder and `HOME`, which was stopped in its final stage at the end
-of one session and went on in the next from its stage databases, with no stage
-built twice. `make signoff` ended with status 0, its sign-off step and
-`signoff run --release` on the same build both ended
-`SIGNOFF PASS frs: 30 passed`, `lock` among them, and every project check
-passed (`runs/release-1.1.rst`). Release 1.0 (commit cdd2828, tag `frs-1.0`,
-run `route-6`) was not signed off (`runs/release-1.0.rst`).
+**Release 1.2 is signed off.** It is commit 8247508, tagged `frs-1.2`: the
+spare-cell layout (111 groups of spare cells for metal-only changes, a group
+at each way of every flow bank's compare stage sized for the closing-flow
+change) and the shift mode's hold check of `scan_en` into chain 15. It was
+built by `make final` and then `make signoff RELEASE=1` in a clean clone with
+an empty build folder and `HOME`. `make signoff RELEASE=1` ended with status
+0: `SIGNOFF PASS frs: 30 passed` with `--release`, `lock` and `record` among
+them, and every project check passed (`runs/release-1.2.rst`). The final
+database equals the digest of the first build of the same layout, made on
+another machine (`runs/release-1.2.digest`). One margin that the release asked
+for beyond the limits is missed: the worst slew is 296.7 ps at SS against
+290 ps (limit 320 ps), on one 122-load net.
 
-Main after release 1.1 carries spare cells for metal-only changes (3335990),
-a group of them at each way of every flow bank's compare stage, sized for the
-first known change, and the shift mode's hold check of `scan_en` into chain 15
-(b45b80d). Release 1.2's first build (a clean clone of b45b80d) reached its
-final database, but a defect surfaced before its sign-off: each spare group's
-tie net had the name of its tie cell, which Yosys refuses, so signoff's
-`equiv` and `rtl` could not have read that layout. The tie nets are `NAME_lo`
-from f91c9eb, the floorplan check fails on a net named like a cell, and
-release 1.2 is built again from placement on, in a clean clone, carried
-across sessions by the stages' content stamps (`runs/release-1.2.rst`).
-Until its verdict main is not signed off, and every figure below is release
-1.1's.
+Release 1.1 (commit 5b631b4, tag `frs-1.1`, `runs/release-1.1.rst`) was
+signed off the same way, with `SIGNOFF PASS frs: 30 passed`. Release 1.0
+(commit cdd2828, tag `frs-1.0`, run `route-6`) was not signed off
+(`runs/release-1.0.rst`). The first build of release 1.2 (b45b80d) reached its
+final database, but each spare group's tie net had the name of its tie cell,
+which Yosys refuses, so signoff's `equiv` and `rtl` could not have read it;
+the tie nets are `NAME_lo` from f91c9eb, and the floorplan check fails on a
+net named like a cell.
 
 Release 1.3 (a closed TCP flow frees its way, interface specification
 "Closing flows") is written as patches on release 1.2 in `eco/`, which `make
@@ -46,9 +45,9 @@ placed database it uses 182 spares, and signoff's `equiv`, `rtl` and
 both configurations, the mapping on its own placed database with `equiv`, and
 the mapping check's failing case.
 
-| Final layout, release 1.1 | Static IR drop, release 1.1 |
+| Final layout, release 1.2, spare groups outlined | Static IR drop, release 1.2 |
 |---|---|
-| ![Macros, placed cells, pass-through columns and pins of release 1.1's final database, without wires, vias and fill](runs/release-1.1.png) | ![IR drop map of release 1.1 at the power-virus power](runs/release-1.1-ir.png) |
+| ![Macros, placed cells, pass-through columns, pins and the 111 spare groups of release 1.2's final database, without wires, vias and fill](runs/release-1.2.png) | ![IR drop map of release 1.2 at the power-virus power](runs/release-1.2-ir.png) |
 
 The layout picture is drawn by `make picture STAGE=final` without wires, vias
 and fill cells, so that the supply straps do not cover the placement. From
@@ -56,30 +55,30 @@ and fill cells, so that the supply straps do not cover the placement. From
 
 ## Targets and results
 
-Every figure comes from release 1.1's build, on the final database with
-extracted parasitics (`runs/release-1.1.rst`). They equal route-7's, whose
-layout release 1.1 repeats.
+Every figure comes from release 1.2's release build, on the final database
+with extracted parasitics (`runs/release-1.2.rst`); release 1.1's is beside
+it (`runs/release-1.1.rst`).
 
-| Target | Specification | Result |
-|---|---|---|
-| sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 (signoff bench) |
-| latency without contention | at most 14 cycles | 13 (signoff bench) |
-| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +20.5 ps (func), +785.1 ps (shift, with `scan_en` timed) |
-| hold at SS, TT and FF | 8 ps uncertainty | +17.0 ps at SS, +10.3 ps at TT, +5.9 ps at FF (both modes) |
-| clock skew | 80 ps | 61.3 ps over 23,404 registers (5th to 95th percentile 37.9 ps) (`make targets`) |
-| port registers near the mean clock | 50 ps (signoff) | 25.1 ps at SS (29.5 ps TT, 32.1 ps FF), 0 of 1,776 port registers over |
-| clock pin slew at TT | 60 ps (signoff, ASAP7) | 53.2 ps |
-| slew | 320 ps (library) | 0 pins over, worst 277.1 ps at SS (276.0 ps at FF) |
-| SLVT share | at most 32% of cells | 4.6% (`make targets`) |
-| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 55.3% routed |
-| placed instances | about 50,000 planned, 100,000 ceiling | 96,261 with six flow banks |
-| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | 1.08% (7.54 mV) VDD, 0.84% (5.85 mV) VSS, estimate for the SRAM share |
-| power at TT on the virus run | none | 54.75 mW, 21.28 mW of it in the SRAMs (estimate) |
-| routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 DRC violations, LVS clean |
-| scan | 16 chains, shift at 100 MHz | all 16 chains shift intact on the final netlist (`make scan-sim`) |
-| line and branch coverage | 90% | 99.7% and 99.3% |
-| mutants | 26 of 30, 14 of 20 in control | 100% and 95% (default draw) |
-| hand-off views | read back as the top reads them | `make views-read` passed |
+| Target | Specification | Release 1.2 | Release 1.1 |
+|---|---|---|---|
+| sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 (signoff bench) | 1,000 |
+| latency without contention | at most 14 cycles | 13 (signoff bench) | 13 |
+| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +23.8 ps (func), +791.8 ps (shift) | +20.5, +785.1 ps |
+| hold at SS, TT and FF | 8 ps uncertainty | +19.3 ps at SS, +9.8 ps at TT, +6.1 ps at FF (both modes) | +17.0, +10.3, +5.9 ps |
+| clock skew | 80 ps | 64.2 ps over 23,404 registers (`make targets`) | 61.3 ps |
+| port registers near the mean clock | 50 ps (signoff) | 29.3 ps at SS (31.9 ps TT, 33.8 ps FF), 0 of 1,776 over | 25.1, 29.5, 32.1 ps |
+| clock pin slew at TT | 60 ps (signoff, ASAP7) | 51.9 ps | 53.2 ps |
+| slew | 320 ps (library) | 0 pins over, worst 296.7 ps at SS (300.7 ps at FF) | 277.1, 276.0 ps |
+| SLVT share | at most 32% of cells | 4.3% (`make targets`), 8,471 cells | 4.6%, 8,863 cells |
+| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 55.6% routed | same, 55.3% routed |
+| placed instances | about 50,000 planned, 100,000 ceiling | 97,948 with six flow banks, 1,737 of them spares | 96,261 |
+| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | 1.05% (7.37 mV) VDD, 0.83% (5.84 mV) VSS, estimate for the SRAM share | 1.08%, 0.84% |
+| power at TT on the virus run | none | 54.71 mW, 21.29 mW of it in the SRAMs (estimate) | 54.75 mW |
+| routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 DRC violations, LVS clean | met |
+| scan | 16 chains, shift at 100 MHz | all 16 chains shift intact on the final netlist (`make scan-sim`) | same |
+| line and branch coverage | 90% | 99.7% and 99.3% | same |
+| mutants | 26 of 30, 14 of 20 in control | 100% and 95% (default draw) | same |
+| hand-off views | read back as the top reads them | `make views-read` passed | passed |
 
 The SRAM timing views are typical only, so the paths through the SRAMs and the
 SRAM share of power and IR drop are estimates. Six flow banks were built, the
@@ -95,15 +94,23 @@ east-west), with the core 1.08 um inside it. `signoff/frs.toml` holds the
 outline as goals. Later RTL changes need a reason from a report, a review or a
 failing test.
 
-Release 1.1 is commit 5b631b4 (tag `frs-1.1`). Its hand-off views are built
+Release 1.2 is commit 8247508 (tag `frs-1.2`), release 1.1 commit 5b631b4
+(tag `frs-1.1`). The hand-off views are built
 by `make views` from the final database of `make signoff` and are not
 committed. The integration notes describe them, what the top must provide and
-what the views' read-back gave, with release 1.1's figures. A checkout of
-5b631b4 rebuilds the release with `make signoff`. Release 1.0 is commit
+what the views' read-back gave. A checkout of 8247508 rebuilds release 1.2
+with `make signoff`, and of 5b631b4 release 1.1. Release 1.0 is commit
 cdd2828 (tag `frs-1.0`); what release 1.1 closed of its open items is listed
 in `runs/release-1.0.rst`.
 
 ## Closed and open
+
+Closed in release 1.2: every signoff check, in both modes at SS, TT and FF,
+with `--release`, and every project check, including the read-back of the
+views. Open in release 1.2: the worst slew of 296.7 ps at SS misses the
+release's own 290 ps margin (the limit is 320 ps) on one 122-load select net,
+which needs a base-layer change; the routing-time causes read in its record
+are left for a later layout.
 
 Closed in release 1.1: every signoff check, in both modes at SS, TT and FF,
 with `--release`, and every project check. Port skew and clock skew were
@@ -121,7 +128,8 @@ flow's aid to repair, it misses by 24.4 ps in OpenSTA on the views. Release
 b45b80d the two clocks are taken in phase in the shift mode and that hold is
 timed. On release 1.1's final database it reads +391.3, +288.6 and +233.6 ps at
 SS, TT and FF (OpenSTA with signoff's extraction, `runs/release-1.2.rst`), so no
-repair is needed. Signoff's own figure comes with release 1.2.
+repair is needed. Release 1.2's signoff times it in the shift mode, whose
+worst hold is +19.3, +9.8 and +6.1 ps at SS, TT and FF.
 
 The ECO's timing session reads the committed SDC on the extracted layout
 (63d6d8f). On release 1.1's final database with signoff's extraction it reads
