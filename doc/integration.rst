@@ -675,7 +675,7 @@ tie nets are ``dont_touch``. ``make spares`` lists every spare cell of the
 final database with its group, type and location in
 ``build/frs/final/spares.csv``.
 
-.. list-table:: Spare groups by unit region (release 1.2's build, after placement)
+.. list-table:: Spare groups by unit region (release 1.2's final database, ``make spares``)
    :header-rows: 1
 
    * - Region
@@ -710,8 +710,18 @@ A group is named after the unit that owns most registers around it, so the
 dispatch's registers, which lie among the flow banks and the merge, are
 served by those groups. Every register of the flow banks, dedup banks,
 dispatch, merge and ring registers has a group within 25 um of Manhattan
-distance, the farthest at 20.5 um (release 1.2's build, after placement).
-No database with spare cells has been routed or signed off yet.
+distance, the farthest at 20.4 um on release 1.2's final database (20.5 um
+after placement). Release 1.2 is signed off with these groups: on its final
+database every spare is in place (none removed or resized, none moved more
+than 2.05 um since placement), tied and on the supplies. Each general group
+holds one of each of its 15 cells, and each compare-stage group its 21, so by
+region the final database has 57, 19, 12, 7, 2 and 2 of each general cell in
+the flow banks, dedup banks, merge, pass-through, ingress and ring registers
+(``SDFHx1`` included: 99 spare flops in all), and the compare stages 24
+``INVx1``, 24 ``NAND2x1``, 12 ``NOR2x1``, 12 ``NAND3x1``, 24 ``NOR3x1``, 24
+``AOI21x1``, 24 ``AO21x1``, 36 ``AND2x2``, 36 ``OR2x2``, 12 ``AO22x1``, 12
+``BUFx2`` and 12 ``TIELOx1``. Release 1.3 uses some of them (its record lists
+which).
 
 A metal-only change keeps the base layers: wells, active, gate, the local
 interconnect and V0, and the threshold and select implants. It may change M1
@@ -762,7 +772,8 @@ against release 1.2) are in ``runs/release-1.3.rst``.
 Known limits
 ------------
 
-Release 1.1 is signed off. These limits remain:
+Release 1.2 is signed off (tag ``frs-1.2``, ``runs/release-1.2.rst``), with
+release 1.1's figures beside its own there. These limits remain:
 
 * The SRAM views are typical only. The SRAM paths at SS and FF, the SRAM
   share of the power and every IR figure that rests on it are estimates.
@@ -771,6 +782,15 @@ Release 1.1 is signed off. These limits remain:
   21.2 ps better than the block's own early timing (route-4's views at SS).
 * The models' setup and hold arcs carry the block's own derates, while their
   clock-to-output arcs are written without derates and take the top's.
-* The hold of ``scan_en`` into the ``ring_clk`` domain (the flops of chain
-  15) is not checked, as for every path between the two clocks. Its setup is
-  bounded by one shift cycle.
+* From release 1.2 the shift mode takes the two clocks in phase from the
+  tester, and the hold of ``scan_en`` into the 136 flops of chain 15 on
+  ``ring_clk`` is timed there (release 1.1 did not check it). A top that
+  drives the two clocks with a phase offset in shift must time that path
+  itself. In the functional mode the two clocks stay asynchronous.
+* The SDC's hold waiver into ``ring_clk`` is written from the core's
+  registers (``all_registers -clock clk``). A top that reads the block's
+  model under that SDC must map the register list to the model's ``clk``
+  pin, as the read-back does (``tests/views/ports.tcl``); taken as the whole
+  model instance, it removes ``ring_out``'s hold paths.
+* Release 1.2's worst slew is 296.7 ps at SS (limit 320 ps) on one 122-load
+  net inside a flow bank.
