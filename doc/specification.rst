@@ -882,8 +882,11 @@ banks also inside one gate of the forward decision, as the and-term
 bit; each such gate is spliced too, with an AND2 or OR2 on its output, so the
 forward decision's path into its register takes one gate as well. And some
 flags exist in the netlist only from the register's ``QN``, so a way may
-take an inverter from a general group. On this release's placed database the
-change used 182 spares, 14 to 17 a way.
+take an inverter from a general group. The mapping also moved the closing term
+of most state bits to their gates' early inputs, since the bits arrive about
+60 to 100 ps after the term (``runs/release-1.3.rst``). On release 1.2's final
+database the change uses 191 spares, 14 to 18 a way, 53 of them from general
+groups.
 
 The spare flops have their clock tied like their other inputs and are on no
 scan chain. A flop on the tree would load its leaf and enter the skew and

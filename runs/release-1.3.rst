@@ -6,8 +6,9 @@ Release 1.3 frees the way of a closed TCP flow (interface specification,
 that ``make eco1`` applies to copies, so that the released sources still build
 and test release 1.2 (``runs/closing-bench.rst`` has the bench). The layout
 change is made in metal on release 1.2's final database, on the compare-stage
-spare groups that release 1.2 placed for it. This record is not finished: the
-release verdict has not been taken.
+spare groups that release 1.2 placed for it. This record is not finished:
+the routed change has not been judged and the release verdict has not been
+taken.
 
 How the change is mapped
 ------------------------
@@ -122,5 +123,51 @@ release 1.2 is built again from placement on.
 On release 1.2's final database
 -------------------------------
 
-Not run yet: the change on the routed layout, ``make eco1-timing``, and
-signoff's equiv, rtl and frozen on it.
+Release 1.2 was signed off first (``runs/release-1.2.rst``, tag ``frs-1.2``).
+``make eco1-change`` then ran in the same clone and build folder, on its
+final database:
+
+1. The digest check passed: 267,950 instances match
+   ``runs/release-1.2.digest``.
+2. The mapping used 191 spares: 138 of the twelve compare-stage groups (10 to
+   15 a way) and 53 of the general flow-bank groups nearby (8 to 10 a bank),
+   14 to 18 a way in all. Of the 36 merged state bits, 27 take the term at
+   early inputs of their driving gate, 6 through an AO22 in place of their
+   write-data gate and 3 through an OR2 after the bit. 19 gates form the
+   merged valid bit (the 12 merged nets and 7 gates of the forward
+   decision). The plan moves 149 pins of other cells onto spare outputs and
+   changes 389 nets.
+3. The routing of the changed nets did not finish in this session:
+
+   * The first run, on 14 threads beside release 1.2's views, loaded the
+     whole block in the detailed router and grew to 47.9 GB; the kernel
+     stopped it 12 minutes into the router's first pass (``Killed``). Its
+     detailed route needs the memory of a full route, so the stage now runs
+     on ``ECO1_THREADS`` (8) and alone.
+   * The second run, on 8 threads with nothing beside it, peaked at 43,852 MB
+     in the router (about 44.5 GB in use on the machine).
+     Its first pass over the block took 38 min 40 s and ended with 2,994
+     faults (1,116 to 2,723 as it went); the second pass had begun when the
+     session ended. The faults were not read by place.
+
+4. So ``make eco1-final``, ``make eco1-timing`` and signoff's ``equiv``,
+   ``rtl`` and ``frozen`` on the routed change have not run; the verdicts
+   above are the placed database's.
+
+Timing of the mapping, estimated before routing
+-----------------------------------------------
+
+The mapping was judged on the release build's global-route database with
+placement parasitics at SS (OpenSTA, a working script outside the
+repository, not a sign-off figure). A first cone, written as the
+specification's spare section counted it (the flag terms after the way's
+state, the closing term as AO21 and AOI21 after an inverter, an OR2 after
+each state bit), left 12.1 ps through bank 4, way 1's state bits, whose paths
+into the macro had 81.0 and 91.8 ps before the change: the OR2 and its detour
+cost 55 to 80 ps there. The state bits' drivers arrive at about 1,120 ps and
+the closing term at 1,020 to 1,060 ps, so the change moved the term to the
+bits' early gate inputs and shortened the cone after the late signals. With
+the mapping above, the worst slack through any used spare was 29.9 ps (bank
+2, way 1, whose closing term is late), and the block's worst setup (6.9 ps at
+that stage, before the ECO's repair) did not move. The routed figure comes
+from ``make eco1-timing`` and signoff.

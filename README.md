@@ -39,9 +39,13 @@ eco1` applies to a copy in `build/eco1`, with its own sign-off configuration
 1.2's final database (`make eco1-change`): a digest check, a mapper that finds
 the change's inputs by function and maps the cone onto the spares, the
 connections and the routing of the touched nets, and a check that only spares
-were used, each with its inputs untied and driven. Mapped on this release's
-placed database it uses 182 spares, and signoff's `equiv`, `rtl` and
-`frozen` pass on it (`runs/release-1.3.rst`). CI runs the function checks of
+were used, each with its inputs untied and driven. Mapped on release 1.2's
+placed database it used 182 spares, and signoff's `equiv`, `rtl` and
+`frozen` passed on it. On release 1.2's final database the digest check
+passed and the mapping uses 191 spares, but the routing of the 389 changed
+nets did not finish in this session: the detailed router loads the whole
+block (about 44 GB on 8 threads), and its first pass took 39 min and left
+2,994 faults (`runs/release-1.3.rst`). CI runs the function checks of
 both configurations, the mapping on its own placed database with `equiv`, and
 the mapping check's failing case.
 
