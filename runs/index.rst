@@ -184,10 +184,28 @@ give the tool lines, the diagnosis and the change that followed.
      - -
    * - ``release-1.2``
      - b45b80d, ``make signoff RELEASE=1`` from a clean clone at the default thread counts, part 1 of a build carried across sessions
-     - final database; views under way at the stop, no verdict yet
+     - final database; lost with its machine, and its tie nets' names would have failed equiv
      - +20.9 (ECO's timing, SS)
      - -
      - +5.0 (ECO's timing)
      - 0 on every layer
      - 0 (router)
+     - -
+   * - ``release-1.2``, part 2
+     - 8247508 (tag ``frs-1.2``), rebuilt from placement on in a clean clone; ``make final``, then ``make signoff RELEASE=1``
+     - SIGNOFF PASS with ``--release``, every project check passing; final database equal to part 1's digest
+     - +23.8
+     - +19.3
+     - +6.1 (FF)
+     - 0 on every layer
+     - 0 (signoff)
+     - 15,833
+   * - ``release-1.3``
+     - the closing-flow change mapped on release 1.2's final database (``make eco1-change``)
+     - mapped (191 spares); routing of 389 nets at 2,994 faults after its first pass, not finished
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
