@@ -147,8 +147,11 @@ final database:
    * The second run, on 8 threads with nothing beside it, peaked at 43,852 MB
      in the router (about 44.5 GB in use on the machine).
      Its first pass over the block took 38 min 40 s and ended with 2,994
-     faults (1,116 to 2,723 as it went); the second pass had begun when the
-     session ended. The faults were not read by place.
+     faults (1,116 to 2,723 as it went). It was stopped by hand 2 min into
+     the second pass, which at the full route's pace would not have ended
+     in the session, so that CI could run in the memory it held. The router
+     wrote no report of the first pass's faults, so they were not read by
+     place or type.
 
 4. So ``make eco1-final``, ``make eco1-timing`` and signoff's ``equiv``,
    ``rtl`` and ``frozen`` on the routed change have not run; the verdicts
