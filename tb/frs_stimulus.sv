@@ -152,6 +152,82 @@ package frs_stimulus_pkg;
         void'(recent.pop_front());
       return desc;
     endfunction
+    // flows_open flows at a time, each of 2 to 10 descriptors; close_permille of all flows end with RST or with
+    // FIN after FIN, and a third of those have 1 to 3 late descriptors after the close; 150 per mille are not TCP,
+    // and a quarter of the other TCP flows end with a single FIN
+    bit [175:0] mix [$];
+    int mix_flows;
+    int mix_closing;
+
+    function void closing_mix(int count, int flows_open, int close_permille);
+      bit [103:0] keys [$];
+      int left [$];
+      int tail [$];
+      int ending [$];
+      bit started [$];
+      bit [3:0] flags;
+      int pick;
+      int slot;
+      int to_close;
+      mix.delete();
+      mix_flows = 0;
+      mix_closing = 0;
+      for (int i = 0; i < flows_open; i++) begin
+        keys.push_back(0);
+        left.push_back(0);
+        tail.push_back(0);
+        ending.push_back(0);
+        started.push_back(0);
+      end
+      for (int i = 0; i < count; i++) begin
+        slot = $urandom_range(flows_open - 1);
+
+        // a new flow in an empty slot
+        if (left[slot] == 0) begin
+          pick = $urandom_range(999);
+          mix_flows++;
+          started[slot] = 0;
+          left[slot] = $urandom_range(2, 10);
+          tail[slot] = 0;
+          if (pick < close_permille) begin
+            keys[slot] = random_key(1000);
+            ending[slot] = $urandom_range(1) ? 2 : 3;
+            if (left[slot] < 3)
+              left[slot] = 3;
+            if ($urandom_range(2) == 0)
+              tail[slot] = $urandom_range(1, 3);
+            left[slot] += tail[slot];
+            mix_closing++;
+          end
+          else if (pick < close_permille + 150) begin
+            keys[slot] = random_key(0);
+            ending[slot] = 0;
+          end
+          else begin
+            keys[slot] = random_key(1000);
+            ending[slot] = $urandom_range(3) == 0 ? 1 : 0;
+          end
+        end
+
+        // flags of the next descriptor of the flow
+        to_close = left[slot] - tail[slot];
+        if (keys[slot][103:96] != 8'd6)
+          flags = 4'($urandom);
+        else if (!started[slot])
+          flags = $urandom_range(9) < 7 ? 4'h1 : 4'h2;
+        else if (to_close <= 0)
+          flags = $urandom_range(1) ? 4'h1 : 4'h2;
+        else if (ending[slot] == 2 && to_close == 1)
+          flags = $urandom_range(1) ? 4'h8 : 4'hA;
+        else if ((ending[slot] == 3 && to_close <= 2) || (ending[slot] == 1 && to_close == 1))
+          flags = 4'h6;
+        else
+          flags = 4'h2;
+        started[slot] = 1;
+        left[slot]--;
+        mix.push_back(make_desc(keys[slot], pick_rule(), flags, $urandom, 2'($urandom)));
+      end
+    endfunction
   endclass
 
 endpackage
