@@ -67,13 +67,19 @@ module frs_control (
 
   // descriptor ready follows the registered hold a cycle late, and the ingress skid entry
   // keeps a descriptor accepted in the first cycle of a hold
+  logic desc_ready_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      desc_ready <= 1'b0;
+      desc_ready_q <= 1'b0;
     end else begin
-      desc_ready <= core_ready && !clear && enable && !flushing && !flush_start && rob_room && !hold;
+      desc_ready_q <= core_ready && !clear && enable && !flushing && !flush_start && rob_room && !hold;
     end
   end
+
+  // the reset clears the register only at the first edge in reset, so the port is gated by the
+  // reset as well, to take no descriptor at that edge
+  assign desc_ready = desc_ready_q && !rst;
 
   // time bases run from the first cycle with desc_ready high
   logic        running;

@@ -345,7 +345,8 @@ module frs_merge #(
     end
   end
 
-  assign dec_valid = out_valid[0];
+  // gated like desc_ready, to offer no decision at the first edge in reset
+  assign dec_valid = out_valid[0] && !rst;
   assign dec_data  = out_word[0];
 
   // impossible states

@@ -142,13 +142,19 @@ module frs_ring_node (
 
   assign response_data = answer_error ? 32'h0 : req_write ? req_data : answer_data;
 
+  logic slot_valid;
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring_out_valid <= 1'b0;
+      slot_valid <= 1'b0;
     end else begin
-      ring_out_valid <= (ring_in_valid && !take) || (state == RESPOND && !ring_in_valid);
+      slot_valid <= (ring_in_valid && !take) || (state == RESPOND && !ring_in_valid);
     end
   end
+
+  // the reset clears the slot only at the first edge in reset, so the port is gated by the reset
+  // as well, to send no message at that edge
+  assign ring_out_valid = slot_valid && !ring_rst;
 
   always_ff @(posedge ring_clk) begin
     if (ring_in_valid && !take) begin
