@@ -245,7 +245,7 @@ Resets and power-up
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous, and each may be
 asserted alone. The block synchronizes each in its own domain and resets
 synchronously, so both clocks must run while a reset is asserted and a reset
-pulse must span at least one rising edge of its own clock. ``ring_clk`` must
+pulse must span at least two rising edges of its own clock. ``ring_clk`` must
 also run while the core is in reset, because the ring node keeps passing
 messages for other slices and refuses those for this slice. The pass-through
 has no reset and needs only ``clk``.

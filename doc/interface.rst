@@ -545,7 +545,7 @@ ignored on write.
      - ``AGED_OUT``
      - read-only
      - 0
-     - entries aged out, not exact in time
+     - flow entries aged out, not exact in time
 
 Static registers can be written only before the time bases start after a core
 reset. A write to a static register after that, a write to a read-only
@@ -580,6 +580,11 @@ buffered for output hold it back only when the reorder buffer cannot release.
 
 Latency and rate
 ----------------
+
+The block accepts one descriptor per cycle, sustained, when keys hash uniformly
+at random, ``dec_ready`` is high and ageing runs at any prescaler setting.
+Copy-map accesses over the ring lower this by one cycle each, and so do rare
+holds of a full bank queue.
 
 A descriptor whose flow bank, dedup bank and copy-map port are otherwise idle,
 accepted while ``dec_ready`` is high and no decision waits for output, has its
@@ -630,9 +635,11 @@ exceptions.
 * The same request arriving while the node is busy passes on unchanged. The
   master retries it.
 * The response leaves in the first cycle in which no message is to be passed
-  on, which can be the cycle after the request was taken. It has opcode 2 (or 3),
-  the node's ``slice_id``, the request's address, and as data the value read, or
-  for a write the data written (0 with opcode 3).
+  on, which can be the cycle after the empty slot. It has opcode 2 (or 3), the
+  node's ``slice_id``, the request's address, and as data the value read, or for
+  a write the request's data (0 with opcode 3).
+
+The master must leave empty slots, because a response waits for one.
 
 The node serves an access through a four-phase request and acknowledge
 handshake with the core. An access is refused with opcode 3 when it is refused
@@ -681,9 +688,12 @@ Ring reset alone:
   master retries it, so an old acknowledge can never be taken for a later
   access.
 
-The handshake relies on two ratios that the clocks of this design meet with a
-wide margin: ``clk`` is at least three times as fast as ``ring_clk``, and the
-post-reset clear lasts longer than three ``ring_clk`` cycles. A low request seen
+The handshake relies on two ratios that the clocks of this design meet: ``clk``
+is at least ten times as fast as ``ring_clk``, and the post-reset clear lasts
+longer than three ``ring_clk`` cycles. The first bound holds with the delays
+that the constraints allow on ``req`` and ``ack`` (up to 1,000 ps each). At
+lower ratios a late acknowledge of a read cut by a ring reset can reach the
+node after its settle cycle and answer the next read. A low request seen
 by the core during its reset or clear does not count as the low request that it
 must see before it serves again.
 

@@ -170,14 +170,18 @@ did not hide other results, unless stated.
      - ratios of 2 to 6
      - 2 fails with either fix: a core that saw the request before the reset
        raises ``ack`` after the reset edge, and the acknowledge reaches the node
-       as that of the next access. 3 and above pass.
+       as that of the next access. 3 and above pass, but only because the model
+       has no delay on ``req`` and ``ack``. With the delays that the
+       constraints allow (up to 1,000 ps each) an acknowledge can arrive late
+       enough at a ratio of 3 to answer the next read, so the specification
+       asks for 10.
    * - The clear lasts at least three ``ring_clk`` cycles.
      - two cycles
      - The clear ends before the node has seen ``core_ready`` fall, and the core
        serves an access that the node took during the reset.
 
 The branches of ``frs_regs`` that give no acknowledge when ``req`` has fallen
-during the service are never reached at a ratio of 3 or more. A request is high
+during the service are never reached in the model at a ratio of 3 or more. A request is high
 for at least one ``ring_clk`` cycle, so the core always captures and answers it
 while it still sees it.
 
@@ -187,9 +191,10 @@ Findings for the specification
 * The counterexample above contradicted the Ring reset section, which states that
   an old acknowledge can never be taken for a later access. The settle cycle is
   now in the RTL and in the specification.
-* The handshake needs ``clk`` at least three times as fast as ``ring_clk``, which
-  the specification now states. Both hold at 1.0 GHz and 100 MHz by a wide
-  margin.
+* Without delays on the crossing lines the handshake needs ``clk`` at least
+  three times as fast as ``ring_clk``. Those lower ratios passed only without
+  delays, and the specification states ten, which holds with the delays that
+  the constraints allow. 1.0 GHz and 100 MHz meet it.
 * The rule that after its clear the core serves nothing until it has seen the
   request line low holds as built, because ``armed`` needs ``core_ready``.
 

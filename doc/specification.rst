@@ -340,11 +340,13 @@ is always marked before its age can wrap.
      - ``DEDUP_WINDOW`` 32,767
      - 49,407
 
-The scan costs port time in proportion to the tick rate. At a flow prescaler
-of 0 (one tick a cycle) a flow bank must visit one row every four cycles,
-which takes half of its port. With the flow lookups at 1/3 a flow bank port
-is then busy 5/6 of the time. A dedup bank at a prescaler of 0 visits one row
-every 64 cycles, which takes 1/32 of its port beside the lookups' 0.5.
+The scan costs port time in proportion to the tick rate. It visits two rows in
+every seven scan ticks, and a visit takes two cycles of the port when it has an
+entry to age and one otherwise. At a flow prescaler of 0 (one tick a cycle) the
+scan therefore takes up to 4/7 of a flow bank's port, and with the flow lookups
+at 1/3 the port is busy up to 19/21 of the time. A dedup bank at a prescaler of
+0 visits one row every 56 cycles, which takes up to 1/28 of its port beside the
+lookups' 0.5.
 
 The ``AGED_OUT`` counter counts an expired entry once, when the scan or a lookup
 frees it. Its value at a given moment depends on when scans pass.
