@@ -258,6 +258,3 @@ include tests/checks.mk
 
 # Murphi models of the ring handshake and the flow bank pipeline, outside CI
 include model/model.mk
-
-# release 1.3's closing-flow change, patched onto copies of the released RTL and bench
-include eco/eco.mk

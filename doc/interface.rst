@@ -48,7 +48,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - descriptor ready, driven by a register
+     - descriptor ready, a register gated by the synchronized reset
    * - ``desc_data``
      - in
      - 176
@@ -58,7 +58,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - decision valid, driven by a register
+     - decision valid, a register gated by the synchronized reset
    * - ``dec_ready``
      - in
      - 1
@@ -83,7 +83,7 @@ Ports
      - out
      - 1
      - ``ring_clk``
-     - ring message valid, driven by a register
+     - ring message valid, a register gated by the synchronized ring reset
    * - ``ring_out_data``
      - out
      - 47
@@ -351,13 +351,13 @@ For TCP (protocol 6), with the flags of the descriptor:
 A new flow starts from state 5 (picked up mid-stream) before the table is
 applied, so a new TCP flow without flags has state 5.
 
-Closing flows (release 1.3)
----------------------------
-Release 1.3 frees the way of a TCP flow as soon as a lookup closes it. Without
-this, a closed flow keeps its way until ``FLOW_TIMEOUT`` expires, and short
-flows and reset storms fill rows and push later flows to *not tracked*. Release
-1.2 and earlier behave as in the sections above. In release 1.3 the lookup
-rules change as follows.
+Closing flows
+-------------
+
+A lookup that closes a TCP flow frees its way. Otherwise a closed flow would
+keep its way until ``FLOW_TIMEOUT`` expires, and short flows and reset storms
+would fill rows and push later flows to *not tracked*. The lookup rules above
+apply with these additions.
 
 * When a lookup is a hit and the entry's updated TCP state is 4, or is a new
   flow whose TCP state is 4, the way that it writes is written *aged*: valid
@@ -366,7 +366,7 @@ rules change as follows.
 * Nothing else changes. The other way of the row is handled as in every lookup
   (an expired entry there is marked aged). A not-tracked lookup leaves the row
   unchanged whatever flags its descriptor carries, and scans are unchanged.
-* The decision is the same as in release 1.2: its kind, copy-map index, TCP
+* The decision is that of any other lookup: its kind, copy-map index, TCP
   state (4) and bit 63. The next descriptor of that flow no longer hits. It is
   a new flow in the lower free way of the row, with bit 63 set, unless other
   flows have taken both ways in between, in which case it is not tracked.
@@ -379,8 +379,8 @@ Only RST, or a FIN in state 3, gives state 4 (see the table above). A normal
 close seen in one direction takes a flow from a FIN to state 3 only, so such a
 flow keeps its way until it expires. A new flow reaches state 4 only with RST.
 
-With this change ``AGED_OUT`` also counts every closing hit at once, and the
-bounds given under Ageing hold for the entries that expire.
+``AGED_OUT`` therefore also counts every closing hit at once, and the bounds
+given under Ageing hold for the entries that expire.
 
 Ageing
 ------
@@ -661,7 +661,14 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and are each
 synchronized by two flops in their own domain. A domain is in reset from the
 first of its clock edges at which its synchronizer output is low until the edge
-at which it is high again, two edges after the pin rises.
+at which it is high again, two edges after the pin rises. A pin that falls
+between edges e0 and e1, outside the setup window of e1, is sampled at e1, and
+the domain is in reset from e3.
+
+``desc_ready``, ``dec_valid`` and ``ring_out_valid`` are low at every edge at
+which their domain is in reset, the first one included. No descriptor is
+accepted, no decision is offered and no ring message is sent at such an edge.
+The last transfer before the reset can take place at e2.
 
 Core reset alone:
 
@@ -677,8 +684,8 @@ Core reset alone:
 
 Ring reset alone:
 
-* ``ring_out_valid`` is low and messages arriving while the node is in reset are
-  dropped. A request that the node had taken gets no response. If the core had
+* ``ring_out_valid`` is low. Messages arriving while the node is in reset are
+  dropped, and so is the message that the node registered at the edge before. A request that the node had taken gets no response. If the core had
   served it, its effect stays.
 * Descriptors and decisions are not affected.
 * The node's synchronizers of the acknowledge and of the core's state are not

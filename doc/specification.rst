@@ -48,6 +48,9 @@ pin driven by ``scan_en``.
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each passes through a
 two-flop synchronizer (``frs_sync``) clocked in its own domain and is then used
 as a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+A synchronous clear takes effect only after the first edge in reset, so
+``desc_ready``, ``dec_valid`` and ``ring_out_valid`` are also gated by the
+synchronized reset, to keep every transfer off that edge.
 Both clocks must therefore run while their resets are asserted. Datapath
 registers whose value does not matter after reset get no reset. The
 pass-through has no reset at all, so a reset of this slice never cuts the
@@ -141,31 +144,27 @@ With uniform hashing each of the six banks receives one descriptor every six
 cycles (at most 43 in 256 cycles, from the range reduction). Each access takes
 two port cycles, so the lookups use 1/3 of a flow bank port (0.34 at most).
 
-Release 1.3 frees the way of a closing TCP flow, as the interface
-specification's closing-flow rule requires. The change is a patch on release
-1.2 (``eco/closing_rtl.patch``), which ``make eco1`` applies to a copy of the
-RTL in ``build/eco1``, and it is meant to be carried by spare cells in metal
-only. In each way the compare stage decodes
+A lookup that closes a TCP flow frees its way (interface specification,
+"Closing flows"). In each way the compare stage decodes
 
 .. code-block:: text
 
    closing_hit = update && compare_tcp && (RST || (FIN && way_state == 3))
    closing     = closing_hit || (insert && compare_new_state == 4)
 
-and forces the merged entry after the existing way select. The hit term reads
+and forces the merged entry after the way select. The hit term reads
 the flags and the stored state instead of the next state (``way_next == 4``),
 which arrives late through the state table. The two agree because under this
 rule no valid entry holds state 4. The valid bit becomes ``(insert || live) &&
 !closing`` and each of the three state bits is OR-ed with ``closing``, which
-gives state 7. These gates follow the select instead of being folded into it,
-so the patched RTL and the changed netlist are equal for every register value
-and not only in reachable states. The bank's aged count adds ``closing_hit`` to
+gives state 7. These gates follow the select, which keeps the closing term off
+the path through the state table. The bank's aged count adds ``closing_hit`` to
 each way's expired flag. A lookup in the compare stage always writes, because a
 dropped write follows only a scan and a clear starts only with the bank empty
 (an assertion in the bank checks this), and an expired way is never a hit, so
 the count stays within its two bits. Forwarding needs no change because the
 forwarding register holds the merged row, so a lookup right behind a closing
-one finds the aged way. The change adds to the write-data loop the decode of
+one finds the aged way. The rule adds to the write-data loop the decode of
 ``way_state == 3``, the gates of ``closing_hit`` and ``closing`` and the gate
 of each valid or state bit.
 
@@ -193,7 +192,7 @@ target the same bank. Lowering ``desc_ready`` alone would leave all six to
 arrive at a full queue. The input register, the hash stages and the dispatch
 registers therefore stall together on one registered ``hold``. While it is
 high, nothing advances in edges 0 to 5 and a dispatch register keeps its
-request without presenting it again. ``desc_ready`` is itself a register, and
+request without presenting it again. ``desc_ready`` comes from a register, and
 the skid entry of the input register keeps a descriptor that arrives in the
 cycle in which the hold takes effect. The clock gates of the input register
 and the skid entry are enabled from registers alone (the hold and the skid
@@ -828,67 +827,30 @@ farthest register lay 20.2 um from its group. Legalization moved no spare
 cell far enough to matter, and placement repair resized and inserted exactly
 what it did without spares (22 cells and 219 buffers).
 
-The first change that is known frees the way of a closed TCP flow (interface
-specification, "Closing flows"). In each way of each flow bank's compare
-stage it forms a closing term from the hit and insert decisions, the rule's
-RST and FIN flags, the way's TCP state and the new-flow state, clears the
-merged valid bit with it, sets the three merged state bits with it, and adds
-the closing hits to the aged count. Twelve copies are needed (six banks, two
-ways). The merged row is the read-modify-write loop of the bank: it is the
-macro's write data and feeds the forward decision of the next access.
+The merged row of each flow bank's compare stage is the bank's
+read-modify-write loop: it is the macro's write data and feeds the forward
+decision of the next access, and a change there is the hardest to carry in
+metal. Each way (six banks, two ways) therefore gets a group of its own,
+placed at the centre of its merged bits' drivers and write-data gates, with
+cells for a change the size of the closing-flow rule (about five gates of
+decode and one gate spliced into each merged bit): ``INVx1`` x2, ``NAND2x1``
+x2, ``NOR2x1``, ``NAND3x1``, ``NOR3x1`` x2, ``AOI21x1`` x2, ``AO21x1`` x2,
+``AND2x2`` x3, ``OR2x2`` x3, ``AO22x1`` and ``BUFx2``, with their own
+``TIELOx1``. ``make spares`` reports for each such group the leg from every
+merged bit to its write-data gate and the detour through the group.
 
-Written on the decision and register outputs (the cone under Flow table), the
-closing term is about five gates (a state-3 decode, the flag term, the hit
-and insert terms) behind the decision multiplexer, whose outputs arrive at
-about 750 to 780 ps at SS on release 1.1's final database. That puts the term
-near 930 ps with the spec's 28 ps a gate, against 1,000 to 1,075 ps for the
-merged state bits of the tightest ways, which come through the state table
-and the forwarding multiplexers. This is an estimate from gate counts, and
-release 1.3 times the mapped change. Only one gate then enters each existing
-path: an AND2 on the valid bit and an OR2 on each state bit, spliced between the bit's
-driver and the gate that clears the write data. Written on the next state
-instead (the next state compared with 4), the term would follow the state
-table and add about four gates to the state bits, which does not fit.
-
-The slack of that splice is the slack through the merged bit, toward the
-macro and toward the forward decision, not the slack at a D pin
-(``flow/frs/merge_slack.tcl``, ``make merge-slack``). On release 1.1's final
-database at SS it is 191.8 ps or more on the valid bits and 94.3 ps or more on
-the state bits (bank 4, way 0). With the reach formula above, one gate and a
-detour of d um cost 28 + 1.99 d + 0.0056 d^2 ps, and keeping the ECO's own
-18 ps of setup margin leaves 76 ps, so the detour may be up to 22 um. At global
-route, before the ECO's repair, route-10's estimate of the same slack was
-36.3 ps at worst (bank 5, way 0), about 60 ps under the final figures, so the
-figure that decides is the final database's. The change is planned in spares, and release 1.3 checks that
-budget on release 1.2's final database with the same script before it maps
-the change.
-
-Each way therefore gets a group of its own, placed at the centre of its
-merged bits' drivers and write-data gates, with the cells that the change maps
-onto: ``INVx1`` x2, ``NAND2x1`` x2, ``NOR2x1``, ``NAND3x1``, ``NOR3x1`` x2,
-``AOI21x1`` x2, ``AO21x1`` x2, ``AND2x2`` x3, ``OR2x2`` x3, ``AO22x1`` and
-``BUFx2``, with their own ``TIELOx1``. The change uses about 15 of the 20 per
-way, and the general groups within 20 um hold more of each kind. ``make spares`` reports for each such group the leg from every merged
-bit to its write-data gate and the detour through the group.
+A spliced gate adds its delay and its detour to the path through the merged
+bit, toward the macro and toward the forward decision, so the slack that
+decides is that of the merged bit and not the slack at a D pin
+(``flow/frs/merge_slack.tcl``, ``make merge-slack``). With the reach formula
+above, one gate and a detour of d um cost 28 + 1.99 d + 0.0056 d^2 ps. The
+figure must come from a final database, because the estimate at global route
+runs about 60 ps under it.
 
 In run release-1.2, placement gave 111 groups (12 of them at the compare
 stages) and 1,737 cells. The detour through each compare-stage group was 11.0 um
 at most, except for one state bit of bank 2, way 1 (84.7 um), whose short leg
 lies away from the rest of its way and which a general group serves instead.
-
-Release 1.3 maps the change with ``eco/closing_map.py`` (``runs/release-1.3.rst``
-gives the method). Two things differ from the count above. Synthesis forms the
-merged valid bit, ``insert || live``, not only in the merged net but in some
-banks also inside one gate of the forward decision, as the and-term
-``!insert & !live`` of an AOI that gives the forwarded row's live or expired
-bit; each such gate is spliced too, with an AND2 or OR2 on its output, so the
-forward decision's path into its register takes one gate as well. And some
-flags exist in the netlist only from the register's ``QN``, so a way may
-take an inverter from a general group. The mapping also moved the closing term
-of most state bits to their gates' early inputs, since the bits arrive about
-60 to 100 ps after the term (``runs/release-1.3.rst``). On release 1.2's final
-database the change uses 191 spares, 14 to 18 a way, 53 of them from general
-groups.
 
 The spare flops have their clock tied like their other inputs and are on no
 scan chain. A flop on the tree would load its leaf and enter the skew and

@@ -31,13 +31,6 @@ signoff_function() {
   verdict build/ci/function.log
 }
 
-signoff_function_eco1() {
-  make --no-print-directory eco1 || return 1
-  signoff run signoff/frs_eco1.toml --only design,bench,coverage,mutants -j "$jobs" --out build/ci/function-eco1 2>&1 \
-    | tee build/ci/function-eco1.log
-  verdict build/ci/function-eco1.log
-}
-
 flow_place() {
   make place sram-views NUM_CORES="$jobs" 2>&1 | tail -n 40
 }
@@ -97,42 +90,12 @@ digest_rejects_moved_cell() {
   [ "$status" -ne 0 ] && grep -q "^FAIL  digest: " "$log"
 }
 
-# Release 1.3's mapping on the placed database: the spares are there from placement, so the
-# mapper, the plan and the mapping check run without a routed layout, and signoff's equiv judges
-# the mapped netlist against the synthesized patched RTL.
-closing_mapping() {
-  local log=build/ci/mapping.log
-  mkdir -p build/ci/mapped
-  openroad -python -exit -no_splash eco/closing_map.py build/frs/place/frs.odb build/ci/plan.tcl build/ci/mapping.txt \
-    > "$log" 2>&1 \
-    && INPUT_DB=build/frs/place/frs.odb PLAN=build/ci/plan.tcl OUTPUT_DB=build/ci/mapped/frs.odb \
-      openroad -no_init -exit eco/apply_plan.tcl >> "$log" 2>&1 \
-    && openroad -python -exit -no_splash eco/check_mapping.py build/frs/place/frs.odb build/ci/mapped/frs.odb >> "$log" 2>&1 \
-    && make --no-print-directory eco1-synth >> "$log" 2>&1 \
-    || { tail -40 "$log"; return 1; }
-  grep -E "^mapped|spare cells used" "$log"
-  signoff run signoff/frs_eco1.toml --only equiv -D layout=build/ci/mapped -j "$jobs" --out build/ci/equiv-mapped 2>&1 \
-    | tee build/ci/equiv-mapped.log
-  grep -q "^PASS  equiv" build/ci/equiv-mapped.log
-}
-
-mapping_check_rejects_tied_spare() {
-  local log=build/ci/spoiled_mapping.log
-  OUTPUT=build/ci/mapping_spoiled.odb openroad -no_init -exit -db build/ci/mapped/frs.odb tests/cases/spoil_mapping.tcl \
-    > "$log" 2>&1 || { cat "$log"; return 1; }
-  openroad -python -exit -no_splash eco/check_mapping.py build/frs/place/frs.odb build/ci/mapping_spoiled.odb >> "$log" 2>&1
-  local status=$?
-  grep -E "^FAIL|spare cells used" "$log"
-  [ "$status" -ne 0 ] && grep -q "^FAIL used spare spare_flow_bank0_way0_01_06: input A is still tied" "$log"
-}
-
 own_checks_reject_bad_inputs() {
   make --no-print-directory checks-fail
 }
 
 mkdir -p build/ci
 step "signoff lock, design, bench, coverage, mutants" signoff_function
-step "release 1.3 patches: signoff design, bench, coverage, mutants" signoff_function_eco1
 step "flow through placement" flow_place
 step "signoff early on the placed database" signoff_early
 step "floorplan and scan targets" floorplan_check
@@ -140,8 +103,6 @@ step "floorplan check fails on a bad input" floorplan_check_rejects_bad_input
 step "spare reach check fails without the merge's spares" spare_reach_rejects_bad_input
 step "spare and name checks fail on a resized spare, a cut supply and a tie net named like its cell" spare_check_rejects_spoiled_group
 step "layout digest fails on a moved cell" digest_rejects_moved_cell
-step "release 1.3 mapped on the placed database: mapping check, signoff equiv" closing_mapping
-step "mapping check fails on a spare input put back on its tie" mapping_check_rejects_tied_spare
 step "own sign-off scripts fail on bad inputs" own_checks_reject_bad_inputs
 
 for name in "${failures[@]}"; do
