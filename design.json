@@ -47,6 +47,7 @@
       "+test=flush",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=reset_edge",
       "+test=ring",
       "+test=tcp"
     ]

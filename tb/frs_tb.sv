@@ -2189,6 +2189,238 @@ module frs_tb;
     final_checks();
   endtask
 
+  // reset_edge: each edge of a reset whose pin falls between two edges. The domain is in reset from e3, the third
+  // edge that samples the pin low, until the second edge after the pin rises. Core falls are parts of a clk period
+  // after an edge, ring falls are ns after a ring_clk edge (period 10.004 ns).
+  real core_falls [10] = '{0.002, 0.125, 0.25, 0.375, 0.497, 0.503, 0.625, 0.75, 0.875, 0.998};
+  real ring_falls [10] = '{0.002, 1.1, 2.3, 3.6, 4.999, 5.005, 6.4, 7.7, 8.9, 10.002};
+
+  bit watch_core;
+  int watch_core_low;
+  int watch_core_high;
+  int watch_core_flowing;
+  int watch_core_in_reset;
+  int watch_core_wrong;
+  string watch_core_fault;
+
+  bit watch_ring;
+  int watch_ring_low;
+  int watch_ring_high;
+  int watch_ring_flowing;
+  int watch_ring_in_reset;
+  int watch_ring_wrong;
+  string watch_ring_fault;
+
+  function automatic string joined(input string text, input string more);
+    return text == "" ? more : {text, " and ", more};
+  endfunction
+
+  always @(posedge clk) begin : core_reset_edges
+    bit accept;
+    bit transfer;
+    int number;
+    string high;
+    string moved;
+    string wrong;
+    if (watch_core) begin
+      accept = desc_valid && desc_ready;
+      transfer = dec_valid && dec_ready;
+      if (!rst_n)
+        watch_core_low++;
+      else if (watch_core_low > 0)
+        watch_core_high++;
+      number = watch_core_low + watch_core_high;
+      high = "";
+      moved = "";
+      wrong = "";
+
+      // full rate up to the reset
+      if (watch_core_low == 0)
+        watch_core_flowing = accept && transfer ? watch_core_flowing + 1 : 0;
+      else if (number <= 2) begin
+        if (!accept)
+          wrong = $sformatf("no descriptor accepted (desc_valid %b, desc_ready %b)", desc_valid, desc_ready);
+        if (!transfer)
+          wrong = joined(wrong, $sformatf("no decision transferred (dec_valid %b, dec_ready %b)", dec_valid, dec_ready));
+        if (wrong != "")
+          wrong = $sformatf("%s at e%0d, before the core is in reset", wrong, number);
+      end
+
+      // from e3 to the second edge after the rise
+      else if (watch_core_high <= 2) begin
+        watch_core_in_reset++;
+        if (desc_ready)
+          high = "desc_ready";
+        if (dec_valid)
+          high = joined(high, "dec_valid");
+        if (accept)
+          moved = "a descriptor was accepted";
+        if (transfer)
+          moved = joined(moved, "a decision transferred");
+        if (high != "")
+          wrong = $sformatf("%s high at e%0d%s%s", high, number,
+                            number == 3 ? string'(", the first edge of the core reset") : string'(" of the core reset"),
+                            moved == "" ? string'("") : {", so ", moved});
+      end
+
+      // out of reset, with CONTROL.enable not yet written again
+      else if (accept || transfer)
+        wrong = $sformatf("%s at e%0d, after the core reset",
+                          accept ? string'("a descriptor accepted") : string'("a decision transferred"), number);
+
+      if (wrong != "") begin
+        watch_core_wrong++;
+        if (watch_core_fault == "")
+          watch_core_fault = wrong;
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin : ring_reset_edges
+    int number;
+    string wrong;
+    if (watch_ring) begin
+      if (!ring_rst_n)
+        watch_ring_low++;
+      else if (watch_ring_low > 0)
+        watch_ring_high++;
+      number = watch_ring_low + watch_ring_high;
+      wrong = "";
+      if (watch_ring_low == 0)
+        watch_ring_flowing = ring_out_valid ? watch_ring_flowing + 1 : 0;
+      else if (number <= 2) begin
+        if (!ring_out_valid)
+          wrong = $sformatf("ring_out_valid low at e%0d, before the node is in reset", number);
+      end
+      else if (watch_ring_high <= 2) begin
+        watch_ring_in_reset++;
+        if (ring_out_valid)
+          wrong = $sformatf("ring_out_valid high at e%0d%s, so a message was sent", number,
+                            number == 3 ? string'(", the first edge of the ring reset") : string'(" of the ring reset"));
+      end
+      if (wrong != "") begin
+        watch_ring_wrong++;
+        if (watch_ring_fault == "")
+          watch_ring_fault = wrong;
+      end
+    end
+  end
+
+  // descriptors spread over the flow and dedup banks in turn, so that no bank queue holds back desc_ready
+  task automatic send_spread(input int count);
+    bit [103:0] key;
+    for (int i = 0; i < count; i++) begin
+      key = stim.key_at(i % FLOW_BANKS, -1, 600);
+      send(stim.make_desc(key, stim.pick_rule(), 4'($urandom), stim.signature_for_slot(key, 256 * (i % 4) + $urandom_range(255)),
+                          2'($urandom)));
+    end
+  endtask
+
+  task automatic core_edge_phase(input int phase, input real offset, inout int failed);
+    string what;
+    watch_core_low = 0;
+    watch_core_high = 0;
+    watch_core_flowing = 0;
+    watch_core_in_reset = 0;
+    watch_core_wrong = 0;
+    watch_core_fault = "";
+
+    // a descriptor in and a decision out in each of 16 edges, then the fall
+    send_spread(160);
+    watch_core = 1;
+    do
+      @(posedge clk);
+    while (watch_core_flowing < 16);
+    #(offset);
+    rst_n = 0;
+    while (watch_core_low < 12)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    while (watch_core_high < 4)
+      @(posedge clk);
+    watch_core = 0;
+    desc_queue.delete();
+
+    what = $sformatf("core phase %0d, rst_n fell %0d ps after a clk edge", phase + 1, int'(offset * 1000.0));
+    if (watch_core_wrong == 0)
+      $display("reset_edge %s: accepted and decided at e1 and e2, desc_ready and dec_valid low from e3 to e%0d", what,
+               2 + watch_core_in_reset);
+    else begin
+      $display("BENCH FAIL reset_edge %s: %s (%0d of %0d edges wrong)", what, watch_core_fault, watch_core_wrong,
+               watch_core_low + watch_core_high);
+      failed++;
+    end
+
+    // the clear, then the copy-map rows and the enable again
+    wait_core_clear();
+    write_map_rows(4);
+    enable_and_start();
+  endtask
+
+  task automatic ring_edge_phase(input int phase, input real offset, inout int failed);
+    string what;
+    watch_ring_low = 0;
+    watch_ring_high = 0;
+    watch_ring_flowing = 0;
+    watch_ring_in_reset = 0;
+    watch_ring_wrong = 0;
+    watch_ring_fault = "";
+
+    watch_ring = 1;
+    do
+      @(posedge ring_clk);
+    while (watch_ring_flowing < 4);
+    #(offset);
+    ring_rst_n = 0;
+    while (watch_ring_low < 6)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    while (watch_ring_high < 3)
+      @(posedge ring_clk);
+    watch_ring = 0;
+
+    what = $sformatf("ring phase %0d, ring_rst_n fell %0d ps after a ring_clk edge", phase + 1, int'(offset * 1000.0));
+    if (watch_ring_wrong == 0)
+      $display("reset_edge %s: ring_out_valid high at e1 and e2, low from e3 to e%0d", what, 2 + watch_ring_in_reset);
+    else begin
+      $display("BENCH FAIL reset_edge %s: %s (%0d of %0d edges wrong)", what, watch_ring_fault, watch_ring_wrong,
+               watch_ring_low + watch_ring_high);
+      failed++;
+    end
+  endtask
+
+  task automatic test_reset_edge();
+    int core_failed;
+    int ring_failed;
+    watchdog_cycles = 40000;
+    pt_permille = 500;
+    background_permille = 200;
+    bring_up(1023, 0, 2047, 1024, 4);
+
+    core_failed = 0;
+    foreach (core_falls[phase])
+      core_edge_phase(phase, core_falls[phase] * period_ns, core_failed);
+
+    // every ring slot in use, beside descriptor traffic
+    background_permille = 1000;
+    send_spread(2000);
+    ring_failed = 0;
+    foreach (ring_falls[phase])
+      ring_edge_phase(phase, ring_falls[phase], ring_failed);
+    background_permille = 200;
+
+    final_checks();
+
+    // fail() returns, and $finish ends the run only after this time step, so wait here rather than go on to BENCH PASS
+    if (core_failed > 0 || ring_failed > 0) begin
+      fail($sformatf("reset_edge: %0d of %0d core resets and %0d of %0d ring resets failed", core_failed,
+                     $size(core_falls), ring_failed, $size(ring_falls)));
+      forever @(posedge clk);
+    end
+  endtask
+
   task automatic test_ring();
     bit [31:0] value;
     bit [9:0] unlisted [7] = '{10'h107, 10'h10E, 10'h10F, 10'h180, 10'h1FF, 10'h200, 10'h3FF};
@@ -3408,6 +3640,8 @@ module frs_tb;
     master_first_edge = 2;
     decoy_armed = 0;
     decoy_message = 0;
+    watch_core = 0;
+    watch_ring = 0;
     stim = new();
 
     slice_id = test_name == "ring" ? 3'd2 : 3'd5;
@@ -3433,6 +3667,7 @@ module frs_tb;
       "flush": test_flush();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "reset_edge": test_reset_edge();
       "ring": test_ring();
       "tcp": begin
         test_tcp();
