@@ -47,7 +47,6 @@
       "+test=flush",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=reset_edge",
       "+test=ring",
       "+test=tcp"
     ]

@@ -2394,7 +2394,7 @@ module frs_tb;
   task automatic test_reset_edge();
     int core_failed;
     int ring_failed;
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     pt_permille = 500;
     background_permille = 200;
     bring_up(1023, 0, 2047, 1024, 4);
@@ -3665,7 +3665,15 @@ module frs_tb;
       "ageing": test_ageing();
       "dedup": test_dedup();
       "flush": test_flush();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        wait_cycles(20);
+        #0.4;
+        rst_n = 0;
+        ring_rst_n = 0;
+        wait_cycles(20);
+        test_reset_edge();
+      end
       "ring_reset": test_ring_reset();
       "reset_edge": test_reset_edge();
       "ring": test_ring();
