@@ -192,7 +192,9 @@ released specification and the flow bank's RTL.
      - high
      - The RTL, model and bench changes are a patch in ``eco/`` applied to a
        copy, with their own design file and sign-off configuration.
-     - CI runs the function checks of both configurations
+     - CI ran the function checks of both configurations up to commit
+       fe548a9. Release 1.3 then took the change into the released RTL, model
+       and bench with a new layout, so one configuration remains.
    * - E3
      - Nothing ties a rebuilt release 1.2 database to the one handed off. A
        part resumed on another machine, thread count or tool build can place
@@ -203,8 +205,8 @@ released specification and the flow bank's RTL.
        stamps, and each part of a release build records its host, threads and
        tool versions.
      - ``flow/digest.py``, which fails on a database with one cell moved
-       (CI); ``make eco1-change`` checks release 1.2's final database against
-       the committed digest before it maps the change
+       (CI); at fe548a9, ``make eco1-change`` checked release 1.2's final
+       database against the committed digest before it mapped the change
    * - E4
      - The equivalence proof fails late if the cone carried in the layout is
        shorter than the patch's terms, and ``equiv`` needs a synthesized
@@ -218,7 +220,8 @@ released specification and the flow bank's RTL.
        (equiv first failed on 17 forward-decision registers, which showed that
        synthesis forms the merged valid bit twice; the mapper now splices every
        gate that forms it), and CI's ``equiv`` on the mapping of its own
-       placement. The routed database's runs are still to come.
+       placement, up to fe548a9. The metal-only change was not routed, since
+       release 1.3 lays the change out in its base layers.
    * - E5
      - The closing cone is larger than the one-gate change that the spare
        reach was derived for, and it sits in the read-modify-write loop,
