@@ -1,17 +1,86 @@
-release-1.3: the closing-flow change in metal only
-==================================================
+release-1.3: the closing-flow rule and the reset gating in a new layout
+=======================================================================
 
-Release 1.3 frees the way of a closed TCP flow (interface specification,
-"Closing flows"). The RTL, model and bench changes are patches in ``eco/``
-that ``make eco1`` applies to copies, so that the released sources still build
-and test release 1.2 (``runs/closing-bench.rst`` has the bench). The layout
-change is made in metal on release 1.2's final database, on the compare-stage
-spare groups that release 1.2 placed for it. This record is not finished:
-the routed change has not been judged and the release verdict has not been
-taken.
+Release 1.3 is release 1.2's design with two changes in the RTL, laid out
+together in a new run of the flow from synthesis:
+
+* A lookup that closes a TCP flow frees its way (interface specification,
+  "Closing flows"), c142248. The RTL, model and bench changes are the
+  patches ``eco/closing_rtl.patch``, ``closing_model.patch`` and
+  ``closing_bench.patch`` applied as they stood (``runs/closing-bench.rst``
+  has the bench).
+* ``desc_ready``, ``dec_valid`` and ``ring_out_valid`` are gated by their
+  domain's synchronized reset as well as cleared by it (f1dc41e), so no
+  descriptor is accepted, no decision offered and no ring message sent at
+  the first edge at which the domain is in reset (interface specification,
+  "Resets").
+
+@@STATUS@@
+
+Why a new layout
+----------------
+
+The closing-flow rule was first made as a metal-only change on release 1.2's
+final database (below, up to commit fe548a9). Its mapping onto 191 spares
+passed ``equiv``, ``rtl`` and ``frozen`` on the placed database, but the
+detailed route of its 389 changed nets loaded the whole block (43.9 GB on 8
+threads) and its first pass took 39 min and left 2,994 faults. The reset
+repair then needed three more gates on port paths. A new run lays both out in
+the base layers in about the time of one routing of the ECO, with the same
+flow, floorplan, pins and spare groups, so that is what release 1.3 is. The
+scripts and patches of the metal-only change stay in ``eco/``, outside the
+build and CI; they run at fe548a9.
+
+Reset repair
+------------
+
+Before the repair a port register was cleared by the edge that began its
+domain's reset, so at that edge (e3 for a pin that falls between e0 and e1)
+it still showed its old value: under full-rate traffic a descriptor was
+accepted and a decision transferred by a core in reset, and a ring message
+left a node in reset. The fix gates each of the three ports with the
+synchronizer's output, which is low from e2, and keeps the domain's reset
+timing as specified. A third synchronizer stage for the rest of the domain
+would have moved the first edge in reset to e4 without changing which
+descriptors the sender sees accepted, so it was not taken.
+
+The bench's ``core_reset`` run now ends with ``reset_edge``: under full-rate
+descriptor traffic ``rst_n`` falls at 10 phases of a ``clk`` cycle (2, 125,
+250, 375, 497, 503, 625, 750, 875 and 998 ps after an edge), and under a full
+ring ``ring_rst_n`` at 10 phases of a ``ring_clk`` cycle. Each fall must see
+traffic at e1 and e2 and the port low from e3 until the domain leaves reset.
+Results of ``signoff run --only design,bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``core_reset``
+   * - c142248, before the repair
+     - FAIL at every fall: "desc_ready and dec_valid high at e3, the first
+       edge of the core reset, so a descriptor was accepted and a decision
+       transferred" (10 of 10), "ring_out_valid high at e3" (10 of 10)
+   * - f1dc41e and later
+     - PASS, every run of the bench passing (12 of 12)
+   * - mutants of f1dc41e without one of the three gates (Verilator, the
+       ``reset_edge`` cases only)
+     - FAIL at 10 of 10 falls of the mutant's own domain and none of the
+       other's, for each of the three
+
+@@BUILD@@
+
+The metal-only attempt, up to fe548a9
+-------------------------------------
+
+Up to fe548a9 the patches were applied by ``make eco1`` to copies in
+``build/eco1``, so that the released sources still built release 1.2, with
+their own sign-off configuration (``signoff/frs_eco1.toml``), and the layout
+change was a scripted stage on release 1.2's final database, on the
+compare-stage spare groups placed for it. The make targets named below are
+those of ``eco/eco.mk`` at that commit.
 
 How the change is mapped
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco1-change`` runs four steps on release 1.2's final database:
 
@@ -87,7 +156,7 @@ extraction, and ``make signoff-eco1`` judges the change as ``make signoff``
 judges release 1.2.
 
 Trial on the placed database
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spares are in the layout from placement on, so the mapping was tried on
 the release build's placed database before routing ended (the change
@@ -121,7 +190,7 @@ the same name was already created"). That is fixed in f91c9eb (the net is
 release 1.2 is built again from placement on.
 
 On release 1.2's final database
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 was signed off first (``runs/release-1.2.rst``, tag ``frs-1.2``).
 ``make eco1-change`` then ran in the same clone and build folder, on its
@@ -154,11 +223,11 @@ final database:
      place or type.
 
 4. So ``make eco1-final``, ``make eco1-timing`` and signoff's ``equiv``,
-   ``rtl`` and ``frozen`` on the routed change have not run; the verdicts
-   above are the placed database's.
+   ``rtl`` and ``frozen`` on the routed change never ran; the verdicts above
+   are the placed database's.
 
 Timing of the mapping, estimated before routing
------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mapping was judged on the release build's global-route database with
 placement parasitics at SS (OpenSTA, a working script outside the
@@ -172,5 +241,5 @@ the closing term at 1,020 to 1,060 ps, so the change moved the term to the
 bits' early gate inputs and shortened the cone after the late signals. With
 the mapping above, the worst slack through any used spare was 29.9 ps (bank
 2, way 1, whose closing term is late), and the block's worst setup (6.9 ps at
-that stage, before the ECO's repair) did not move. The routed figure comes
-from ``make eco1-timing`` and signoff.
+that stage, before the ECO's repair) did not move. The change was never
+routed, so there is no routed figure.

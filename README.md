@@ -192,7 +192,7 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 
 | Command | What it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the same for release 1.3's patched copy, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan, supply, spare and name check and its runs on three bad inputs, the layout digest on a moved cell, release 1.3 mapped on the placed database with signoff's `equiv` on it, the mapping check on a re-tied spare, and the project's own sign-off scripts on their bad inputs |
+| `bash tests/ci.sh` | the test command: signoff lock, design, bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan, supply, spare and name check and its runs on three bad inputs, the layout digest on a moved cell, and the project's own sign-off scripts on their bad inputs |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow to that stage; each stage's database under `build/frs/STAGE/`, redone only when its inputs' content changes |
 | `make signoff` | every stage, the hand-off views and their read-back, `signoff run signoff/frs.toml`, the IR map and the project's own checks; with `RELEASE=1` the sign-off step takes the release verdict (`--release`) |
 | `make views` | hand-off views of the final database in `build/frs/views/` |
@@ -204,10 +204,6 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 | `make spares` | every spare cell of the final database by group, type and location, in `build/frs/final/spares.csv`, and each compare-stage group's detour to its merged bits |
 | `make merge-slack` | setup slack at SS into each flow bank's write-data gates of the merged valid and state bits, on the hand-off views |
 | `make digest`, `make digest-check DIGEST=FILE` | write the final database's layout digest, or check the database against one |
-| `make eco1`, `make eco1-synth` | release 1.3's patched copy of the RTL and bench in `build/eco1`, and its synthesis |
-| `make eco1-change`, `make eco1-final` | release 1.3's metal-only change on release 1.2's final database (digest check, mapping, routing of the touched nets, mapping check) in `build/eco1/frs/change/`, and the flow's finishing steps and GDS on it in `build/eco1/frs/final/` |
-| `make eco1-timing` | slack through every used spare, setup at SS and hold at FF, on the changed layout's extraction |
-| `make signoff-eco1` | release 1.3 judged as `make signoff` judges release 1.2: views, read-back, `signoff run signoff/frs_eco1.toml`, IR map and own checks on the changed layout |
 | `make model` | the Murphi models of the ring handshake and the flow bank pipeline |
 
 ## Contents
@@ -223,4 +219,4 @@ stamps, so a run stopped after detailed routing goes on from its ECO stage.
 | `signoff/` | signoff configuration, locked limits, bump feed points and open items |
 | `runs/` | run table and records |
 | `tests/` | floorplan check, own sign-off scripts, their cases and the CI script |
-| `eco/` | release 1.3's patches to the RTL, reference model and bench, the mapping, routing, check and timing scripts of its metal-only change, and their make fragment |
+| `eco/` | patches, scripts and make fragment of the closing-flow rule as a metal-only change on release 1.2's final database, outside the build and CI; they run at commit fe548a9 |
