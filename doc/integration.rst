@@ -675,15 +675,15 @@ tie nets are ``dont_touch``. ``make spares`` lists every spare cell of the
 final database with its group, type and location in
 ``build/frs/final/spares.csv``.
 
-.. list-table:: Spare groups by unit region (release 1.2's final database, ``make spares``)
+.. list-table:: Spare groups by unit region (release 1.3's final database, ``make spares``)
    :header-rows: 1
 
    * - Region
      - Groups
      - Cells
    * - flow banks (``flow_bank0`` to ``flow_bank5``)
-     - 57
-     - 855
+     - 55
+     - 825
    * - flow bank compare stages (``flow_bank0_way0`` to ``flow_bank5_way1``)
      - 12
      - 252
@@ -691,37 +691,34 @@ final database with its group, type and location in
      - 19
      - 285
    * - merge
-     - 12
-     - 180
+     - 13
+     - 195
    * - pass-through
-     - 7
-     - 105
+     - 8
+     - 120
    * - ingress
      - 2
      - 30
+   * - dispatch
+     - 1
+     - 15
    * - ring registers (``regs``)
      - 2
      - 30
    * - total
-     - 111
-     - 1,737
+     - 112
+     - 1,752
 
-A group is named after the unit that owns most registers around it, so the
-dispatch's registers, which lie among the flow banks and the merge, are
-served by those groups. Every register of the flow banks, dedup banks,
-dispatch, merge and ring registers has a group within 25 um of Manhattan
-distance, the farthest at 20.4 um on release 1.2's final database (20.5 um
-after placement). Release 1.2 is signed off with these groups: on its final
-database every spare is in place (none removed or resized, none moved more
-than 2.05 um since placement), tied and on the supplies. Each general group
-holds one of each of its 15 cells, and each compare-stage group its 21, so by
-region the final database has 57, 19, 12, 7, 2 and 2 of each general cell in
-the flow banks, dedup banks, merge, pass-through, ingress and ring registers
-(``SDFHx1`` included: 99 spare flops in all), and the compare stages 24
-``INVx1``, 24 ``NAND2x1``, 12 ``NOR2x1``, 12 ``NAND3x1``, 24 ``NOR3x1``, 24
-``AOI21x1``, 24 ``AO21x1``, 36 ``AND2x2``, 36 ``OR2x2``, 12 ``AO22x1``, 12
-``BUFx2`` and 12 ``TIELOx1``. Release 1.3 uses some of them (its record lists
-which).
+A group is named after the unit that owns most registers around it. Every
+register of the flow banks, dedup banks, dispatch, merge and ring registers
+has a group within 25 um of Manhattan distance, the farthest at 20.4 um on
+release 1.3's final database. On that database every spare is in place, tied
+and on the supplies, and none is used. Each general group holds one of each
+of its 15 cells, and each compare-stage group its 21, so the final database
+has 100 of each general cell (``SDFHx1`` included: 100 spare flops), and the
+compare stages 24 ``INVx1``, 24 ``NAND2x1``, 12 ``NOR2x1``, 12 ``NAND3x1``,
+24 ``NOR3x1``, 24 ``AOI21x1``, 24 ``AO21x1``, 36 ``AND2x2``, 36 ``OR2x2``, 12
+``AO22x1``, 12 ``BUFx2`` and 12 ``TIELOx1``.
 
 A metal-only change keeps the base layers: wells, active, gate, the local
 interconnect and V0, and the threshold and select implants. It may change M1
@@ -741,33 +738,27 @@ A spare flop used as a new register is joined as follows:
    R's ``SI``. ``SDFHx1`` has only ``QN``, so the chain gains one inversion,
    and the chain list and the shift patterns of that chain change with it.
 
-Release 1.3: the closing-flow change in metal
----------------------------------------------
+Release 1.3
+-----------
 
-Release 1.3 changes the function of each flow bank's compare stage (interface
-specification, "Closing flows") in metal only, on release 1.2's final
-database (``runs/release-1.3.rst``). Its cells are spare cells of the
-compare-stage groups and of general groups nearby. For a top that
-integrates release 1.2, the change is seen in the views as follows:
+Release 1.3 is a new layout of the block, built from synthesis with the same
+floorplan, pin placement and flow as release 1.2 (``runs/release-1.3.rst``).
+It adds the closing-flow rule (interface specification, "Closing flows") and
+gates ``desc_ready``, ``dec_valid`` and ``ring_out_valid`` with the
+synchronized reset of their domain (interface specification, "Resets"). For a
+top that integrates release 1.2, the views change as follows:
 
-* GDS: changes on M1 to M7 and V1 to V7 (the routes of the touched nets and
-  the cut tie connections). The base layers, the fill, the M8 and M9 grid,
-  the M6 and M7 straps and the pin shapes stay; signoff's ``frozen`` check
-  holds base layers, pins, pin order, outline and the M8, M9 and V8 layers to
-  release 1.2's database.
-* Netlist: changes. The used spare cells are connected, and each moved pin of
-  another cell is on a spare's output. No instance is added, removed or
-  resized, so instance names are kept.
-* SPEF: changes on the touched nets only.
-* Liberty models: may change only where a port's timing passes through the
-  touched logic. The change lies between registers inside the flow banks, so
-  the port arcs are expected to stay; the release's read-back compares the
-  models with the netlist again.
-* LEF abstract and pin order: unchanged, since pins and outline are held by
-  ``frozen``.
-
-The figures of the change (spares used by region, nets rerouted, timing
-against release 1.2) are in ``runs/release-1.3.rst``.
+* GDS, netlist and SPEF: new. Cells, instance names and wiring all differ from
+  release 1.2.
+* Liberty models: new. The three gated ports now pass one gate after their
+  register, beside the reset synchronizer's second flop, so their
+  clock-to-output arcs change. Every other port keeps the same register
+  structure.
+* LEF abstract: the pins and the outline are placed by the same script and
+  are unchanged, and the obstructions are written again from the new layout.
+  Pin order is unchanged.
+* Spare cells: 112 groups and 1,752 cells, placed by the same rules, all
+  unused (below).
 
 Known limits
 ------------

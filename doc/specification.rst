@@ -847,10 +847,9 @@ above, one gate and a detour of d um cost 28 + 1.99 d + 0.0056 d^2 ps. The
 figure must come from a final database, because the estimate at global route
 runs about 60 ps under it.
 
-In run release-1.2, placement gave 111 groups (12 of them at the compare
-stages) and 1,737 cells. The detour through each compare-stage group was 11.0 um
-at most, except for one state bit of bank 2, way 1 (84.7 um), whose short leg
-lies away from the rest of its way and which a general group serves instead.
+In run release-1.3, placement gave 112 groups (12 of them at the compare
+stages) and 1,752 cells. On its final database the detour through each
+compare-stage group is 9.8 um at most (``make spares``).
 
 The spare flops have their clock tied like their other inputs and are on no
 scan chain. A flop on the tree would load its leaf and enter the skew and

@@ -209,3 +209,12 @@ give the tool lines, the diagnosis and the change that followed.
      - -
      - -
      - -
+   * - ``release-1.3``, new layout
+     - 410ec1d, c142248's closing-flow rule and f1dc41e's reset gating; ``make final``, then ``make signoff RELEASE=1`` in the checkout's build folder
+     - SIGNOFF FAIL with ``--release``, 29 passed, only ``clocks`` failing (one clock pin at 60.128 ps at TT against 60 ps); views read back, every project check passing
+     - +18.9
+     - +15.2
+     - +5.3 (FF)
+     - 0 on every layer
+     - 0 (signoff)
+     - 15,886

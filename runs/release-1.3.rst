@@ -15,7 +15,11 @@ together in a new run of the flow from synthesis:
   the first edge at which the domain is in reset (interface specification,
   "Resets").
 
-@@STATUS@@
+The build ran ``make final`` and then ``make signoff RELEASE=1`` at 410ec1d,
+from synthesis on, in the checkout's own build folder. Signoff passed every
+check but one: a clock pin slew of 60.128 ps at TT against 60 ps on one
+register, so release 1.3 is not signed off and not tagged. The views'
+read-back and every project check passed.
 
 Why a new layout
 ----------------
@@ -67,7 +71,132 @@ Results of ``signoff run --only design,bench``:
      - FAIL at 10 of 10 falls of the mutant's own domain and none of the
        other's, for each of the three
 
-@@BUILD@@
+The build
+---------
+
+On a 15-core machine with 48,330 MB and no swap, OpenROAD 26Q2, Yosys
+0.69+post, signoff 1.6d, at the default thread counts (8, and 14 for detailed
+routing). Only ``make final`` ran while the router worked, since the router
+needs nearly all the memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan
+     - 4 min, 3 min
+     - 31,953 um2 after synthesis
+   * - placement
+     - 12 min
+     - 112 spare groups (12 at the compare stages), 1,752 cells
+   * - clock tree and repair
+     - 14 min
+     - setup -26.3 ps, hold +9.7 ps (flow's report; release 1.2: -54.8 and
+       +7.1 ps)
+   * - global route and repair
+     - 26 min
+     - overflow 0; 141 buffers for 254 slew faults, 456 hold buffers;
+       worst setup -14.6 ps on a clock gate's SE pin with ``scan_en`` free,
+       hold +10.0 ps
+   * - detailed route, 14 threads
+     - 2 h 49 min (routing 2 h 41 min, 35 h 17 min of CPU)
+     - 0 violations after 7 passes: 30,486, 3,580, 2,453, then 6, 6 and 0
+       (release 1.2: 30,610, 3,562, 2,332, 74, 1, 1, 0); router peak
+       44,201 MB
+   * - ECO
+     - 7 min with extraction
+     - functional setup -4.8 -> +18.9 ps with 213 cells to SLVT (6,752 SLVT
+       cells after it), hold +3.4 -> +5.1 ps with 6 cells one threshold up;
+       setup with ``scan_en`` free +7.5 ps
+   * - final
+     - 10 min
+     - GDS and netlist at 20:46, ``runs/release-1.3.digest`` (268,667
+       instances)
+   * - ``make signoff RELEASE=1``
+     - 1 h 33 min
+     - views, read-back, signoff (48 min), IR map, project checks
+
+The router's passes ran about 2.2 times as long as release 1.2's part 2 on
+another machine of this kind, pass for pass, with almost the same counts.
+
+Verdicts
+~~~~~~~~
+
+* ``views-read``: PASS. The models agree with the block within 3.0 ps at
+  every port group at SS, TT and FF (``desc_ready`` setup -1.57 ps, the
+  largest difference at SS).
+* signoff with ``--release``: ``SIGNOFF FAIL frs (not signed off): 29
+  passed; failed: clocks; not applicable: frozen, antenna, levels, faults``.
+  The one failure is the clock pin slew at TT::
+
+     fail slew/func/TT: 60.128 ps (at most 60), u_ingress.input_data[8]$_DFF_P_/CLK; 1 of 23540 pins over
+     fail slew/shift/TT: 60.128 ps (at most 60), u_ingress.input_data[8]$_DFF_P_/CLK; 1 of 23540 pins over
+
+  The same register is the latest clock arrival at SS (455.5 ps, ``make
+  targets``), at the end of the ingress branch. ``record`` passed (17 of 17,
+  980 excepted endpoints, as recorded), and so did ``equiv``, ``rtl``,
+  ``gatesim`` (24 of 24), ``mutants`` (100% and 95%, one control survivor in
+  ``copy_map_clear``) and ``drc`` (0 judged violations).
+* Project checks: scan shift on all 16 chains, the four-state reset check on
+  the final and synthesized netlists (``desc_ready``, ``dec_valid`` and
+  ``ring_out_valid`` known and low after reset), targets, the floorplan and
+  spare check (112 groups, 1,752 cells in place, the farthest moved 2.11 um,
+  every register within 20.4 um of a group), and every check's bad case:
+  PASS.
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.2
+   * - functional setup at SS
+     - +18.9 ps
+     - +23.8 ps
+   * - hold at SS, TT, FF
+     - +15.2, +10.3, +5.3 ps
+     - +19.3, +9.8, +6.1 ps
+   * - shift setup at SS
+     - +760.2 ps
+     - +791.8 ps
+   * - clock skew at SS (``make targets``)
+     - 67.8 ps
+     - 64.2 ps
+   * - port registers from the mean, SS, TT, FF
+     - 26.5, 24.9, 27.3 ps
+     - 29.3, 31.9, 33.8 ps
+   * - clock pin slew at TT
+     - 60.128 ps (**over**)
+     - 51.9 ps
+   * - worst slew at SS and FF
+     - 289.8 and 284.4 ps (``_084028_/A``)
+     - 296.7 and 300.7 ps
+   * - power at TT, virus run
+     - 54.69 mW
+     - 54.71 mW
+   * - IR drop, VDD and VSS
+     - 0.87% (6.07 mV), 1.08% (7.59 mV)
+     - 1.05%, 0.83%
+   * - placed cells, cell area, wire length
+     - 98,216, 15,886 um2, 875,145 um
+     - 97,948, 15,833 um2, 870,240 um
+
+Open
+~~~~
+
+* The clock pin slew at TT above. The register is also the latest clock
+  arrival at SS; its leaf net and driver have not been read yet. A threshold
+  swap of the driver would keep the routing, and is the first thing to try as
+  a scripted ECO on the routed database. The row stands in
+  ``signoff/pending``.
+* The setup margin of 18.9 ps is 4.9 ps under release 1.2's, and the clock
+  skew 3.6 ps over it. Neither is a limit.
+
 
 The metal-only attempt, up to fe548a9
 -------------------------------------

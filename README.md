@@ -10,74 +10,67 @@ own 100 MHz clock reaches the registers. The block `frs` is implemented flat in
 ASAP7 for 1.0 GHz at the slow corner, with 11 SRAM macros (six flow banks, four
 dedup banks and the copy-map).
 
-**Release 1.2 is signed off.** It is commit 8247508, tagged `frs-1.2`: the
+**Release 1.3 is built but not signed off.** It is release
+1.2's design with two changes in the RTL, laid out together in a new run of
+the flow from synthesis. A lookup that closes a TCP flow frees its way
+(interface specification, "Closing flows"), and `desc_ready`, `dec_valid`
+and `ring_out_valid` are gated by their domain's synchronized reset, so that
+no descriptor is accepted, no decision offered and no ring message sent at
+the first edge at which the domain is in reset (interface specification,
+"Resets"). `make final` and then `make signoff RELEASE=1` ran at commit
+410ec1d in this checkout's build folder, from synthesis on. Every check of
+signoff passed but one (`SIGNOFF FAIL frs: 29 passed; failed: clocks`): one
+clock pin, `u_ingress.input_data[8]$_DFF_P_/CLK`, has a slew of 60.128 ps at
+TT against 60 ps, in both modes. It stands in `signoff/pending`. The views'
+read-back and every project check passed (`runs/release-1.3.rst`). The
+layout is not tagged.
+
+The closing-flow rule was first made as a metal-only change on release 1.2's
+final database. Its mapping onto spare cells passed `equiv`, `rtl` and
+`frozen` on the placed database, but its routing on the final database did not
+finish (`runs/release-1.3.rst`). Its patches, scripts and make fragment stay
+in `eco/`, outside the build and CI, and run at commit fe548a9.
+
+Release 1.2 (commit 8247508, tag `frs-1.2`, `runs/release-1.2.rst`) is the
 spare-cell layout (111 groups of spare cells for metal-only changes, a group
-at each way of every flow bank's compare stage sized for the closing-flow
-change) and the shift mode's hold check of `scan_en` into chain 15. It was
-built by `make final` and then `make signoff RELEASE=1` in a clean clone with
-an empty build folder and `HOME`. `make signoff RELEASE=1` ended with status
-0: `SIGNOFF PASS frs: 30 passed` with `--release`, `lock` and `record` among
-them, and every project check passed (`runs/release-1.2.rst`). The final
-database equals the digest of the first build of the same layout, made on
-another machine (`runs/release-1.2.digest`). One margin that the release asked
-for beyond the limits is missed: the worst slew is 296.7 ps at SS against
-290 ps (limit 320 ps), on one 122-load net.
+at each way of every flow bank's compare stage) with the shift mode's hold
+check of `scan_en` into chain 15. It was signed off the same way, with
+`SIGNOFF PASS frs: 30 passed` with `--release`, its final database equal to
+the committed digest `runs/release-1.2.digest`; its worst slew of 296.7 ps
+at SS missed the release's own 290 ps margin (limit 320 ps). Release 1.1
+(commit 5b631b4, tag `frs-1.1`, `runs/release-1.1.rst`) was signed off the
+same way. Release 1.0 (commit cdd2828, tag `frs-1.0`, run `route-6`) was not
+signed off (`runs/release-1.0.rst`).
 
-Release 1.1 (commit 5b631b4, tag `frs-1.1`, `runs/release-1.1.rst`) was
-signed off the same way, with `SIGNOFF PASS frs: 30 passed`. Release 1.0
-(commit cdd2828, tag `frs-1.0`, run `route-6`) was not signed off
-(`runs/release-1.0.rst`). The first build of release 1.2 (b45b80d) reached its
-final database, but each spare group's tie net had the name of its tie cell,
-which Yosys refuses, so signoff's `equiv` and `rtl` could not have read it;
-the tie nets are `NAME_lo` from f91c9eb, and the floorplan check fails on a
-net named like a cell.
-
-Release 1.3 (a closed TCP flow frees its way, interface specification
-"Closing flows") is written as patches on release 1.2 in `eco/`, which `make
-eco1` applies to a copy in `build/eco1`, with its own sign-off configuration
-`signoff/frs_eco1.toml`. Its layout change is a scripted stage on release
-1.2's final database (`make eco1-change`): a digest check, a mapper that finds
-the change's inputs by function and maps the cone onto the spares, the
-connections and the routing of the touched nets, and a check that only spares
-were used, each with its inputs untied and driven. Mapped on release 1.2's
-placed database it used 182 spares, and signoff's `equiv`, `rtl` and
-`frozen` passed on it. On release 1.2's final database the digest check
-passed and the mapping uses 191 spares, but the routing of the 389 changed
-nets did not finish in this session: the detailed router loads the whole
-block (about 44 GB on 8 threads), and its first pass took 39 min and left
-2,994 faults (`runs/release-1.3.rst`). CI runs the function checks of
-both configurations, the mapping on its own placed database with `equiv`, and
-the mapping check's failing case.
-
-| Final layout, release 1.2, spare groups outlined | Static IR drop, release 1.2 |
+| Final layout, release 1.3, spare groups outlined | Static IR drop, release 1.3 |
 |---|---|
-| ![Macros, placed cells, pass-through columns, pins and the 111 spare groups of release 1.2's final database, without wires, vias and fill](runs/release-1.2.png) | ![IR drop map of release 1.2 at the power-virus power](runs/release-1.2-ir.png) |
+| ![Macros, placed cells, pass-through columns, pins and the 112 spare groups of release 1.3's final database, without wires, vias and fill](runs/release-1.3.png) | ![IR drop map of release 1.3 at the power-virus power](runs/release-1.3-ir.png) |
 
 The layout picture is drawn by `make picture STAGE=final` without wires, vias
-and fill cells, so that the supply straps do not cover the placement. From
-3335990 it also outlines each spare group in magenta.
+and fill cells, so that the supply straps do not cover the placement, and
+outlines each spare group in magenta.
 
 ## Targets and results
 
-Every figure comes from release 1.2's release build, on the final database
-with extracted parasitics (`runs/release-1.2.rst`); release 1.1's is beside
-it (`runs/release-1.1.rst`).
+Every figure of release 1.3 comes from its `make signoff RELEASE=1` at
+410ec1d, on the final database with extracted parasitics
+(`runs/release-1.3.rst`); release 1.2's is beside it (`runs/release-1.2.rst`).
 
-| Target | Specification | Release 1.2 | Release 1.1 |
+| Target | Specification | Release 1.3 | Release 1.2 |
 |---|---|---|---|
-| sustained rate | 1,000 descriptors per 1,000 cycles | 1,000 (signoff bench) | 1,000 |
+| sustained rate | one descriptor per cycle, uniform keys, `dec_ready` high, ageing on | 1,000 per 1,000 cycles (signoff bench, `workload`) | 1,000 |
 | latency without contention | at most 14 cycles | 13 (signoff bench) | 13 |
-| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +23.8 ps (func), +791.8 ps (shift) | +20.5, +785.1 ps |
-| hold at SS, TT and FF | 8 ps uncertainty | +19.3 ps at SS, +9.8 ps at TT, +6.1 ps at FF (both modes) | +17.0, +10.3, +5.9 ps |
-| clock skew | 80 ps | 64.2 ps over 23,404 registers (`make targets`) | 61.3 ps |
-| port registers near the mean clock | 50 ps (signoff) | 29.3 ps at SS (31.9 ps TT, 33.8 ps FF), 0 of 1,776 over | 25.1, 29.5, 32.1 ps |
-| clock pin slew at TT | 60 ps (signoff, ASAP7) | 51.9 ps | 53.2 ps |
-| slew | 320 ps (library) | 0 pins over, worst 296.7 ps at SS (300.7 ps at FF) | 277.1, 276.0 ps |
-| SLVT share | at most 32% of cells | 4.3% (`make targets`), 8,471 cells | 4.6%, 8,863 cells |
-| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 55.6% routed | same, 55.3% routed |
-| placed instances | about 50,000 planned, 100,000 ceiling | 97,948 with six flow banks, 1,737 of them spares | 96,261 |
-| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | 1.05% (7.37 mV) VDD, 0.83% (5.84 mV) VSS, estimate for the SRAM share | 1.08%, 0.84% |
-| power at TT on the virus run | none | 54.71 mW, 21.29 mW of it in the SRAMs (estimate) | 54.75 mW |
+| setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +18.9 ps (func), +760.2 ps (shift) | +23.8, +791.8 ps |
+| hold at SS, TT and FF | 8 ps uncertainty | +15.2 ps at SS, +10.3 ps at TT, +5.3 ps at FF (both modes) | +19.3, +9.8, +6.1 ps |
+| clock skew | 80 ps | 67.8 ps over 23,404 registers (`make targets`) | 64.2 ps |
+| port registers near the mean clock | 50 ps (signoff) | 26.5 ps at SS (24.9 ps TT, 27.3 ps FF), 0 of 1,777 over | 29.3, 31.9, 33.8 ps |
+| clock pin slew at TT | 60 ps (signoff, ASAP7) | **60.128 ps, 1 of 23,540 pins over (open)** | 51.9 ps |
+| slew | 320 ps (library) | 0 pins over, worst 289.8 ps at SS (284.4 ps at FF) | 296.7, 300.7 ps |
+| SLVT share | at most 32% of cells | 3.4% (`make targets`), 6,752 cells after the ECO stage | 4.3%, 8,471 cells |
+| outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 55.7% routed | same, 55.6% routed |
+| placed instances | about 50,000 planned, 100,000 ceiling | 98,216 with six flow banks, 1,752 of them spares | 97,948 |
+| static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | 0.87% (6.07 mV) VDD, 1.08% (7.59 mV) VSS, estimate for the SRAM share | 1.05%, 0.83% |
+| power at TT on the virus run | none | 54.69 mW, 21.29 mW of it in the SRAMs (estimate) | 54.71 mW |
 | routing layers | signals M1 to M7, power M8 and M9 | met, 0 router violations, 0 DRC violations, LVS clean | met |
 | scan | 16 chains, shift at 100 MHz | all 16 chains shift intact on the final netlist (`make scan-sim`) | same |
 | line and branch coverage | 90% | 99.7% and 99.3% | same |
@@ -96,7 +89,9 @@ enable from a register. The outline that 52% starting utilization gives at
 about 3:2 is a die of 313.902 by 210.06 um (65,938 um2, 1.49:1, long side
 east-west), with the core 1.08 um inside it. `signoff/frs.toml` holds the
 outline as goals. Later RTL changes need a reason from a report, a review or a
-failing test.
+failing test. Release 1.3's two changes are c142248 (the closing-flow rule,
+with its bench cases in `runs/closing-bench.rst`) and f1dc41e (the reset
+gating, whose bench case in `core_reset` fails on the RTL before it).
 
 Release 1.2 is commit 8247508 (tag `frs-1.2`), release 1.1 commit 5b631b4
 (tag `frs-1.1`). The hand-off views are built
@@ -108,6 +103,14 @@ cdd2828 (tag `frs-1.0`); what release 1.1 closed of its open items is listed
 in `runs/release-1.0.rst`.
 
 ## Closed and open
+
+Open in release 1.3: the clock pin slew of 60.128 ps at TT on one register of
+the ingress, 0.128 ps over signoff's 60 ps (`signoff/pending`), so the
+release is not signed off and not tagged. A threshold swap of that leaf's
+driver would keep the routing and is the first thing to try; it has not run. Closed in release 1.3: the
+worst slew (289.8 ps at SS) is back under the 290 ps margin that release 1.2
+missed. Every other signoff check passed with `--release`, as did the views'
+read-back and every project check.
 
 Closed in release 1.2: every signoff check, in both modes at SS, TT and FF,
 with `--release`, and every project check, including the read-back of the
