@@ -15,8 +15,9 @@ together in a new run of the flow from synthesis:
   the first edge at which the domain is in reset (interface specification,
   "Resets").
 
-The build ran ``make final`` and then ``make signoff RELEASE=1`` at 410ec1d,
-from synthesis on, in the checkout's own build folder. Signoff passed every
+The build ran ``make final`` on f1dc41e's sources, from synthesis on, and
+then ``make signoff RELEASE=1`` at 410ec1d in the same build folder; no commit
+in between changes a stage input. Signoff passed every
 check but one: a clock pin slew of 60.128 ps at TT against 60 ps on one
 register, so release 1.3 is not signed off and not tagged. The views'
 read-back and every project check passed.

@@ -17,8 +17,9 @@ the flow from synthesis. A lookup that closes a TCP flow frees its way
 and `ring_out_valid` are gated by their domain's synchronized reset, so that
 no descriptor is accepted, no decision offered and no ring message sent at
 the first edge at which the domain is in reset (interface specification,
-"Resets"). `make final` and then `make signoff RELEASE=1` ran at commit
-410ec1d in this checkout's build folder, from synthesis on. Every check of
+"Resets"). `make final` ran on f1dc41e's sources, from synthesis on, and
+`make signoff RELEASE=1` at 410ec1d in the same build folder; no commit in
+between changes a stage input. Every check of
 signoff passed but one (`SIGNOFF FAIL frs: 29 passed; failed: clocks`): one
 clock pin, `u_ingress.input_data[8]$_DFF_P_/CLK`, has a slew of 60.128 ps at
 TT against 60 ps, in both modes. It stands in `signoff/pending`. The views'
