@@ -65,7 +65,7 @@ cts_inputs       = $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).sdc $(S
 route_inputs     = $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/global_route.tcl \
 	flow/frs/supplies.tcl
 eco_inputs       = $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/extract.tcl \
-	flow/frs/eco.tcl
+	flow/frs/eco.tcl flow/frs/clock_slew.tcl flow/views/load.tcl
 final_inputs     = $(BUILD)/eco/$(DESIGN).odb $(BUILD)/eco/$(DESIGN).sdc flow/frs/setup.tcl flow/frs/final.tcl
 
 # config.mk paragraphs are labelled by stage; each stage reads the common ones and its own
@@ -152,7 +152,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(subst NUM_CORES=$(THREADS),NUM_CORES=$(ROUTE_THREADS),$(ORFS)) $(ROUTE_REPAIR) do-route
 	$(call keep,5_route)
 
-# setup and hold repair on the extracted layout, with incremental routing of the touched nets
+# setup and hold repair on the extracted layout by threshold swaps, then the clock slew repair at TT
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	$(ORFS) vars > /dev/null
 	mkdir -p $(@D)/input
@@ -165,6 +165,11 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	  NUM_CORES=$(ROUTE_THREADS) OUTPUT_DB=$(BUILD_DIR)/eco/$(DESIGN).odb.new \
 	  openroad -no_init -exit -threads $(ROUTE_THREADS) flow/frs/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -40 $(@D)/eco.log; exit 1; }
+	env FRS_FLOW=$(ROOT)/flow NUM_CORES=$(THREADS) DATABASE=$@.new LIBERTY='$(strip $(call views_cells,TT))' \
+	  MACRO_LIBERTY_DIR=$(views_nldm) SPEF=$(BUILD_DIR)/eco/input/$(DESIGN).spef SDC=$(FRS_SDC) \
+	  OUTPUT_DB=$@.slew openroad -no_init -exit -threads $(THREADS) flow/frs/clock_slew.tcl \
+	  > $(@D)/clock_slew.log 2>&1 || { tail -40 $(@D)/clock_slew.log; exit 1; }
+	mv $@.slew $@.new
 	cp $(@D)/input/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
 	rm -rf $(@D)/input
 	mv $@.new $@
