@@ -763,8 +763,8 @@ top that integrates release 1.2, the views change as follows:
 Known limits
 ------------
 
-Release 1.2 is signed off (tag ``frs-1.2``, ``runs/release-1.2.rst``), with
-release 1.1's figures beside its own there. These limits remain:
+Release 1.3 is signed off (tag ``frs-1.3``, ``runs/release-1.3.rst``), with
+release 1.2's figures beside its own there. These limits remain:
 
 * The SRAM views are typical only. The SRAM paths at SS and FF, the SRAM
   share of the power and every IR figure that rests on it are estimates.
@@ -783,5 +783,9 @@ release 1.1's figures beside its own there. These limits remain:
   model under that SDC must map the register list to the model's ``clk``
   pin, as the read-back does (``tests/views/ports.tcl``); taken as the whole
   model instance, it removes ``ring_out``'s hold paths.
-* Release 1.2's worst slew is 296.7 ps at SS (limit 320 ps) on one 122-load
-  net inside a flow bank.
+* Release 1.3's worst slew is 289.8 ps at SS (limit 320 ps), on
+  ``_084028_/A``; release 1.2's was 296.7 ps.
+* Release 1.3's clock pins reach 57.541 ps at TT against signoff's 60 ps, on
+  one ingress register 64 um from its leaf buffer; the buffer is SLVT for
+  that reason, so that register and its ten neighbours are clocked about 5 ps
+  earlier than the stock flavour would.

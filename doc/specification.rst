@@ -931,6 +931,13 @@ about 1,550 flops each.
 Only the cells that the slow corner needs are SLVT, within the specification's
 32% of cells (3.3% in run place-1).
 
+After routing, the ECO stage reads the layout at TT alone, on its own
+extraction, and gives every clock net with a register or macro clock pin
+over 55 ps an SLVT driver of the same size (``flow/frs/clock_slew.tcl``);
+signoff limits those pins to 60 ps at TT. The swap keeps the driver's
+footprint and so every wire. In run release-1.3 it took one leaf buffer, whose
+farthest register lay 64 um from it, from 60.13 to 57.54 ps.
+
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -195,7 +195,7 @@ give the tool lines, the diagnosis and the change that followed.
      - 8247508 (tag ``frs-1.2``), rebuilt from placement on in a clean clone; ``make final``, then ``make signoff RELEASE=1``
      - SIGNOFF PASS with ``--release``, every project check passing; final database equal to part 1's digest
      - +23.8
-     - +19.3
+     - 0
      - +6.1 (FF)
      - 0 on every layer
      - 0 (signoff)
@@ -213,7 +213,16 @@ give the tool lines, the diagnosis and the change that followed.
      - 410ec1d, c142248's closing-flow rule and f1dc41e's reset gating; ``make final``, then ``make signoff RELEASE=1`` in the checkout's build folder
      - SIGNOFF FAIL with ``--release``, 29 passed, only ``clocks`` failing (one clock pin at 60.128 ps at TT against 60 ps); views read back, every project check passing
      - +18.9
-     - +15.2
+     - 0
+     - +5.3 (FF)
+     - 0 on every layer
+     - 0 (signoff)
+     - 15,886
+   * - ``release-1.3``, clock slew repair
+     - 8b57e6d's ECO stage (one clock driver to SLVT at TT) and final stage in the same build folder; ``make signoff RELEASE=1`` at 8b57e6d, then at e6b1b37 without the pending row
+     - SIGNOFF PASS with ``--release`` at e6b1b37 (30 passed), clock pin slew 57.541 ps at TT; views read back, every project check passing; tag ``frs-1.3``
+     - +18.9
+     - 0
      - +5.3 (FF)
      - 0 on every layer
      - 0 (signoff)

@@ -17,10 +17,13 @@ together in a new run of the flow from synthesis:
 
 The build ran ``make final`` on f1dc41e's sources, from synthesis on, and
 then ``make signoff RELEASE=1`` at 410ec1d in the same build folder; no commit
-in between changes a stage input. Signoff passed every
-check but one: a clock pin slew of 60.128 ps at TT against 60 ps on one
-register, so release 1.3 is not signed off and not tagged. The views'
-read-back and every project check passed.
+in between changes a stage input. Signoff passed every check but one: a clock
+pin slew of 60.128 ps at TT against 60 ps on one register. The ECO stage then
+got a clock slew repair at TT (8b57e6d), and the same build folder ran the
+ECO and final stages again and ``make signoff RELEASE=1`` twice: at 8b57e6d,
+whose only failure was the pending row of that slew, and at e6b1b37 without
+the row, which gave ``SIGNOFF PASS``. Release 1.3 is tagged ``frs-1.3``. The
+views' read-back and every project check passed in all three runs.
 
 Why a new layout
 ----------------
@@ -115,37 +118,124 @@ needs nearly all the memory.
      - 10 min
      - GDS and netlist at 20:46, ``runs/release-1.3.digest`` (268,667
        instances)
-   * - ``make signoff RELEASE=1``
+   * - ``make signoff RELEASE=1`` at 410ec1d
      - 1 h 33 min
-     - views, read-back, signoff (48 min), IR map, project checks
+     - views, read-back, signoff (48 min), IR map, project checks;
+       ``SIGNOFF FAIL``, only ``clocks`` (below)
+   * - ECO again, with the clock slew repair (8b57e6d)
+     - 6 min with extraction (1 min of it the repair)
+     - the same 213 setup and 6 hold swaps, functional setup +18.9 ps and
+       hold +5.1 ps as before; then one clock driver to SLVT (below), 6,753
+       SLVT cells
+   * - final again
+     - 8 min
+     - GDS and netlist at 23:18; ``runs/release-1.3.digest`` renewed, and
+       only its ``top`` region (and so the whole) differs from the first
+       final database's
+   * - ``make signoff RELEASE=1`` at 8b57e6d
+     - 1 h 49 min, with the two stages above
+     - ``SIGNOFF FAIL``, 29 passed: the clock pin slew passed at 57.541 ps,
+       and ``clocks`` failed only on the pending row of that slew, under which
+       nothing failed
+   * - ``make signoff RELEASE=1`` at e6b1b37, the row removed
+     - 1 h 10 min (signoff 52 min)
+     - ``SIGNOFF PASS frs: 30 passed``; views read back, IR map, every
+       project check passing; every signoff figure equal to the run before
 
 The router's passes ran about 2.2 times as long as release 1.2's part 2 on
 another machine of this kind, pass for pass, with almost the same counts.
 
+Clock slew repair
+~~~~~~~~~~~~~~~~~
+
+The pin over the limit, ``u_ingress.input_data[8]$_DFF_P_/CLK``, is one of
+twelve loads of ``clknet_4_9__leaf_u_ingress.input_clk``, driven by the leaf
+buffer ``clkbuf_4_9__f_u_ingress.input_clk`` (BUFx8, LVT) at (153, 123) um.
+Eleven of the loads (ten ingress registers and a CTS dummy load) lie within
+21 um of it (Manhattan), between y = 123 and 132 um; ``input_data[8]`` lies at
+(148, 59) um, 64 um south. The net carries 22.3 fF of wire and 5.6 to 7.3 fF
+of pins. At TT the driver's output slew is 36.8 ps and the far pin's 60.13 ps,
+and every other register clock pin of the block is under 55 ps.
+
+The net was read on the first run's final database with signoff's
+extraction and libraries, in OpenSTA with the committed SDC (scratch
+scripts, not kept), and the driver was replaced there by each candidate in
+turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Slew at ``input_data[8]``'s clock pin, TT
+     - Footprint
+   * - BUFx8, LVT (as built)
+     - 60.13 ps
+     - -
+   * - BUFx8, SLVT
+     - 57.54 ps
+     - same, no new routing
+   * - BUFx10, BUFx12, LVT
+     - 55.84, 54.03 ps
+     - wider, net rerouted
+   * - BUFx12f, BUFx16f, LVT
+     - 52.91, 50.65 ps
+     - wider, net rerouted
+   * - BUFx12f, SLVT
+     - 51.41 ps
+     - wider, net rerouted
+
+The SLVT swap was taken, since it keeps every wire and the slew comes out
+2.46 ps under the limit with signoff's own extraction of those wires. It
+brings the twelve loads' clock about 5 ps earlier. Read one corner a
+session, the worst hold from them fell from +12.58 to +10.21 ps at FF, from
++24.66 to +20.08 ps at TT and from +41.03 to +35.60 ps at SS, against the
+block's worst of +5.26, +10.28 and +15.21 ps, which did not change; the worst
+setup into them fell by at most 8 ps, to +515 ps at SS.
+
+The repair is a step of the ECO stage, ``flow/frs/clock_slew.tcl``, in a
+session with the TT views alone and on the stage's own extraction: a clock
+net with a register or macro clock pin over 55 ps at TT gets an SLVT driver
+of the same size, and a pin still over 60 ps is reported. In this layout it
+found the one net above and left the pin at 57.54 ps, still over its 55 ps
+aim, which the step reports; the pin is 2.46 ps under the limit.
+
 Verdicts
 ~~~~~~~~
 
-* ``views-read``: PASS. The models agree with the block within 3.0 ps at
-  every port group at SS, TT and FF (``desc_ready`` setup -1.57 ps, the
-  largest difference at SS).
-* signoff with ``--release``: ``SIGNOFF FAIL frs (not signed off): 29
-  passed; failed: clocks; not applicable: frozen, antenna, levels, faults``.
-  The one failure is the clock pin slew at TT::
+* ``views-read``: PASS in each run. The models agree with the block within
+  3.0 ps at every port group at SS, TT and FF (``desc_ready`` setup
+  -1.57 ps, the largest difference at SS, the same in each run).
+* signoff with ``--release``, in order:
 
-     fail slew/func/TT: 60.128 ps (at most 60), u_ingress.input_data[8]$_DFF_P_/CLK; 1 of 23540 pins over
-     fail slew/shift/TT: 60.128 ps (at most 60), u_ingress.input_data[8]$_DFF_P_/CLK; 1 of 23540 pins over
+  - at 410ec1d: ``SIGNOFF FAIL frs (not signed off): 29 passed; failed:
+    clocks; not applicable: frozen, antenna, levels, faults``. The one
+    failure was the clock pin slew at TT::
 
-  The same register is the latest clock arrival at SS (455.5 ps, ``make
-  targets``), at the end of the ingress branch. ``record`` passed (17 of 17,
-  980 excepted endpoints, as recorded), and so did ``equiv``, ``rtl``,
-  ``gatesim`` (24 of 24), ``mutants`` (100% and 95%, one control survivor in
-  ``copy_map_clear``) and ``drc`` (0 judged violations).
-* Project checks: scan shift on all 16 chains, the four-state reset check on
-  the final and synthesized netlists (``desc_ready``, ``dec_valid`` and
-  ``ring_out_valid`` known and low after reset), targets, the floorplan and
-  spare check (112 groups, 1,752 cells in place, the farthest moved 2.11 um,
-  every register within 20.4 um of a group), and every check's bad case:
-  PASS.
+       fail slew/func/TT: 60.128 ps (at most 60), u_ingress.input_data[8]$_DFF_P_/CLK; 1 of 23540 pins over
+       fail slew/shift/TT: 60.128 ps (at most 60), u_ingress.input_data[8]$_DFF_P_/CLK; 1 of 23540 pins over
+
+  - at 8b57e6d, after the repair: the same verdict, with the slew passing
+    and the pending row failing::
+
+       pass slew/func/TT: 57.541 ps (at most 60), u_ingress.input_data[8]$_DFF_P_/CLK; 0 of 23540 pins over
+       fail pending/slew/*/TT: nothing fails under the pending row frs:clocks:slew/*/TT: remove the row
+
+  - at e6b1b37, the row removed: ``SIGNOFF PASS frs: 30 passed; not
+    applicable: frozen, antenna, levels, faults``.
+
+  In the last run ``record`` passed (17 of 17, 980 excepted endpoints, as
+  recorded), and so did ``equiv``, ``rtl``, ``gatesim`` (24 of 24),
+  ``mutants`` (100% and 95%, one control survivor in ``copy_map_clear``) and
+  ``drc`` (0 judged violations).
+* Project checks, in each run: scan shift on all 16 chains, the four-state
+  reset check on the final and synthesized netlists (``desc_ready``,
+  ``dec_valid`` and ``ring_out_valid`` known and low after reset), targets,
+  the floorplan and spare check (112 groups, 1,752 cells in place, the
+  farthest moved 2.11 um, every register within 20.4 um of a group), and
+  every check's bad case: PASS. The clock skew of ``make targets`` read
+  67.8 ps before the repair and 67.7 ps after it, when the latest register
+  at SS moved from ``u_ingress.input_data[8]`` (455.5 ps) to its neighbour
+  ``input_data[17]``.
 
 Figures against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,13 +256,13 @@ Figures against release 1.2
      - +760.2 ps
      - +791.8 ps
    * - clock skew at SS (``make targets``)
-     - 67.8 ps
+     - 67.7 ps
      - 64.2 ps
    * - port registers from the mean, SS, TT, FF
      - 26.5, 24.9, 27.3 ps
      - 29.3, 31.9, 33.8 ps
    * - clock pin slew at TT
-     - 60.128 ps (**over**)
+     - 57.541 ps (60.128 ps before the repair)
      - 51.9 ps
    * - worst slew at SS and FF
      - 289.8 and 284.4 ps (``_084028_/A``)
@@ -190,14 +280,22 @@ Figures against release 1.2
 Open
 ~~~~
 
-* The clock pin slew at TT above. The register is also the latest clock
-  arrival at SS; its leaf net and driver have not been read yet. A threshold
-  swap of the driver would keep the routing, and is the first thing to try as
-  a scripted ECO on the routed database. The row stands in
-  ``signoff/pending``.
 * The setup margin of 18.9 ps is 4.9 ps under release 1.2's, and the clock
-  skew 3.6 ps over it. Neither is a limit.
+  skew 3.5 ps over it. Neither is a limit.
+* The repaired clock pin is 2.46 ps under signoff's limit, over the repair
+  step's 55 ps aim, which the swap alone could not reach. A wider driver or a
+  buffer nearer the register needs new routing and was not tried.
+* The release was built in one build folder, with its ECO and final stages
+  run twice; no clean checkout of the tag has been built to the final
+  database.
 
+Noticed and left alone:
+
+* The clock pin of one clock gate,
+  ``g_flow_bank[3].u_bank.u_port.u_forward_hold.u_gate.u_icg/CLK``, reads
+  64.96 ps at TT (the same scratch read). Signoff's limit covers its 23,540
+  register clock pins and not the gates' own, and the repair step counts
+  register and macro clock pins only, so it was left.
 
 The metal-only attempt, up to fe548a9
 -------------------------------------

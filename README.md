@@ -10,21 +10,21 @@ own 100 MHz clock reaches the registers. The block `frs` is implemented flat in
 ASAP7 for 1.0 GHz at the slow corner, with 11 SRAM macros (six flow banks, four
 dedup banks and the copy-map).
 
-**Release 1.3 is built but not signed off.** It is release
-1.2's design with two changes in the RTL, laid out together in a new run of
-the flow from synthesis. A lookup that closes a TCP flow frees its way
-(interface specification, "Closing flows"), and `desc_ready`, `dec_valid`
+**Release 1.3 is signed off** (tag `frs-1.3`, `runs/release-1.3.rst`). It
+is release 1.2's design with two changes in the RTL, laid out together in a
+new run of the flow from synthesis. A lookup that closes a TCP flow frees its
+way (interface specification, "Closing flows"), and `desc_ready`, `dec_valid`
 and `ring_out_valid` are gated by their domain's synchronized reset, so that
 no descriptor is accepted, no decision offered and no ring message sent at
 the first edge at which the domain is in reset (interface specification,
-"Resets"). `make final` ran on f1dc41e's sources, from synthesis on, and
-`make signoff RELEASE=1` at 410ec1d in the same build folder; no commit in
-between changes a stage input. Every check of
-signoff passed but one (`SIGNOFF FAIL frs: 29 passed; failed: clocks`): one
-clock pin, `u_ingress.input_data[8]$_DFF_P_/CLK`, has a slew of 60.128 ps at
-TT against 60 ps, in both modes. It stands in `signoff/pending`. The views'
-read-back and every project check passed (`runs/release-1.3.rst`). The
-layout is not tagged.
+"Resets"). `make final` ran on f1dc41e's sources, from synthesis on. Its
+first `make signoff RELEASE=1` (410ec1d) failed one check: one clock pin,
+`u_ingress.input_data[8]$_DFF_P_/CLK`, had a slew of 60.128 ps at TT against
+60 ps. The ECO stage's clock slew repair (8b57e6d) gave that pin's leaf
+driver an SLVT flavour of the same size, which keeps every wire, and took the
+slew to 57.541 ps. In the same build folder the ECO and final stages ran
+again, and `make signoff RELEASE=1` at e6b1b37 gave `SIGNOFF PASS frs: 30
+passed`, with the views' read-back and every project check passing.
 
 The closing-flow rule was first made as a metal-only change on release 1.2's
 final database. Its mapping onto spare cells passed `equiv`, `rtl` and
@@ -54,7 +54,7 @@ outlines each spare group in magenta.
 ## Targets and results
 
 Every figure of release 1.3 comes from its `make signoff RELEASE=1` at
-410ec1d, on the final database with extracted parasitics
+e6b1b37, on the final database with extracted parasitics
 (`runs/release-1.3.rst`); release 1.2's is beside it (`runs/release-1.2.rst`).
 
 | Target | Specification | Release 1.3 | Release 1.2 |
@@ -63,11 +63,11 @@ Every figure of release 1.3 comes from its `make signoff RELEASE=1` at
 | latency without contention | at most 14 cycles | 13 (signoff bench) | 13 |
 | setup at SS, 0.63 V, 100 C | 1.0 ns, 30 ps uncertainty, 5% OCV, both modes | +18.9 ps (func), +760.2 ps (shift) | +23.8, +791.8 ps |
 | hold at SS, TT and FF | 8 ps uncertainty | +15.2 ps at SS, +10.3 ps at TT, +5.3 ps at FF (both modes) | +19.3, +9.8, +6.1 ps |
-| clock skew | 80 ps | 67.8 ps over 23,404 registers (`make targets`) | 64.2 ps |
+| clock skew | 80 ps | 67.7 ps over 23,404 registers (`make targets`) | 64.2 ps |
 | port registers near the mean clock | 50 ps (signoff) | 26.5 ps at SS (24.9 ps TT, 27.3 ps FF), 0 of 1,777 over | 29.3, 31.9, 33.8 ps |
-| clock pin slew at TT | 60 ps (signoff, ASAP7) | **60.128 ps, 1 of 23,540 pins over (open)** | 51.9 ps |
+| clock pin slew at TT | 60 ps (signoff, ASAP7) | 57.541 ps, 0 of 23,540 pins over, after the ECO stage's clock slew repair | 51.9 ps |
 | slew | 320 ps (library) | 0 pins over, worst 289.8 ps at SS (284.4 ps at FF) | 296.7, 300.7 ps |
-| SLVT share | at most 32% of cells | 3.4% (`make targets`), 6,752 cells after the ECO stage | 4.3%, 8,471 cells |
+| SLVT share | at most 32% of cells | 3.4% (`make targets`), 6,753 cells after the ECO stage | 4.3%, 8,471 cells |
 | outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 55.7% routed | same, 55.6% routed |
 | placed instances | about 50,000 planned, 100,000 ceiling | 98,216 with six flow banks, 1,752 of them spares | 97,948 |
 | static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | 0.87% (6.07 mV) VDD, 1.08% (7.59 mV) VSS, estimate for the SRAM share | 1.05%, 0.83% |
@@ -94,6 +94,10 @@ failing test. Release 1.3's two changes are c142248 (the closing-flow rule,
 with its bench cases in `runs/closing-bench.rst`) and f1dc41e (the reset
 gating, whose bench case in `core_reset` fails on the RTL before it).
 
+Release 1.3 is tag `frs-1.3`: it was signed off at e6b1b37, and the tagged
+commit adds to it only its record, the renewed digest and the documents.
+Its build ran in one build folder, the ECO and final stages twice; a clean
+checkout of the tag has not been built to the final database.
 Release 1.2 is commit 8247508 (tag `frs-1.2`), release 1.1 commit 5b631b4
 (tag `frs-1.1`). The hand-off views are built
 by `make views` from the final database of `make signoff` and are not
@@ -105,13 +109,14 @@ in `runs/release-1.0.rst`.
 
 ## Closed and open
 
-Open in release 1.3: the clock pin slew of 60.128 ps at TT on one register of
-the ingress, 0.128 ps over signoff's 60 ps (`signoff/pending`), so the
-release is not signed off and not tagged. A threshold swap of that leaf's
-driver would keep the routing and is the first thing to try; it has not run. Closed in release 1.3: the
-worst slew (289.8 ps at SS) is back under the 290 ps margin that release 1.2
-missed. Every other signoff check passed with `--release`, as did the views'
-read-back and every project check.
+Closed in release 1.3: every signoff check, in both modes at SS, TT and FF,
+with `--release`, and every project check, including the read-back of the
+views; `signoff/pending` is empty. The worst slew (289.8 ps at SS) is back
+under the 290 ps margin that release 1.2 missed. The clock pin slew at TT,
+60.128 ps on one ingress register in the first release run, was closed by the
+ECO stage's clock slew repair (57.541 ps). Open in release 1.3: the setup
+margin (+18.9 ps) is 4.9 ps under release 1.2's and the clock skew (67.7 ps)
+3.5 ps over it, neither over a limit.
 
 Closed in release 1.2: every signoff check, in both modes at SS, TT and FF,
 with `--release`, and every project check, including the read-back of the
