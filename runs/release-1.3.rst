@@ -112,7 +112,7 @@ needs nearly all the memory.
    * - ECO
      - 7 min with extraction
      - functional setup -4.8 -> +18.9 ps with 213 cells to SLVT (6,752 SLVT
-       cells after it), hold +3.4 -> +5.1 ps with 6 cells one threshold up;
+       cells after it, decap and filler included), hold +3.4 -> +5.1 ps with 6 cells one threshold up;
        setup with ``scan_en`` free +7.5 ps
    * - final
      - 10 min
@@ -126,7 +126,8 @@ needs nearly all the memory.
      - 6 min with extraction (1 min of it the repair)
      - the same 213 setup and 6 hold swaps, functional setup +18.9 ps and
        hold +5.1 ps as before; then one clock driver to SLVT (below), 6,753
-       SLVT cells
+       SLVT cells in the stage's count, 3,402 of them decap and filler cells
+       (3,351 logic cells, 3.4% of 98,216, in ``make targets``)
    * - final again
      - 8 min
      - GDS and netlist at 23:18; ``runs/release-1.3.digest`` renewed, and

@@ -67,7 +67,7 @@ e6b1b37, on the final database with extracted parasitics
 | port registers near the mean clock | 50 ps (signoff) | 26.5 ps at SS (24.9 ps TT, 27.3 ps FF), 0 of 1,777 over | 29.3, 31.9, 33.8 ps |
 | clock pin slew at TT | 60 ps (signoff, ASAP7) | 57.541 ps, 0 of 23,540 pins over, after the ECO stage's clock slew repair | 51.9 ps |
 | slew | 320 ps (library) | 0 pins over, worst 289.8 ps at SS (284.4 ps at FF) | 296.7, 300.7 ps |
-| SLVT share | at most 32% of cells | 3.4% (`make targets`), 6,753 cells after the ECO stage | 4.3%, 8,471 cells |
+| SLVT share | at most 32% of cells | 3.4% (`make targets`), 3,351 of 98,216 cells; the ECO stage's count of 6,753 includes 3,402 SLVT decap and filler cells | 4.3%, 8,471 cells in the ECO stage's count |
 | outline | about 3:2, 52% starting utilization | 313.902 x 210.06 um (1.494:1), 52.4% at the floorplan, 55.7% routed | same, 55.6% routed |
 | placed instances | about 50,000 planned, 100,000 ceiling | 98,216 with six flow banks, 1,752 of them spares | 97,948 |
 | static IR drop | 3% per rail at 1.25 times the virus power (2.4% at it) | 0.87% (6.07 mV) VDD, 1.08% (7.59 mV) VSS, estimate for the SRAM share | 1.05%, 0.83% |
