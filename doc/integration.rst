@@ -105,11 +105,13 @@ uncertainty (30 ps). A descriptor input, for example, leaves the block
      - ``clk``
      - 550 ps
 
-``desc_ready``, ``dec_valid``, ``dec_data``, ``ring_out_*`` and ``pt_out`` are
-driven directly by registers. Registers on port paths lie within 23.1 ps of
-the block's mean clock arrival at SS without derates (see Clocks), and the
-Liberty views give the block's clock latency, so the top's tree can balance the
-``clk`` pin of each copy against its neighbours. ``slice_id`` must be tied to a different value (0 to 7) in each
+``dec_data``, ``ring_out_data`` and ``pt_out`` are driven directly by
+registers, and ``desc_ready``, ``dec_valid`` and ``ring_out_valid`` by one gate
+that combines a register with the synchronized reset of their domain. Registers
+on port paths lie within 23.1 ps of the block's mean clock arrival at SS
+without derates (see Clocks), and the Liberty views give the block's clock
+latency, so the top's tree can balance the ``clk`` pin of each copy against its
+neighbours. ``slice_id`` must be tied to a different value (0 to 7) in each
 copy.
 
 Pass-through pin order
@@ -377,9 +379,10 @@ Ring
 
 The ring enters on the south edge (``ring_in_valid``, ``ring_in_data``) and
 leaves beside it (``ring_out_valid``, ``ring_out_data``), both on
-``ring_clk`` with 4 ns budgets. ``ring_out`` is driven straight from the ring
-node's registers, so the next slice's node can be placed up to one slice width
-away. Messages are defined in the interface specification. The node passes
+``ring_clk`` with 4 ns budgets. ``ring_out_data`` is driven straight from the
+ring node's registers and ``ring_out_valid`` through one gate with the
+synchronized ring reset, so the next slice's node can be placed up to one slice
+width away. Messages are defined in the interface specification. The node passes
 a message for another slice on in the next ``ring_clk`` cycle, and answers an
 access to this slice after the core has served it across the clock crossing.
 
